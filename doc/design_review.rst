@@ -1,0 +1,161 @@
+===========================
+Cassowary-AGG Design Review
+===========================
+
+1 Review
+========
+
+The plan was reviewed before any design work by working concrete cases through it step by step: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A fault was recorded only when it could be shown with a failing
+case, and the plan was then fixed. Findings R1 to R14 come from that review. A second pass over the
+fixed plan found six more cases, S1 to S6, which were held for the plan and fixed in it.
+
+Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
+by their plusargs. R10 to R14 are physical or timing findings. They are covered by the layout runs of
+both revisions, the floorplan check (``scripts/check_floorplan.tcl``) and the hold slack at sign-off,
+not by the testbench.
+
+.. table:: Table 1. Findings
+
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                   |
+   +======+====================================+==========+====================================+==============================+
+   | R1   | Allocator double grant. The search | serious  | At most one grant every two        | pipeline model with grants   |
+   |      | for a grant ran while the previous |          | cycles, so every search sees the   | in consecutive slots,        |
+   |      | grant was still clearing its       |          | bitmap left by the previous grant. | +test=alloc, RTL assertion   |
+   |      | bitmap bit, so two ingress units   |          |                                    | that no page is granted      |
+   |      | requesting in consecutive cycles   |          |                                    | twice                        |
+   |      | at a page boundary got the same    |          |                                    |                              |
+   |      | page. With four links in phase     |          |                                    |                              |
+   |      | this recurs every 160 cycles.      |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R2   | Lost descriptor. A descriptor      | serious  | A round-robin enqueue arbiter at   | +test=conflicts              |
+   |      | queue has one write port. When two |          | each scheduler, with a holding     |                              |
+   |      | ingress units finished packets in  |          | register for each ingress.         |                              |
+   |      | the same cycle, one descriptor was |          |                                    |                              |
+   |      | lost and its pages kept a reader   |          |                                    |                              |
+   |      | count of 2 for good.               |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R3   | Short packets. A one-beat frame    | serious  | DT 0x00 to 0x0F are one beat, one  | +test=short                  |
+   |      | start failed the length check, and |          | page and one read word, and the    |                              |
+   |      | with its 16-bit field taken as a   |          | field is passed on as data.        |                              |
+   |      | word count a scheduler would have  |          |                                    |                              |
+   |      | read pages that the packet does    |          |                                    |                              |
+   |      | not own.                           |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R4   | Lost credits. When two pages of    | serious  | A return counter for each link     | +test=credits, message model |
+   |      | one link were freed in one cycle   |          | that takes up to three increments  |                              |
+   |      | (split VCs, one reader each), one  |          | a cycle and sends one pulse a      |                              |
+   |      | pulse was sent, and the link ran   |          | cycle.                             |                              |
+   |      | out of credit within a frame or    |          |                                    |                              |
+   |      | two.                               |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R5   | Quota against line length. With    | serious  | Largest packet 8,192 bytes, longer | +test=workload, +test=errors |
+   |      | line-synchronized links the last   |          | ones dropped at the header with    | (oversize packet)            |
+   |      | link served holds about 1.74       |          | their charge returned. The         |                              |
+   |      | lines, so lines above about 4.6 KB |          | sustained rate is stated for       |                              |
+   |      | stall the link and a packet above  |          | 3,840-byte lines, which need about |                              |
+   |      | 8 KiB deadlocks it.                |          | 28 of the 32 pages.                |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R6   | Credits of dropped packets. A      | serious  | Every accepted packet returns its  | +test=errors (two-bit header |
+   |      | packet dropped at its header took  |          | charge exactly once, with the      | error on a long packet, both |
+   |      | no page, so its charge never came  |          | charge defined from its beats.     | ports disabled, count back   |
+   |      | back, and three bad headers        |          |                                    | to 32)                       |
+   |      | stopped a link. A packet with no   |          |                                    |                              |
+   |      | port enabled leaked in the same    |          |                                    |                              |
+   |      | way.                               |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R7   | Register handshake across a reset  | serious  | Four-phase level handshake, held   | +test=ring_reset (after one  |
+   |      | of one domain. A toggle handshake  |          | registers without reset, the core  | and after two accesses,      |
+   |      | reset on one side alone replayed a |          | ready flag synchronized into       | during a write),             |
+   |      | phantom access, and the ring node  |          | clk_ring, an error response while  | +test=core_reset (during the |
+   |      | could not see a core reset to      |          | the core is not ready.             | reset and in the first cycle |
+   |      | answer it with an error.           |          |                                    | after it)                    |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R8   | Credits after a core reset alone.  | serious  | After every core reset the block   | +test=core_reset (one link   |
+   |      | The decoder kept its old count     |          | sends the whole quota as pulses,   | at zero credits, one at      |
+   |      | while the block emptied the        |          | and the decoder clears its count   | half)                        |
+   |      | buffer, so the link stalled for    |          | on rst_core_n, as the integration  |                              |
+   |      | good.                              |          | notes require.                     |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R9   | Remap change in mid-traffic. The   | serious  | Both tables are read once at the   | +test=remap                  |
+   |      | fan-out was fixed at the ingress   |          | header, and each port's output     |                              |
+   |      | but the table was read again at    |          | data identifier goes into its      |                              |
+   |      | the output, so a disabled entry    |          | descriptor.                        |                              |
+   |      | leaked pages and a remapped VC     |          |                                    |                              |
+   |      | split a frame.                     |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R10  | Strip against the bottom band. The | serious  | The stack stands at the same       | placement of both revisions, |
+   |      | macro stack is about 1,100 um, so  |          | height in both revisions, the base | band density in              |
+   |      | taking the strip from the north    |          | keeps the reserve at its north     | scripts/check_floorplan.tcl  |
+   |      | left a bottom band of about 190 um |          | edge, and most scheduler logic     |                              |
+   |      | instead of the 280 um planned.     |          | stands in the spine.               |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R11  | Channel mouths. Each two-bank      | serious  | Bit masks and BIST tied in the     | global route congestion and  |
+   |      | channel took about 286 wires       |          | wrapper, one shared write-data bus | overflow at the mouths in    |
+   |      | through one 90 um mouth on Metal3  |          | for each bank pair, no straps or   | the layout runs              |
+   |      | and Metal5, 67 to 76% of the raw   |          | hold buffers in the mouths. The    |                              |
+   |      | tracks, which is over capacity     |          | channel height is judged at global |                              |
+   |      | with the usual layer adjustments.  |          | route.                             |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R12  | Outline from the area before scan. | serious  | Starting utilization is measured   | scripts/check_floorplan.tcl  |
+   |      | Sizing at 48% before the scan swap |          | on the netlist entering global     | in CI                        |
+   |      | gave 53 to 57% after it, and the   |          | placement, with scan flip-flops in |                              |
+   |      | strip would have landed at 61 to   |          | and synthesis buffers removed, and |                              |
+   |      | 65%.                               |          | CI measures it the same way.       |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R13  | SRAM input hold. Data input hold   | minor    | The SRAMs are not clocked early,   | hold slack at the fast and   |
+   |      | is 0.9 to 1.2 ns at the slow       |          | and hold delay is placed at the    | slow corners at sign-off     |
+   |      | corner rather than 0.85 ns, and    |          | grant register outputs in the      |                              |
+   |      | clocking the SRAMs early would add |          | spine.                             |                              |
+   |      | to it on all 600 inputs.           |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | R14  | West pins in the strip. A rule     | minor    | The west group has fixed           | three-edge pin comparison at |
+   |      | tied to the lower half of the west |          | coordinates within the band's      | the strip's sign-off, pin    |
+   |      | edge moved every west pin when the |          | height in both revisions.          | sides in                     |
+   |      | die got shorter, and pins facing   |          |                                    | scripts/check_floorplan.tcl  |
+   |      | the macros had only the core       |          |                                    |                              |
+   |      | margin to reach the band.          |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | S1   | Runaway packet. A packet longer    | serious  | Held for the plan. The charge is   | +test=errors                 |
+   |      | than the link's quota (its end     |          | capped at QUOTA, a packet known to |                              |
+   |      | missed, or WC above 8,186) needed  |          | be bad or past its word count is   |                              |
+   |      | more credit than the link holds,   |          | no longer written, linkN_ready     |                              |
+   |      | so linkN_ready stayed low and the  |          | stays high until its last beat,    |                              |
+   |      | link hung.                         |          | and the charge is returned then.   |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | S2   | Short core reset during a register | serious  | Held for the plan. The core ready  | +test=core_reset             |
+   |      | access. A core reset shorter than  |          | flag stays low after the core      |                              |
+   |      | a ring cycle went unseen by the    |          | reset until the core has seen the  |                              |
+   |      | ring node, and the reset core then |          | request low, so the ring node      |                              |
+   |      | executed the pending request as if |          | always sees it and ends the access |                              |
+   |      | it were new.                       |          | with an error.                     |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | S3   | Substitution across classes. An    | serious  | Held for the plan. A substitution  | +test=remap                  |
+   |      | entry that turned a short data     |          | between a short and a long type is |                              |
+   |      | type into a long one, or the       |          | refused, the original type is      |                              |
+   |      | reverse, made a scheduler read a   |          | kept, and the port's remap error   |                              |
+   |      | one-word packet as a long one or   |          | counter and IRQ bit count it.      |                              |
+   |      | cut a long one to its header.      |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | S4   | Stalled output port. A receiver    | serious  | Held for the plan. A flush setting | +test=flush                  |
+   |      | that stopped taking beats kept its |          | for each port drains its           |                              |
+   |      | pages held, credits ran out on     |          | descriptors and releases their     |                              |
+   |      | every link, and the other port     |          | pages without sending, so the      |                              |
+   |      | stopped too.                       |          | other port keeps running.          |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | S5   | Initial credits. Pulses sent at    | serious  | Held for the plan. The initial     | +test=credits,               |
+   |      | once after the core reset could    |          | quota pulses start 16 core cycles  | +test=core_reset             |
+   |      | reach a decoder that was still in  |          | after the block's reset ends, and  |                              |
+   |      | reset behind a slower              |          | the decoder must be out of reset   |                              |
+   |      | synchronizer, and were lost for    |          | by then.                           |                              |
+   |      | good.                              |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | S6   | Ring ports without ready. The ring | serious  | Held for the plan. ring_in_ready   | +test=ring, +test=ring_reset |
+   |      | had no flow control, so a request  |          | and ring_out_ready are added,      |                              |
+   |      | arriving while the node was busy,  |          | ring_in_ready is low during the    |                              |
+   |      | or a frame arriving while ring_out |          | ring reset, and responses go       |                              |
+   |      | was stalled, was lost.             |          | before forwarded frames at frame   |                              |
+   |      |                                    |          | boundaries.                        |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+

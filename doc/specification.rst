@@ -1,0 +1,779 @@
+===========================
+Cassowary-AGG Specification
+===========================
+
+1 Design
+========
+
+Cassowary-AGG is the stream replicator and aggregator of the zonal camera deserializer, and the only
+aggregator on the chip. It takes CSI-2 packets from four link decoders and sends them on two CSI-2
+output ports, one towards each SoC. Each packet is written once into a shared paged buffer, and each
+port whose remap table enabled the packet when its header arrived reads it once and sends it with the
+virtual channel and data type that the table gives. A register ring node on its own clock reaches the
+tables, the port settings and the counters.
+
+The block is implemented flat, as one level, in IHP SG13G2 for 115 MHz at the slow corner (1.08 V,
+125 C). No partition boundary is used, because one would cut the crossbar paths that set the
+timing. One netlist is built in two revisions, the base outline and the strip outline, which gives up a
+strip at the north edge (section 8.5). Table 1 gives the main figures.
+
+.. table:: Table 1. Main figures
+
+   ====================  ============================================================================
+   Item                  Value
+   ====================  ============================================================================
+   Core clock            ``clk_core``, 115 MHz (8.695 ns), from the link PHY macro
+   Ring clock            ``clk_ring``, 25 MHz (40 ns), asynchronous to ``clk_core``
+   Link inputs           four, 32 bits a beat, valid/ready with page credits
+   Output ports          two, 64 bits a beat over 1, 2 or 4 lanes of 16 bits, up to 1.5 Gb/s a lane
+   Packet buffer         32 KiB in eight 512 x 64 single-port banks, 128 pages of 256 bytes
+   Link quota            32 pages (8,192 bytes) per link
+   Largest packet        8,192 bytes with header and footer
+   Sustained rate        four links at one 64-bit word per five cycles each, every packet on both ports
+                         at four 1.5 Gb/s lanes
+   Size                  about 31,000 cells (estimate) and ten SRAM macros
+   ====================  ============================================================================
+
+The names in Table 2 are shared by the RTL, the constraints, the flow, the sign-off configuration and
+the documents.
+
+.. table:: Table 2. Names
+
+   ==========================  ==============================================================
+   Item                        Name
+   ==========================  ==============================================================
+   Top module                  ``cassowary_agg``
+   Revisions                   ``cassowary_agg-base``, ``cassowary_agg-strip``
+   Clocks                      ``clk_core`` (8.695 ns), ``clk_ring`` (40 ns)
+   Resets, active low          ``rst_core_n``, ``rst_ring_n``
+   Modes                       ``func``, ``shift``
+   Parameters                  ``PAGES`` = 128 (64 to 256 accepted), ``NODE_ID`` = 1
+   Port prefixes               ``link0_`` to ``link3_``, ``port_a_``, ``port_b_``, ``ring_``,
+                               ``scan_``, ``test_mode``
+   ==========================  ==============================================================
+
+The ports, the protocols, the register map, and the outcome of each reset and of requests that meet
+are specified in the Cassowary-AGG Interface Specification, which this document does not repeat.
+
+2 Units
+=======
+
+Each link has an ingress unit that checks the packet header, looks the packet up in the remap tables
+of both ports, and packs two beats into each 64-bit word. It takes pages from the buffer manager and
+writes the words through the bank arbiter into the eight banks. After the last write of a good packet
+it sends a descriptor to the scheduler of each enabled port. Each output scheduler takes descriptors
+in round robin over the links, reads the packet's words through the bank arbiter, regenerates the
+header and spreads the bytes over the port's lanes. It releases each page as it finishes with it, and
+the buffer manager frees a page when its last reader has released it and returns one credit to the
+link that wrote it. The register file holds the settings and counters on ``clk_core``, and the ring
+node on ``clk_ring`` reaches it through a level handshake. Table 3 lists the units and their instance
+names.
+
+.. table:: Table 3. Units
+
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | Unit               | Instances                      | Contents                                                   |
+   +====================+================================+============================================================+
+   | link_ingress       | u_ingress_0 to u_ingress_3     | header ECC correction, short and long packet parse, lookup |
+   |                    |                                | in both remap tables, 64-bit packing, 4-word write FIFO,   |
+   |                    |                                | one spare page, page chaining, descriptor build, charge    |
+   |                    |                                | and credit count                                           |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | buffer_manager     | u_buffer_manager               | free-page bitmap and allocator, page link table, reader    |
+   |                    |                                | counts, two release ports, discard walker, held counts,    |
+   |                    |                                | credit return counters                                     |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | bank_arbiter       | u_bank_arbiter                 | grant of each bank among four writers and two readers, 4 x |
+   |                    |                                | 8 write crossbar, 8 x 2 read crossbar, bank read data      |
+   |                    |                                | registers                                                  |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | sram_512x64        | u_bank_0 to u_bank_7, macro    | packet buffer bank, RM_IHPSG13_1P_512x64_c2_bm_bist        |
+   |                    | u_bank_K.u_macro               |                                                            |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | output_scheduler   | u_scheduler_a, u_scheduler_b   | remap table, enqueue arbiter, descriptor queue, round      |
+   |                    |                                | robin over links, read requester with an 8-word prefetch   |
+   |                    |                                | FIFO, header regeneration, lane distribution, pacer, flush |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | sram_256x32_2p     | u_scheduler_a.u_queue,         | descriptor queue, RM_IHPSG13_2P_256x32_c2_bm_bist, four    |
+   |                    | u_scheduler_b.u_queue, macro   | 64-entry queues by link                                    |
+   |                    | u_queue.u_macro                |                                                            |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | register_file      | u_register_file                | port settings, counters, interrupt status and enable,      |
+   |                    |                                | table access, core side of the register handshake          |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | ring_node          | u_ring_node                    | ring framing and forwarding, ring side of the register     |
+   |                    |                                | handshake, on clk_ring                                     |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | reset_sync         | u_core_reset, u_ring_reset     | reset synchronizer of each clock domain                    |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+   | clock_gate,        | inside the units               | clock gates and two-flop synchronizers                     |
+   | sync_2ff           |                                |                                                            |
+   +--------------------+--------------------------------+------------------------------------------------------------+
+
+SRAMs, clock gates and synchronizers appear only inside the wrappers ``sram_512x64``,
+``sram_256x32_2p``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``, which are the only modules that
+instantiate kit cells or macros. The SRAM wrappers tie the bit masks high, the BIST inputs low and
+A_DLY (and B_DLY) high. They drive A_MEN from the enable, A_WEN from the enable with write, and A_REN
+from the enable without write, and read data is valid in the cycle after the read. The top level
+instantiates each unit by name, without generate blocks, because the floorplan scripts find the
+macros and units by these names.
+
+Clock gates (sg13g2_slgcp_1) are placed where a wide register has an enable: each remap table, the
+settings of the register file, each ingress packing register, each bank's read data register in the
+arbiter, and each prefetch FIFO. Each unit with a clock gate has a ``test_enable`` input, driven by
+``scan_en``.
+
+3 Page buffer and credits
+=========================
+
+3.1 Banks and pages
+-------------------
+
+The buffer holds 32 KiB in eight banks of 512 x 64 bits, divided into ``PAGES`` pages of
+32768 / ``PAGES`` bytes (128 pages of 256 bytes, 32 words each). Word w of page p lies in bank w mod 8
+at row p x 4 + floor(w / 8). Consecutive words therefore go to consecutive banks, and each packet is
+striped over all eight. For example, word 13 of page 5 is in bank 5 at row 21. Word k of a packet, counted from
+its header, is word k mod 32 of page floor(k / 32) of the packet's page chain.
+
+The ingress stores the whole packet: the header as corrected, the payload, the footer and the padding
+of the last beat. Beat 2j goes into bits [31:0] of word j and beat 2j + 1 into bits [63:32]. A last
+word with a single beat has bits [63:32] at 0, and a short packet takes one word.
+
+3.2 Page ownership
+------------------
+
+A page passes through these steps:
+
+1. Grant. The allocator gives a free page to an ingress whose spare page slot is empty. The page now
+   counts in the link's held count.
+2. Use. When a packet starts writing the page, the ingress sets the page's reader count to the number
+   of enabled ports (1 or 2). If the page is not the packet's first, it is linked behind the previous
+   one in the link table.
+3. Write. Each word is written once. After the last write of a good packet has been granted at its
+   bank, the ingress sends one descriptor to each enabled port.
+4. Release. A scheduler releases a page once the read of the packet's last word in that page has been
+   granted at its bank. Each release lowers the reader count by one, and two releases of one page in
+   one cycle lower it by two.
+5. Free. When the count reaches zero, the page's bitmap bit is set, the owner's held count falls by
+   one and one credit is queued for the owner link.
+
+A packet that fails its length check after writing sends no descriptor. Its ingress hands the first
+page and the page count to the discard walker in the buffer manager, which follows the page links and
+frees one page a cycle. These pages return no credit, because the ingress returns the packet's whole
+charge at its last beat. A flushing scheduler walks the chain of each flushed packet and releases the
+pages through its normal release port.
+
+3.3 Allocation
+--------------
+
+The free-page bitmap is searched in 8 groups of ``PAGES`` / 8 bits. The allocator grants at most one
+page every two cycles, in round robin over the ingress units that request, and grants a link only while
+its held count (pages granted and not yet freed, the spare included) is below ``QUOTA``. The grant
+clears its bit, and the releases and the walker set theirs, in one update at the end of the cycle, so
+every search sees the bitmap left by the previous grant. A page freed in one cycle can be granted by
+the next search. A grant never names a page that is released in the same cycle, because a page in use
+is never free.
+
+The quota also partitions the buffer. Because the held counts of the four links add up to at most
+4 x ``QUOTA`` = ``PAGES``, a link below its quota always finds a free page, and no link can take the
+pages that another needs.
+
+3.4 Credits
+-----------
+
+Each link has a return counter in the buffer manager. In one cycle it takes one credit from each
+release port and a whole charge from its ingress, and it sends one ``linkN_credit`` pulse a cycle while
+it is not zero. Each counter is loaded with ``QUOTA`` 16 cycles after the internal core reset is
+released, which sends the initial quota. Each ingress counts the same pulses and the pages that it
+charges, and its credit count equals the decoder's. The charge and return rules as seen at the link are
+in the interface specification, section 5.
+
+3.5 Descriptors
+---------------
+
+A descriptor is 32 bits: the output data identifier in [31:24], the word count in [23:8] and the first
+page, zero-extended, in [7:0]. Each scheduler keeps its descriptors in a 256 x 32 two-port SRAM as four
+queues of 64 entries, one for each link, at row link x 64 + tail. Because a link holds at most ``QUOTA``
+pages and each stored packet holds at least one, a link has at most ``QUOTA`` descriptors queued at a
+port, and 64 entries are enough up to ``PAGES`` = 256. The queue's single write port is shared by
+the four ingress units through a round-robin enqueue arbiter that writes one descriptor a cycle. Each
+ingress holds its descriptor until each enabled port has taken it.
+
+Both remap tables are read once, at the header, and the output data identifier goes into each port's
+descriptor. A later table write therefore never changes a stored packet, and a scheduler never has to
+skip a descriptor.
+
+3.6 Invariants
+--------------
+
+The RTL asserts the following, and the page ownership models of section 10.2 check them:
+
+* a page is never granted again before it is freed
+* a page's bitmap bit is set exactly when the page is neither held nor in use
+* a page in use has a reader count of 1 or 2
+* each held count equals the pages granted to its link and not yet freed, and never exceeds ``QUOTA``
+
+The testbench checks from the pins that, on every link, the decoder's count, the pulses still queued
+and the charges not yet returned add up to ``QUOTA``.
+
+4 Pipeline and throughput
+=========================
+
+4.1 Load
+--------
+
+Table 4 derives the load on each shared resource from the sustained rate.
+
+.. table:: Table 4. Load at the sustained rate
+
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Resource                       | Offered                                  | Capacity                   | Use    |
+   +================================+==========================================+============================+========+
+   | Link, each                     | one word per 5 cycles, 0.2 words (0.4    | one beat a cycle           | 40%    |
+   |                                | beats) a cycle                           |                            |        |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Bank, each                     | (4 x 0.2 writes + 2 x 0.8 reads) / 8 =   | one access a cycle         | 30%    |
+   |                                | 0.3 accesses a cycle                     |                            |        |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Write bus of a bank pair       | 0.8 / 4 = 0.2 writes a cycle             | one write a cycle          | 20%    |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Port at four 1.5 Gb/s lanes    | 0.8 words a cycle                        | 0.8152 words a cycle       | 98%    |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Page grants                    | 0.8 / 32 = 0.025 pages a cycle           | one every two cycles       | 5%     |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Credit pulses, each link       | 0.2 / 32 = 0.0063 pulses a cycle         | one a cycle                | 1%     |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+   | Descriptor enqueues, each port | 4 packets per 2,405 cycles at 3,840-byte | one a cycle                | 0.2%   |
+   |                                | lines                                    |                            |        |
+   +--------------------------------+------------------------------------------+----------------------------+--------+
+
+4.2 Port rate and margin
+------------------------
+
+A lane carries at most 16 bits a cycle, 1.84 Gb/s at 115 MHz. At 1.5 Gb/s the pacer makes a slot in
+1.5 / 1.84 = 0.8152 of the cycles, which gives the pacing increment 65536 x 0.8152 = 53,426 (0xD0B2).
+A port at four lanes then carries 0.8152 words a cycle (52.2 bits) against the 0.8 words offered, a
+margin of 1.9%.
+
+At 3,840-byte lines each packet is 962 beats on the link and 481 beats on a port at four lanes. The four
+packets of one line period (2,405 cycles) take 4 x 481 / 0.8152 = 2,360 slot times, which leaves 45
+cycles, about 11 for each packet. The pacer holds one unused slot, so a gap of a single cycle between
+packets costs nothing, but longer gaps eat into these 11 cycles. The scheduler therefore reads the next
+descriptor and issues the next packet's reads while the current packet drains, and the next packet's
+first beat must follow the last beat of the previous one within a few cycles.
+
+4.3 Read pipeline
+-----------------
+
+Table 5 gives the read pipeline from a scheduler's request to its port register. Its latency is 6
+cycles without bank conflicts, and the bank arbiter returns read data exactly 4 cycles after the cycle
+in which it accepts a read.
+
+.. table:: Table 5. Read pipeline
+
+   ====  =================================================  =========================
+   Edge  Register                                           Place
+   ====  =================================================  =========================
+   0     scheduler read request                             spine, bottom
+   1     bank grant with row address                        spine
+   2     SRAM captures the address                          bank pins
+   3     bank read data (6.5 ns access at the slow corner)  channel beside the bank
+   4     read crossbar output                               spine
+   5     prefetch FIFO                                      spine, bottom
+   6     port register                                      bottom band
+   ====  =================================================  =========================
+
+A read is issued only when a place in the 8-word prefetch FIFO is reserved for it. A place stays
+reserved for 6 cycles, from the request until the word moves to the port register, so 8 places carry
+8 / 6 = 1.33 words a cycle without conflicts. That is above the one word a cycle that a port can take,
+and the two spare places cover a read that waits a cycle or two for the other port at the same bank.
+
+4.4 Write path
+--------------
+
+Writes take the first three stages of Table 5 from the ingress write FIFO. An ingress produces at most
+one word every two cycles, at one beat a cycle on its link. Reads go before writes at a bank, and a
+write that has waited 4 cycles takes the bank next, and no writer starves. The two banks of a pair
+share one write-data bus from the spine and take at most one write a cycle between them, against 0.2
+offered. The
+4-word write FIFO absorbs the 4-cycle wait at the full link rate (2 words) and the round robin among
+writers. When it fills, ``linkN_ready`` falls, so a burst slows the link but nothing is lost.
+
+4.5 Line length and quota
+-------------------------
+
+The fixed quota bounds the line length at which the rate is sustained. With line-synchronized links,
+all four lines end together and each port sends them in round robin. In the worst case link 3 is
+served last, three packets later, while its next line keeps arriving. Table 6 works this case for
+3,840-byte lines.
+
+.. table:: Table 6. Pages held by the last link served
+
+   ==============================================  =========================================
+   Figure                                          Value
+   ==============================================  =========================================
+   Beats and pages of one line                     962 beats, 16 pages
+   Line period at one word per five cycles         481 x 5 = 2,405 cycles
+   Port time of one packet                         481 / 0.8152 = 590 cycles
+   Wait of link 3 before its line is read          3 x 590 = 1,770 cycles
+   Lines held by link 3 when its read starts       1 + 1,770 / 2,405 = 1.74
+   Pages charged at that moment                    16 + 12 = 28 of 32
+   ==============================================  =========================================
+
+The rate is sustained while 1.74 lines fit in 32 pages, which is lines of up to 18 pages (about
+4.6 KB). Longer lines still pass, but link 3 then waits for credits in every line period and the rate
+is no longer sustained. Packets over 8,192 bytes are dropped at the header, and a single packet
+never needs more than the quota.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+``clk_core`` (115 MHz) comes from the link PHY macro, and ``clk_ring`` (25 MHz) is asynchronous to it.
+No clock is divided or generated inside the block. All units run on ``clk_core`` except the ring node,
+which runs on ``clk_ring``. In mode ``shift`` both clocks run at 40 ns.
+
+5.2 Register handshake
+----------------------
+
+The ring node and the register file exchange a four-phase level handshake. The node places the
+address, the write flag and the write data in registers without reset and raises its request. The
+register file sees the request through ``sync_2ff``, performs the access, places the read data and the
+error flag in registers without reset and raises its acknowledge. The node sees the acknowledge through
+``sync_2ff``, takes the read data and the error flag, and drops its request. The register file then
+drops the acknowledge, and the node waits until it sees it low. Table 7 lists the signals that cross.
+
+.. table:: Table 7. Clock crossings
+
+   ================================  ===============  ========================================
+   Signal                            Direction        Crossing
+   ================================  ===============  ========================================
+   request                           ring to core     ``sync_2ff``
+   acknowledge                       core to ring     ``sync_2ff``
+   core ready flag                   core to ring     ``sync_2ff``
+   interrupt level                   core to ring     ``sync_2ff``
+   address, write flag, write data   ring to core     held while the request is high
+   read data, error flag             core to ring     held while the acknowledge is high
+   ================================  ===============  ========================================
+
+Three rules keep the handshake sound across a reset of either domain:
+
+* The core ready flag is cleared by the core reset and set only after the register file has seen the
+  request low through its synchronizer. The synchronizer's reset value must count as a high request
+  (for example by synchronizing the inverted request), so that a short core reset during an access is
+  never taken for the end of that access. The register file executes a request only while the flag is
+  set.
+* The ring node checks the synchronized ready flag as it takes the header word of a request for this
+  node, and again while it waits for the acknowledge. If the flag is low at the header, the response
+  has its error bit set and the request line is never raised. If it falls while the node waits, the
+  node drops the request and answers with an error.
+* The node raises its request only while it sees the acknowledge low. After its own reset it keeps
+  ``ring_in_ready`` low until its synchronizers have sampled for two cycles, so that it never acts on
+  their reset values.
+
+Because the ready flag stays low until the core has seen the request low, the node sees a core reset of
+any length that meets an access, and the access ends with an error instead of being replayed. The check
+at the header word makes an access in the first ring cycle after a core reset of three ring cycles or
+more fail every time, because the synchronized flag cannot have risen by then.
+
+5.3 Resets
+----------
+
+Each reset asserts asynchronously and is released through its own ``reset_sync`` (two flops) in its own
+domain, ``u_core_reset`` for ``clk_core`` and ``u_ring_reset`` for ``clk_ring``. With ``test_mode`` at 1
+the raw pin resets the domain. The core reset clears the buffer state, the queues, the return
+counters, the register file and the remap tables. The registers that hold the handshake's address and
+data have no reset. The ring reset clears the ring node. What each reset alone does at the ports is
+given in the interface specification, section 9.
+
+6 Test
+======
+
+The block has full scan and clock gating, and two modes, given in Table 8.
+
+.. table:: Table 8. Modes
+
+   =========  ===========  =============  ==============================================
+   Mode       ``scan_en``  ``test_mode``  Clocks
+   =========  ===========  =============  ==============================================
+   ``func``   0            0              ``clk_core`` 8.695 ns, ``clk_ring`` 40 ns
+   ``shift``  1            1              both 40 ns (25 MHz)
+   =========  ===========  =============  ==============================================
+
+The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. The layout flow swaps the flip-flops for
+scan flip-flops after the floorplan and, after a first global placement, stitches them by location into
+eight chains. Seven chains hold the ``clk_core`` flip-flops and are balanced in length, and the eighth
+holds the ``clk_ring`` flip-flops, and no chain crosses between clocks. No chain ends on the first
+stage of a synchronizer. ``test_mode`` bypasses both reset synchronizers, and the reset pins then reach
+the flip-flops directly. ``scan_en`` drives the ``test_enable`` input of all clock gates, which
+holds the gates open during shift, and it gets its own buffer tree. With ``scan_en`` at 0 the stitched
+netlist is equivalent to the RTL.
+
+7 Power grid
+============
+
+The grid uses Metal1 rails along the standard-cell rows, Metal5 horizontal straps and TopMetal1
+vertical straps. The TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the chip,
+whose TopMetal2 straps feed the block where they cross it. The TopMetal1 straps are 4 um wide, in
+VDD and VSS pairs at a pitch of one eighth of the spine's width (about 80 um), placed so that each
+channel mouth falls midway between two pairs. They feed the Metal1 rails through via stacks. Over the
+standard cells, 2 um Metal5 straps lie on the rails every ten rail pitches and skip the rows of the
+channels, whose wires leave through the mouths on Metal3 and Metal5. Over each SRAM macro, 2 um Metal5
+straps at a 20 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``,
+with ``VDDARRAY!`` tied to VDD) and connect up to the TopMetal1 straps.
+
+Static IR drop must stay within 3% per rail, 32 mV at 1.08 V, measured from the points where the chip's
+TopMetal2 straps cross the block. The chip's grid above those points adds its own drop, and the block
+keeps well inside its limit to leave room for it. Table 9 gives the estimate. A rail or strap of
+width w, fed at both ends a span L apart and collecting current density J from a band b wide, drops
+at most J x b x rho x L^2 / (8 x w) at its middle, where rho is the sheet resistance. The workload
+run's activity replaces the power estimate at sign-off.
+
+.. table:: Table 9. Static IR drop estimate (each rail)
+
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Figure                                               | Value                                                  |
+   +======================================================+========================================================+
+   | Limit                                                | 3% of 1.08 V = 32 mV on each rail                      |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Bank power (the IHP SG13G2 SRAM macro datasheet,     | 8 x 71.4 uW/MHz x 34.5 MHz = 19.7 mW                   |
+   | section Power Characteristics, slow corner)          |                                                        |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Logic and clock tree power                           | about 20 mW (estimate)                                 |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Current                                              | 40 mW / 1.08 V = 37 mA, of which 18.5 mA in the logic  |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Logic current density                                | 18.5 mA / 1.67 mm2 = 11 mA/mm2                         |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Metal1 rail (0.44 um, 0.135 ohm/sq, 7.56 um of rows) | 0.02 mV                                                |
+   | between TopMetal1 straps 80 um apart                 |                                                        |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | TopMetal1 strap (4 um, 0.021 ohm/sq, 80 um of core)  | 0.3 mV                                                 |
+   | between chip straps 700 um apart                     |                                                        |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Via stacks, Metal5 straps and macro pins             | under 1 mV (estimate)                                  |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Total                                                | under 2 mV, under 6% of the limit                      |
+   +------------------------------------------------------+--------------------------------------------------------+
+
+IR drop therefore does not set the grid. The strap pitches are set so that all SRAM supply pins are
+reached, the channel mouths stay clear, and enough Metal5 tracks stay free for the crossbars. The
+integration notes state the feed that the block assumes: chip TopMetal2 straps for VDD and for VSS
+crossing the block at most 700 um apart.
+
+8 Floorplan
+===========
+
+8.1 Outlines
+------------
+
+The block is a rectangle of about 1.6:1 with its long side on the south edge, facing the PHY row.
+Starting utilization is the standard-cell area of the netlist as it enters global placement, with scan
+flip-flops in and synthesis buffers removed but no tree or repair buffers, divided by the core area
+less the macro area. Table 10 derives both outlines from the macro area and the estimated cell area.
+Both outlines and the strip depth are derived again, with the same formula, from the measured cell
+area when the RTL is frozen.
+
+.. table:: Table 10. Outline derivation
+
+   ==============================  ===========================  ===========================
+   Figure                          Base                         Strip
+   ==============================  ===========================  ===========================
+   Macro area                      8 x 784.48 x 191.34 +        same
+                                   2 x 702.83 x 136.97
+                                   = 1.393 mm2
+   Cell area (estimate)            0.80 mm2                     0.80 mm2
+   Starting utilization            48%                          55%
+   Core area                       1.393 + 0.80 / 0.48          1.393 + 0.80 / 0.55
+                                   = 3.060 mm2                  = 2.848 mm2
+   Core width                      sqrt(3.060 x 1.6) = 2213 um  2213 um
+   Core height                     1383 um                      1287 um
+   ==============================  ===========================  ===========================
+
+The strip is 1383 - 1287 = 96 um deep. The die adds the same core margin on all four sides in both
+revisions, so the south-west corner and the south, west and east edges stay in place.
+
+8.2 Macros
+----------
+
+The eight banks form two columns flush with the west and east core edges, each 784.48 um wide, which
+leaves a spine of 2213 - 2 x 784.48 = 644 um between them for both crossbars. Each column holds two
+facing pairs. In a pair the upper bank is placed R0, with its pins down, and the lower one MX, with its
+pins up, so both face a channel of about 90 um that holds their bank ports and is entered only from
+the spine. The pairs stand back to back. Under each column a descriptor SRAM is placed R0, with its pins
+facing the bottom band, and serves the scheduler on its side (queue A on the west, queue B on the east).
+
+The macro stack is 4 x 191.34 + 2 x 90 + 136.97 = 1,082 um, about 1,100 um with the halos. It stands
+at the same height above the south edge in both revisions. The bottom band is therefore about
+1287 - 1100 = 190 um deep in both, and the base keeps a reserve of the strip's depth at its north edge. No straps and
+no hold buffers are placed in the channel mouths.
+
+8.3 Bottom band and spine
+-------------------------
+
+The bottom band holds the ingress units of links 0 and 1 under the west column, the port-side logic of
+both schedulers (prefetch FIFOs, header regeneration, lane distribution, pacers and port registers) in
+the middle, and the ingress units of links 2 and 3 under the east column. The rest of the schedulers,
+the buffer manager, the bank arbiter, the register file and the ring node stand in the spine.
+
+::
+
+   north: ring pins and ring_irq at the centre (96 um reserve in the base)
+   +--------------+------------------+--------------+
+   | bank 0  R0   |  ring node       | bank 4  R0   |
+   | channel 0    |  register file   | channel 2    |
+   | bank 1  MX   |  buffer manager  | bank 5  MX   |
+   | bank 2  R0   |  bank arbiter    | bank 6  R0   |
+   | channel 1    |  crossbars       | channel 3    |
+   | bank 3  MX   |  schedulers      | bank 7  MX   |
+   | desc queue A |                  | desc queue B |
+   | ingress 0, 1 | port registers   | ingress 2, 3 |
+   +--------------+------------------+--------------+
+   south: link0 link1 port_a port_b link2 link3 (west to east)
+   west, within the band: clocks, resets, scan
+
+8.4 Pins
+--------
+
+The pin script places each group as in Table 11, and the same script serves both revisions. Pins on
+the south and north edges use the vertical routing layers, and pins on the west edge the horizontal
+ones. Signal routing stays on Metal1 to Metal5.
+
+.. table:: Table 11. Pin groups
+
+   ==============================  =====  ==========================================  ====
+   Group                           Edge   Placement                                   Pins
+   ==============================  =====  ==========================================  ====
+   ``link0_``                      south  first from the west, under ingress 0        36
+   ``link1_``                      south  under ingress 1                             36
+   ``port_a_``                     south  middle, west half                           76
+   ``port_b_``                     south  middle, east half                           76
+   ``link2_``                      south  under ingress 2                             36
+   ``link3_``                      south  last, under ingress 3                       36
+   clocks, resets, scan, test      west   fixed coordinates within the band's height  22
+   ``ring_`` and ``ring_irq``      north  centred                                     37
+   ==============================  =====  ==========================================  ====
+
+The six wide groups hold 296 pins on the 2,213 um south edge. The west pins have fixed coordinates
+rather than a rule tied to the edge's length, so they do not move when the die gets shorter.
+
+8.5 Strip revision
+------------------
+
+The functional-safety controller to the north grows in the next stepping. After base sign-off, the
+strip revision gives it a full-width strip of 96 um off the north edge, which brings starting utilization to 55% with the
+same cells. The RTL and the synthesized netlist stay as they are, and the scan chain order is kept so
+that the test patterns stay valid. The macros may move but need not, because the stack already stands
+clear of the reserve. The south, west and east pins keep their coordinates and layers, and the north
+pins keep their order on the new edge.
+
+The strip's sign-off configuration has a frozen table against the base layout (ports, logic and pin
+order), its own die-area goal, and a comparison of the pins on the three fixed edges. The revision is
+accepted when both revisions sign off at the same limits and the pin coordinates on the south, west
+and east edges match the base exactly.
+
+9 Timing budget
+===============
+
+Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with
+extracted parasitics and 5% OCV. Table 12 gives the budgets.
+
+.. table:: Table 12. Timing budget
+
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Path or item                         | Budget         | Derivation                                                 |
+   +======================================+================+============================================================+
+   | clk_core period                      | 8.695 ns       | 115 MHz, with an uncertainty of 0.26 ns for setup and 0.05 |
+   |                                      |                | ns for hold                                                |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Link and ready inputs to the first   | 4.5 ns         | 8.695 - 3.9 - 0.26                                         |
+   | register                             |                |                                                            |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Port outputs from the last register  | 4.1 ns         | 8.695 - 4.3 - 0.26                                         |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | linkN_ready and linkN_credit from    | 4.9 ns         | 8.695 - 3.5 - 0.26                                         |
+   | the last register                    |                |                                                            |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Ring ports                           | 23.7 ns        | 40 - 16 - 0.26                                             |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Bank read to the bank read data      | 1.6 ns         | 8.695 - 0.26 - 6.48 x 1.05 (access at the slow corner with |
+   | register                             |                | OCV), about 1.3 ns after setup and skew, so the register   |
+   |                                      |                | sits at the bank pins with no logic before it              |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Descriptor queue read                | 2.8 ns         | 8.695 - 0.26 - 5.39 x 1.05                                 |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Grant register to SRAM pins          | one cycle      | address, enables and write data cross the spine and the    |
+   |                                      |                | channel, up to about 1.5 mm                                |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Hold at SRAM inputs                  | 0.85 to 1.2 ns | address to data at the slow corner, met by delay at the    |
+   |                                      |                | grant register outputs in the spine, never in the channel  |
+   |                                      |                | mouths. The SRAMs are not clocked early, which would add   |
+   |                                      |                | to it.                                                     |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Placed slack before routing          | 0.43 ns        | within 5% of the period at the slow corner, with scan,     |
+   |                                      |                | clock gates, OCV and uncertainty                           |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Mode shift                           | 40 ns          | both clocks, with 16 ns of external delay on every port    |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+
+The constraints carry only these exceptions, each for the reason given:
+
+* Paths between ``clk_core`` and ``clk_ring`` get a maximum delay of one ``clk_core`` period, without
+  clock latency, and no hold check. The clocks are asynchronous, and every signal that crosses goes
+  through ``sync_2ff`` or is one of the held buses of Table 7. The held buses are stable from before
+  the request or acknowledge rises until after it has passed two synchronizer flops, and the bound
+  keeps them settled before the synchronized signal is seen.
+* Paths from ``rst_core_n`` and ``rst_ring_n`` get a maximum delay of one period in place of a
+  budget, and no hold check, because both assert asynchronously and are released through their
+  synchronizers. The synchronized resets are timed as recovery and removal.
+* Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` holds both at 1.
+
+10 Verification plan
+====================
+
+10.1 Reference model and testbench
+----------------------------------
+
+A SystemVerilog reference model of the block comes before the RTL. Written from this specification
+and the interface specification, it predicts the stream on each port, the credits on each link, the
+counters and the interrupt bits. The self-checking top-level testbench is written from the same
+documents, independently of the RTL. It drives the links as decoders that keep their own credit
+count, drives the ring as the ring master, takes the ports as receivers with a ready pattern of its
+own, and compares everything against the model. Assertions in the testbench check the handshake rules,
+that no port accepts a transfer in reset, and the credit rules of the interface specification,
+section 5.
+
+The testbench has twelve runs, selected by ``+test=NAME``. Each ends with the line ``BENCH PASS`` or
+``BENCH FAIL``, has a watchdog, and all twelve together run in under 40 seconds. The workload run
+prints ``FIGURE link_words_per_kcycle``, ``FIGURE port_a_words_per_kcycle`` and
+``FIGURE port_b_words_per_kcycle``. Each counts 64-bit words per 1,000 cycles over a window of eight
+whole line periods after two periods of warm-up, rounded to the nearest integer: beats accepted on all
+links divided by two, and beats transferred on each port at four lanes. Each must reach 800. The same
+run gives the activity for the power analysis.
+
+10.2 Page ownership models
+--------------------------
+
+The page ownership protocol (allocate, write once, one or two readers, release on the last, discard,
+credits) is model-checked with the Rumur model checker before the buffer manager's RTL is written.
+``make model`` runs both models outside CI. Each must finish within five minutes, and a model that runs
+longer is cut down, with what it leaves out stated here.
+
+The message model has two links, two ports, 4 pages and a quota of 2 pages a link. Each link sends
+packets of one or two pages, with 0, 1 or 2 readers, that end stored, dropped at the header or
+discarded after writing. The messages are the credit pulse, the page request and grant, the page use,
+the descriptor, the release, the discard and the charge return, and a port may flush. A message that a
+state does not expect is an error. The model checks ownership (a page is free or owned by one
+packet, and its count equals its readers still to release), data (a port reads only pages of its own
+descriptor, after they were written), order (each port takes the packets of a link in arrival order),
+conservation of pages and of credits on each link, and the absence of deadlock, with the idle state
+(all pages free, all counts at the quota) reachable from any state.
+
+The pipeline model steps the allocator and the release path one clock at a time, with all their tables
+(bitmap, reader counts, page links, held counts and return counters), 4 pages, two requesting links,
+both release ports and the discard walker. It has only the stalls and bypasses that this specification
+states: one grant every two cycles, the grant's clear and the releases' sets in one update, and no
+bypass from a release to a search in the same cycle. Releases may come in any cycle for any page in
+use, including both ports on one page in one cycle and a release in the cycle of a grant, and requests
+come in consecutive cycles. It checks that no page is granted twice before it is freed, that the
+bitmap, the counts and the held counts agree, that pages and credits are conserved, and that no state
+deadlocks.
+
+Both models leave out the data values, the bank arbiter, the descriptor queue depth beyond two entries
+a link, the charge cap, the ring and the resets. Their sizes are the smallest at which all the requests
+above can collide. The decisions that the models need are the rules of sections 3.2 to 3.4: a page
+released by both ports in one cycle is freed once with one credit, a freed page can be granted from
+the next search, pages freed by the discard walker return no credit, and a return counter takes up to
+three increments a cycle. Each counterexample that the models find becomes a case in the run of
+Table 13 that covers its unit, and the rule it exposes is added to this section.
+
+10.3 Test plan
+--------------
+
+Table 13 gives the twelve runs of the testbench.
+
+.. table:: Table 13. Testbench runs
+
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | Run              | Drives                                         | Checks                                         |
+   +==================+================================================+================================================+
+   | +test=workload   | All four links line-synchronized with          | Both streams against the model, the three      |
+   |                  | 3,840-byte lines (DT 0x1E) at one word per     | figures at 800 or more, credits back to the    |
+   |                  | five cycles, both ports at four 1.5 Gb/s lanes | quota at the end.                              |
+   |                  | with ready high, registers at reset values.    |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=lanes      | Each lane mode on each port, packets of every  | Byte placement and strobes, start and end, the |
+   |                  | length modulo 8, pacing increments from 1 to   | pacing bound, a lane change applied at the     |
+   |                  | 65535, random port_X_ready, lane changes       | next packet.                                   |
+   |                  | between packets.                               |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=remap      | Writes of every field of every entry while     | Each packet sent as its header found the       |
+   |                  | packets of that entry are stored and being     | table, refused substitutions keeping their DT  |
+   |                  | received, VC changes, substitutions within a   | and counted in PORT_X_REMAP_ERRORS and IRQ     |
+   |                  | class and across classes, one port disabled.   | bits 12 and 13.                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=errors     | Single-bit errors in each of the 24 data and 6 | Outcomes as in the packet outcome table of the |
+   |                  | ECC bits, uncorrectable two-bit errors on      | interface specification, link counters,        |
+   |                  | short and long packets, early last, overrun, a | IRQ_STATUS, IRQ_ENABLE and ring_irq, ready     |
+   |                  | missed end, WC above 8,186, both ports         | high at the charge cap, credits back to the    |
+   |                  | disabled.                                      | quota.                                         |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=short      | Frame and line starts and ends with non-zero   | One page and one word each, field unchanged,   |
+   |                  | 16-bit fields, between long packets and back   | 4-byte output with a new ECC, order kept.      |
+   |                  | to back, on all links.                         |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=credits    | Credit exhaustion by a stopped port and its    | Decoder count never negative, the charge rule, |
+   |                  | release, split VCs so that pages of one link   | one return for each freed page, QUOTA pulses   |
+   |                  | with one reader each are freed in one cycle,   | after reset with none before cycle 18, count   |
+   |                  | core resets for the initial quota.             | back to QUOTA when idle.                       |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=conflicts  | Packets ending in the same cycle on all four   | No descriptor lost, order within each link,    |
+   |                  | links, reads and writes on one bank, both      | the shared page freed once with one credit.    |
+   |                  | ports reading one bank, both ports in step so  |                                                |
+   |                  | that they release one page in one cycle.       |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=core_reset | Core reset alone, held for three ring cycles   | Ports silent in reset, reset values, error     |
+   |                  | or more, in mid-traffic with one link at zero  | responses as specified, the quota sent again,  |
+   |                  | credits and one at half, register accesses     | traffic resumed and matching the model.        |
+   |                  | during the reset and in the first ring cycle   |                                                |
+   |                  | after it, a core reset shorter than a ring     |                                                |
+   |                  | cycle during an access.                        |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=ring_reset | Ring reset alone in mid-traffic, after one     | Traffic unaffected, ring_in_ready and          |
+   |                  | access, after two accesses and during a write, | ring_out_valid low in reset, only the access   |
+   |                  | and an access in the first ring cycle after    | in flight lost, no access replayed, the next   |
+   |                  | it.                                            | access executed.                               |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=ring       | Every register read and written, unmapped      | Reset values and access types, frames          |
+   |                  | addresses, writes to ID, frames for other      | forwarded unchanged and whole, responses ahead |
+   |                  | nodes and responses forwarded, ring_out_ready  | of forwarded frames, the write winning over a  |
+   |                  | held low, gaps on ring_in, counters written    | count, set winning over a clear, ring_irq.     |
+   |                  | while they count, IRQ bits cleared while       |                                                |
+   |                  | events arrive.                                 |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=flush      | One port stalled mid-packet with port_X_ready  | Valid dropped before the write's response, the |
+   |                  | low and flushed while the other port runs,     | other port unaffected, every page and credit   |
+   |                  | packets arriving during the flush, the flush   | back, packets after the clear sent whole.      |
+   |                  | cleared.                                       |                                                |
+   +------------------+------------------------------------------------+------------------------------------------------+
+   | +test=alloc      | Four links crossing a page boundary in the     | No page granted twice (RTL assertion), data    |
+   |                  | same cycle, long runs of grants, every page in | intact across reuse, no link starved, credits  |
+   |                  | use and reused, links held at their quota.     | conserved.                                     |
+   +------------------+------------------------------------------------+------------------------------------------------+
+
+10.4 Other checks
+-----------------
+
+CI runs the sign-off command's lock, design and testbench checks, the flow through global placement
+(which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), an equivalence check of that netlist against the RTL, the sign-off command's early
+checks on the placed design, and the floorplan check (``scripts/check_floorplan.tcl``). The floorplan
+check holds the placed design to the floorplan and scan targets: starting utilization, keep-outs, pin
+sides, macro orientation, scan chains and routing layers. ``make signoff`` rebuilds both revisions from
+a clean checkout and runs the full sign-off, which checks the testbench on the RTL and the netlists,
+coverage and mutants, equivalence, clock-domain crossings, timing in both modes at both corners, the
+electrical rules, the power grid and IR drop, DRC and LVS. Short scripts of the project add a scan shift
+simulation through every chain of the stitched netlist and a four-state simulation in which no control
+output is unknown after reset. The block is flat and needs no timing across levels of a hierarchy.
