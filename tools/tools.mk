@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands and options for the make flow
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Programs
+# ============================================================================
+SYNTH_EXE  ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE  ?= eqcheck
+SIM_EXE    ?= poppy
+
+TOOLS_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The script reads its inputs from the environment. The constraints source
+# the sign-off helper, which the synthesis reader may only take from its own
+# folder.
+SYNTH_THREADS ?= 4
+SYNTH_RUN = DESIGN_NAME=$(DESIGN) RTL_FILE_LIST=$(RTL_FILE_LIST) FUNC_SDC=$(FUNC_SDC) \
+            SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+            $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# ============================================================================
+# Layout
+# ============================================================================
+# The flow runs its stages in the layout tool, which takes OpenROAD's
+# commands. Its databases are its own, so other tools get DEF.
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The reference holds the RTL as word-level cells, the candidate is the last
+# netlist of the layout flow. Scan is checked with scan_en held low and the
+# scan outputs taken off both sides. With two clocks the pulse rule can't be
+# kept, so it is off. The checker refuses paths through a link and inputs in
+# its working folder, so it runs in the real folder with its inputs below it.
+EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+EQUIV_REFERENCE = cd $(FLOW_ROOT) && $(SYNTH_EXE) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
+                  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt \
+                  -o $(EQUIV_DIR)/in/reference.v -f $(RTL_FILE_LIST)
+
+EQUIV_CANDIDATE = perl -0pe 's/,\s*scan_out\s*\)/)/; s/\(\s*scan_out\s*,/(/; s/^(\s*)output(\s*\[7:0\]\s*scan_out;)/$$1wire$$2/m' \
+                  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/candidate.v
+
+EQUIV_JOB = printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+    "  - ['in/candidate.v', 'in/reference.v.boxes']" \
+    "verilog_design1_top: '$(DESIGN)'" \
+    "verilog_design2_top: '$(DESIGN)'" \
+    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: dont_care" \
+    "coarse_cells: true" \
+    "clock: ['clk_core', 'clk_ring']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/stages']" \
+    "threads: 4" \
+    "budget_wall_s: 1800" \
+    "report_json: 'report.json'" \
+    "log_file: 'equivalence.log'" > $(EQUIV_DIR)/job.yaml
+
+space := $(subst ,, )
+comma := ,
+
+EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+            status=$$?; grep "Verdict" run.log; exit $$status
