@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Layout flow settings for cassowary_agg
+# ----------------------------------------------------------------------------
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ============================================================================
+# Design and revision
+# ============================================================================
+export DESIGN_NAME   = cassowary_agg
+export PLATFORM      = ihp-sg13g2
+export FLOW_VARIANT ?= base
+export WORK_HOME    ?= $(PROJECT_DIR)/build/$(FLOW_VARIANT)
+export NUM_CORES     = 4
+
+# ============================================================================
+# Libraries
+# ============================================================================
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK_SRAM  = RM_IHPSG13_1P_512x64_c2_bm_bist
+QUEUE_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(BANK_SRAM).lef \
+                              $(SRAM_DIR)/lef/$(QUEUE_SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(QUEUE_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(QUEUE_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib \
+                              $(SRAM_DIR)/lib/$(QUEUE_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(BANK_SRAM).gds \
+                              $(SRAM_DIR)/gds/$(QUEUE_SRAM).gds
+export CORNERS              = slow fast
+
+# ============================================================================
+# Netlist and constraints
+# ============================================================================
+# Every revision places the base revision's netlist.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/base/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export FLOW_SDC            = $(SDC_FILE)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The core height of each revision gives its starting utilization: the cell
+# area of the netlist entering global placement (scan flops in, synthesis
+# buffers out) over the core area less the macros. Both heights come from the
+# measured cell area, and the strip revision gives up the difference at the
+# north edge.
+FLOORPLAN_CORE_HEIGHT_base  = 1504.44
+FLOORPLAN_CORE_HEIGHT_strip = 1394.82
+FLOORPLAN_UTILIZATION_base  = 48
+FLOORPLAN_UTILIZATION_strip = 55
+
+export FLOORPLAN_CORE_HEIGHT     = $(FLOORPLAN_CORE_HEIGHT_$(FLOW_VARIANT))
+export FLOORPLAN_UTILIZATION     = $(FLOORPLAN_UTILIZATION_$(FLOW_VARIANT))
+export FLOORPLAN_SPINE_WIDTH     = 644
+export FLOORPLAN_MARGIN          = 10.08 11.34
+export FLOORPLAN_BAND_HEIGHT     = 190
+export FLOORPLAN_CHANNEL_HEIGHT  = 90
+export FLOORPLAN_MACRO_GAP       = 7.56
+export FLOORPLAN_MACRO_HALO      = 2.0
+export FLOORPLAN_CHANNEL_DENSITY = 30
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export REMOVE_ABC_BUFFERS   = 1
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_insert.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = $(FLOORPLAN_MACRO_HALO) $(FLOORPLAN_MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/write_def.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# The strip revision keeps the scan chains of the base.
+SCAN_CHAIN_ORDER_strip  = $(PROJECT_DIR)/build/base/results/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.txt
+export SCAN_CHAIN_ORDER = $(SCAN_CHAIN_ORDER_$(FLOW_VARIANT))
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+# The library limits fanout to 8, clock nets included.
+export CTS_CLUSTER_SIZE  = 8
+# The SRAM inputs ask for long hold times at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+# Decap cells break the Metal1 spacing rule next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
