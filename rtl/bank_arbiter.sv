@@ -255,22 +255,21 @@ module bank_arbiter (
   logic        read_clock [8];
   logic [63:0] bank_data  [8];
 
+  // The data registers have no reset. They sit in the channels beside the
+  // banks, and a reset net into all eight channels missed its recovery time.
+  // Their words are used only under read_valid_3, which is reset.
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    // Open during reset, so a simulation that starts in reset still loads the reset values.
     clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (capture_enable[k] || !rst_n),
+      .enable      (capture_enable[k]),
       .test_enable (test_enable),
       .gated_clk   (read_clock[k])
     );
 
     logic [63:0] read_data;
 
-    always_ff @(posedge read_clock[k] or negedge rst_n) begin
-      if (!rst_n)
-        read_data <= '0;
-      else
-        read_data <= bank_rdata[64*k +: 64];
+    always_ff @(posedge read_clock[k]) begin
+      read_data <= bank_rdata[64*k +: 64];
     end
 
     assign bank_data[k] = read_data;

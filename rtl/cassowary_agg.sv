@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module cassowary_agg #(
-  parameter int         PAGES   = 128,
+  parameter int         PAGES   = 64,
   parameter logic [2:0] NODE_ID = 3'd1
 ) (
   input  logic        clk_core,
