@@ -50,8 +50,8 @@ export FLOW_SDC            = $(SDC_FILE)
 # buffers out) over the core area less the macros. Both heights come from the
 # measured cell area, and the strip revision gives up the difference at the
 # north edge.
-FLOORPLAN_CORE_HEIGHT_base  = 1504.44
-FLOORPLAN_CORE_HEIGHT_strip = 1394.82
+FLOORPLAN_CORE_HEIGHT_base  = 1391.04
+FLOORPLAN_CORE_HEIGHT_strip = 1292.76
 FLOORPLAN_UTILIZATION_base  = 48
 FLOORPLAN_UTILIZATION_strip = 55
 
@@ -59,9 +59,9 @@ export FLOORPLAN_CORE_HEIGHT     = $(FLOORPLAN_CORE_HEIGHT_$(FLOW_VARIANT))
 export FLOORPLAN_UTILIZATION     = $(FLOORPLAN_UTILIZATION_$(FLOW_VARIANT))
 export FLOORPLAN_SPINE_WIDTH     = 644
 export FLOORPLAN_MARGIN          = 10.08 11.34
-export FLOORPLAN_BAND_HEIGHT     = 190
+export FLOORPLAN_BAND_HEIGHT     = 188
 export FLOORPLAN_CHANNEL_HEIGHT  = 90
-export FLOORPLAN_MACRO_GAP       = 7.56
+export FLOORPLAN_MACRO_GAP       = 4.0
 export FLOORPLAN_MACRO_HALO      = 2.0
 export FLOORPLAN_CHANNEL_DENSITY = 30
 
