@@ -60,6 +60,7 @@ module lane_distributor (
   // --------------------------------------------------------------------------
 
   logic [1:0]  mode;
+  logic [1:0]  mode_held;
   logic        one_lane;
   logic        two_lanes;
   logic        four_lanes;
@@ -78,6 +79,8 @@ module lane_distributor (
   logic        word_end;
   logic        skid_valid;
 
+  // A packet takes the lane mode that is set at its first beat, and keeps it.
+  assign mode       = packet_open ? mode_held : lanes;
   assign one_lane   = (mode == 2'd0);
   assign two_lanes  = (mode == 2'd1);
   assign four_lanes = mode[1];
@@ -119,11 +122,17 @@ module lane_distributor (
   assign word_pop    = beat_push & word_end;
   assign packet_done = beat_push & last_beat;
 
-  // The lane mode is taken between packets only, because a change inside a
-  // packet would move the beat boundaries off the stored word.
+  // The lane mode is held inside a packet, because a change there would move
+  // the beat boundaries off the stored word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mode_held <= 2'd2;
+    else if (!packet_open)
+      mode_held <= lanes;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode           <= 2'd2;
       packet_open    <= 1'b0;
       first_word     <= 1'b1;
       offset         <= '0;
@@ -143,8 +152,6 @@ module lane_distributor (
         offset         <= offset + step[2:0];
         remaining_held <= remaining - {10'd0, step};
       end
-    end else if (!packet_open) begin
-      mode <= lanes;
     end
   end
 
