@@ -12,9 +12,10 @@ case, and the plan was then fixed. Findings R1 to R14 come from that review. A s
 fixed plan found six more cases, S1 to S6, which were held for the plan and fixed in it.
 
 Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
-by their plusargs. R10 to R14 are physical or timing findings. They are covered by the layout runs of
-both revisions, the floorplan check (``scripts/check_floorplan.tcl``) and the hold slack at sign-off,
-not by the testbench.
+by their plusargs. R10 to R14 are physical or timing findings. They are covered by the placed and
+routed runs of both revisions recorded in ``runs/``, by the floorplan check
+(``scripts/check_floorplan.tcl``) on every placed design and by the hold slack at sign-off, not by the
+testbench.
 
 .. table:: Table 1. Findings
 
@@ -28,7 +29,8 @@ not by the testbench.
    |      | requesting in consecutive cycles   |          |                                    | twice                        |
    |      | at a page boundary got the same    |          |                                    |                              |
    |      | page. With four links in phase     |          |                                    |                              |
-   |      | this recurs every 160 cycles.      |          |                                    |                              |
+   |      | this recurs every 320 cycles, at   |          |                                    |                              |
+   |      | every page boundary.               |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | R2   | Lost descriptor. A descriptor      | serious  | A round-robin enqueue arbiter at   | +test=conflicts              |
    |      | queue has one write port. When two |          | each scheduler, with a holding     |                              |
@@ -56,12 +58,12 @@ not by the testbench.
    |      | link served holds about 1.74       |          | their charge returned. The         |                              |
    |      | lines, so lines above about 4.6 KB |          | sustained rate is stated for       |                              |
    |      | stall the link and a packet above  |          | 3,840-byte lines, which need about |                              |
-   |      | 8 KiB deadlocks it.                |          | 28 of the 32 pages.                |                              |
+   |      | 8 KiB deadlocks it.                |          | 14 of the 16 pages.                |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | R6   | Credits of dropped packets. A      | serious  | Every accepted packet returns its  | +test=errors (two-bit header |
    |      | packet dropped at its header took  |          | charge exactly once, with the      | error on a long packet, both |
    |      | no page, so its charge never came  |          | charge defined from its beats.     | ports disabled, count back   |
-   |      | back, and three bad headers        |          |                                    | to 32)                       |
+   |      | back, and three bad headers        |          |                                    | to 16)                       |
    |      | stopped a link. A packet with no   |          |                                    |                              |
    |      | port enabled leaked in the same    |          |                                    |                              |
    |      | way.                               |          |                                    |                              |
@@ -86,36 +88,43 @@ not by the testbench.
    |      | leaked pages and a remapped VC     |          |                                    |                              |
    |      | split a frame.                     |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | R10  | Strip against the bottom band. The | serious  | The stack stands at the same       | placement of both revisions, |
-   |      | macro stack is about 1,100 um, so  |          | height in both revisions, the base | band density in              |
-   |      | taking the strip from the north    |          | keeps the reserve at its north     | scripts/check_floorplan.tcl  |
-   |      | left a bottom band of about 190 um |          | edge, and most scheduler logic     |                              |
-   |      | instead of the 280 um planned.     |          | stands in the spine.               |                              |
+   | R10  | Strip against the bottom band. The | serious  | The stack stands at the same       | scripts/check_floorplan.tcl  |
+   |      | macro stack is about 1,100 um, so  |          | height in both revisions, from the | (band height and equal       |
+   |      | taking the strip from the north    |          | 189.0 um band to 1,287.5 um above  | columns), placed and routed  |
+   |      | left a bottom band of about 190 um |          | the core's south edge. The base    | runs of both revisions in    |
+   |      | instead of the 280 um planned.     |          | keeps about 103 um of reserve at   | runs/                        |
+   |      |                                    |          | its north edge and the strip about |                              |
+   |      |                                    |          | 5 um, and most scheduler logic     |                              |
+   |      |                                    |          | stands in the spine.               |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | R11  | Channel mouths. Each two-bank      | serious  | Bit masks and BIST tied in the     | global route congestion and  |
+   | R11  | Channel mouths. Each two-bank      | serious  | Bit masks and BIST tied in the     | global-route congestion and  |
    |      | channel took about 286 wires       |          | wrapper, one shared write-data bus | overflow at the mouths in    |
-   |      | through one 90 um mouth on Metal3  |          | for each bank pair, no straps or   | the layout runs              |
-   |      | and Metal5, 67 to 76% of the raw   |          | hold buffers in the mouths. The    |                              |
-   |      | tracks, which is over capacity     |          | channel height is judged at global |                              |
-   |      | with the usual layer adjustments.  |          | route.                             |                              |
+   |      | through one 90 um mouth on Metal3  |          | for each bank pair, no straps or   | the routed runs in runs/, no |
+   |      | and Metal5, 67 to 76% of the raw   |          | hold buffers in the mouths. The    | straps at the mouths in      |
+   |      | tracks, which is over capacity     |          | channels are 92.16 um high on the  | scripts/check_floorplan.tcl  |
+   |      | with the usual layer adjustments.  |          | row grid, and their height is      |                              |
+   |      |                                    |          | judged at global route.            |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | R12  | Outline from the area before scan. | serious  | Starting utilization is measured   | scripts/check_floorplan.tcl  |
-   |      | Sizing at 48% before the scan swap |          | on the netlist entering global     | in CI                        |
-   |      | gave 53 to 57% after it, and the   |          | placement, with scan flip-flops in |                              |
-   |      | strip would have landed at 61 to   |          | and synthesis buffers removed, and |                              |
-   |      | 65%.                               |          | CI measures it the same way.       |                              |
+   | R12  | Outline from the area before scan. | serious  | Starting utilization is measured   | starting utilization in      |
+   |      | Sizing at 48% before the scan swap |          | on the netlist entering global     | scripts/check_floorplan.tcl, |
+   |      | gave 53 to 57% after it, and the   |          | placement, with scan flip-flops in | in CI and in the placed runs |
+   |      | strip would have landed at 61 to   |          | and synthesis buffers removed, and | of both revisions in runs/   |
+   |      | 65%.                               |          | CI measures it the same way. Both  |                              |
+   |      |                                    |          | core heights are derived from that |                              |
+   |      |                                    |          | area, 48.0% for the base and 55.2% |                              |
+   |      |                                    |          | for the strip.                     |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | R13  | SRAM input hold. Data input hold   | minor    | The SRAMs are not clocked early,   | hold slack at the fast and   |
-   |      | is 0.9 to 1.2 ns at the slow       |          | and hold delay is placed at the    | slow corners at sign-off     |
-   |      | corner rather than 0.85 ns, and    |          | grant register outputs in the      |                              |
-   |      | clocking the SRAMs early would add |          | spine.                             |                              |
-   |      | to it on all 600 inputs.           |          |                                    |                              |
+   | R13  | SRAM input hold. Data input hold   | minor    | The SRAMs are not clocked early,   | hold slack before detailed   |
+   |      | is 0.9 to 1.2 ns at the slow       |          | and hold delay is placed at the    | routing in the routed runs   |
+   |      | corner rather than 0.85 ns, and    |          | grant register outputs in the      | in runs/, sign-off hold      |
+   |      | clocking the SRAMs early would add |          | spine.                             | slack at the fast and slow   |
+   |      | to it on all 600 inputs.           |          |                                    | corners                      |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | R14  | West pins in the strip. A rule     | minor    | The west group has fixed           | three-edge pin comparison at |
-   |      | tied to the lower half of the west |          | coordinates within the band's      | the strip's sign-off, pin    |
-   |      | edge moved every west pin when the |          | height in both revisions.          | sides in                     |
-   |      | die got shorter, and pins facing   |          |                                    | scripts/check_floorplan.tcl  |
-   |      | the macros had only the core       |          |                                    |                              |
+   | R14  | West pins in the strip. A rule     | minor    | The west group has fixed           | pin sides and west pins      |
+   |      | tied to the lower half of the west |          | coordinates within the band's      | within the band in           |
+   |      | edge moved every west pin when the |          | height in both revisions.          | scripts/check_floorplan.tcl, |
+   |      | die got shorter, and pins facing   |          |                                    | three-edge pin comparison at |
+   |      | the macros had only the core       |          |                                    | the strip's sign-off         |
    |      | margin to reach the band.          |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | S1   | Runaway packet. A packet longer    | serious  | Held for the plan. The charge is   | +test=errors                 |

@@ -12,27 +12,27 @@ its remap table enables as a 64-bit stream spread over 1, 2 or 4 lanes of 16 bit
 16-bit register frames on its own clock.
 
 In this document a cycle is a ``clk_core`` cycle unless a ring cycle is named, and all counts of
-bits, bytes, beats, words and pages starts at 0.
+bits, bytes, beats, words and pages start at 0.
 
 1.1 Parameters
 --------------
 
-The block has two parameters, ``PAGES`` (128, and any power of two from 64 to 256 is accepted) and
+The block has two parameters, ``PAGES`` (64, and any power of two from 64 to 256 is accepted) and
 ``NODE_ID`` (3'd1, the ring node address). Table 1 gives the sizes derived from ``PAGES``. The buffer
 size, the largest packet and the link quota in bytes are the same at any ``PAGES``.
 
 .. table:: Table 1. Sizes derived from PAGES
 
-   ==================  ======================  ==============
-   Name                Definition              At PAGES = 128
-   ==================  ======================  ==============
-   ``PAGE_BITS``       log2(``PAGES``)         7
-   ``PAGE_BYTES``      32768 / ``PAGES``       256
-   ``PAGE_WORDS``      ``PAGE_BYTES`` / 8      32
-   ``ROWS_PER_PAGE``   ``PAGE_WORDS`` / 8      4
-   ``PAGE_BEATS``      ``PAGE_BYTES`` / 4      64
-   ``QUOTA``           ``PAGES`` / 4           32
-   ==================  ======================  ==============
+   ==================  ======================  =============
+   Name                Definition              At PAGES = 64
+   ==================  ======================  =============
+   ``PAGE_BITS``       log2(``PAGES``)         6
+   ``PAGE_BYTES``      32768 / ``PAGES``       512
+   ``PAGE_WORDS``      ``PAGE_BYTES`` / 8      64
+   ``ROWS_PER_PAGE``   ``PAGE_WORDS`` / 8      8
+   ``PAGE_BEATS``      ``PAGE_BYTES`` / 4      128
+   ``QUOTA``           ``PAGES`` / 4           16
+   ==================  ======================  =============
 
 2 Ports
 =======
@@ -207,10 +207,11 @@ dropped at its header is not checked for length.
    |                    |                            | freed.                                   |                          |
    +--------------------+----------------------------+------------------------------------------+--------------------------+
 
-A stored packet is written once, whole (the header as corrected, the payload, the footer and the
-padding), and each enabled port receives a descriptor for it after its last word has been written.
-The corrected-header count and its event apply to each packet whose header was corrected, whatever
-its outcome.
+A stored packet is written once, whole (the header as corrected, ECC[5:0] included, the payload, the
+footer and the padding), and each enabled port receives a descriptor for it after its last word has
+been written. The corrected-header count applies to each packet whose header was corrected, whatever
+its outcome. IRQ bit 8 + N is set only by drops at the header as oversize or with no port, and IRQ
+bit 4 + N only by packets that were written.
 
 4.4 Order
 ---------
@@ -227,27 +228,39 @@ times.
 5.1 Charge
 ----------
 
-Credits are counted in pages. A packet is charged one page when each beat with index 0, 64, 128, and
-so on (every ``PAGE_BEATS`` beats) is accepted, until the charge reaches ``QUOTA``. Its charge is
-therefore min(ceil(beats / 64), 32) at ``PAGES`` = 128. The rule is the same for good and bad packets,
-and the decoder counts it without knowing the outcome. A stored packet uses exactly as many
-pages as its charge. A 3,840-byte line (962 beats) is charged 16 pages, at beats 0, 64, and so on up
-to 960, and a short packet is charged one page.
+Credits are counted in pages. A packet is charged one page when each beat with index 0, 128, 256,
+and so on (every ``PAGE_BEATS`` beats) is accepted, until the charge reaches ``QUOTA``. Its charge is
+therefore min(ceil(beats / ``PAGE_BEATS``), ``QUOTA``), which is min(ceil(beats / 128), 16) at
+``PAGES`` = 64. ``QUOTA`` x ``PAGE_BEATS`` is 2,048 at every ``PAGES``, so the charge reaches the quota
+at the largest packet. The rule is the same for good and bad packets, and the decoder counts it
+without knowing the outcome. A stored packet uses exactly as many pages as its charge. A 3,840-byte
+line (962 beats) is charged 8 pages, at beats 0, 128 and so on up to 896, and a short packet is
+charged one page.
 
 5.2 Ready and the credit count
 ------------------------------
 
 The block keeps a copy of the decoder's count, credit[N] = pulses sent on ``linkN_credit`` minus pages
-charged, both counted from the end of the last core reset. ``linkN_ready`` is low in a cycle in which
-any of the following holds:
+charged, both counted from the end of the last core reset. ``linkN_ready`` comes from a register and is
+low in a cycle in which any of the following holds:
 
 * the core is in reset
-* the beat that would be accepted needs a charge and credit[N] is 0
-* the beat starts a new page of a packet that is being stored, and the ingress holds no spare page
-* an internal buffer of the ingress is full
+* the beat that would be accepted needs a charge, and credit[N] is 0 with the pulses and charges up
+  to the previous cycle
+* the input FIFO of the ingress, which holds two beats, is full or would fill with a beat in this
+  cycle, because the ingress has stopped taking beats
 
-Once a packet is known to be dropped or discarded (Table 5), only the first two conditions apply to
-it. Its charge stops at ``QUOTA``, so from then on ``linkN_ready`` stays high until its last beat. In every
+The ingress stops taking beats while it waits for a spare page at a beat that starts a page of a packet
+being stored, for room in its 4-word write FIFO, or, at the last beat of a packet to be stored, until
+the previous packet's descriptor has been taken. A missing spare page therefore lowers ``linkN_ready``
+only once the input FIFO has filled.
+
+Beats that are not written never wait inside the ingress. These are all beats of a packet dropped at
+its header and the beats from E onwards of a packet that overruns its word count (Table 5). Once the
+beats ahead of them have left the ingress, ``linkN_ready`` follows only the first two conditions while
+they arrive. The one exception is the last beat of an overrunning packet, which may wait for the
+previous packet's descriptor. A packet's charge stops at ``QUOTA``, so from its 2,048th beat on
+``linkN_ready`` stays high until its last beat. In every
 cycle, the pages charged up to and including that cycle never exceed the pulses sent up to and
 including that cycle. A decoder may present a beat whatever its own count, because ``linkN_ready``
 keeps this rule.
@@ -279,10 +292,12 @@ link. A header whose WC gives E above 2,048 is dropped at the header in the same
 ----------------------
 
 A core reset clears credit[N]. The block then sends the whole quota on each link, ``QUOTA`` pulses on
-consecutive cycles starting 16 cycles after its internal reset ends, which is no earlier than 18 cycles
-after ``rst_core_n`` rises. The decoder shares ``rst_core_n``, clears its own count on it, and must be
-out of reset and counting pulses by the time the first one comes. A packet in flight at the reset is
-lost and returns nothing.
+consecutive cycles. The first pulse is high in the cycle after the 16th ``clk_core`` edge that follows
+the release of the block's internal reset. That reset is released at the second edge after
+``rst_core_n`` rises, or the third when the rise comes too close to an edge, so the first pulse follows
+the 18th or 19th edge after the rise. The decoder shares ``rst_core_n``, clears its own count on it,
+and must be out of reset and counting pulses by the time the first one comes. A packet in flight at
+the reset is lost and returns nothing.
 
 6 Output ports
 ==============
@@ -352,11 +367,17 @@ one beat has both.
 ----------
 
 Each port has a 16-bit accumulator that adds ``PORT_X_PACE`` every cycle. Each carry out of the
-accumulator makes a slot, and at most one unused slot is held. The port presents a new beat only when
-it holds a slot, and presenting the beat uses the slot. The lane rate is therefore
+accumulator makes a slot, and at most one unused slot is held. The port takes a new beat into its
+output register, or into the one-beat skid buffer behind it while ``port_X_ready`` is low, only when
+it holds a slot, and taking the beat uses the slot. The lane rate is therefore
 16 bits x 115 MHz x ``PORT_X_PACE`` / 65536 on each lane, and the reset value 53,426 (0xD0B2) gives
-1.5 Gb/s. In any n consecutive cycles a port transfers at most n x ``PORT_X_PACE`` / 65536 + 2 beats.
-A value of 0 stops the port. A write to ``PORT_X_PACE`` applies from the next cycle, and the
+1.5 Gb/s.
+
+In any n consecutive cycles in which ``port_X_ready`` is high, and was high in the two cycles before,
+a port transfers at most n x ``PORT_X_PACE`` / 65536 + 2 beats. After ``port_X_ready`` has been low,
+the beat at the pins, the beat in the skid buffer and the beat of the held slot can leave in
+consecutive cycles, and the bound is then n x ``PORT_X_PACE`` / 65536 + 4 beats. A value of 0 stops
+the port once these beats have left. A write to ``PORT_X_PACE`` applies from the next cycle, and the
 accumulator keeps its value.
 
 6.5 Flush
@@ -364,18 +385,22 @@ accumulator keeps its value.
 
 While ``PORT_X_CTRL.flush`` is 1, the port sends nothing and frees the pages of its packets:
 
-* ``port_X_valid`` goes low in the cycle after the flush bit is set, even in the middle of a packet and
-  even if the beat presented was not taken, and it is low before the response frame of that register
-  write starts
-* the packet in progress is abandoned, and the pages that this port had not yet released are released
+* ``port_X_valid`` is low from the first ``clk_core`` edge after the flush bit is set, even in the middle
+  of a packet and even if the beat presented was not taken, and it is low before the response frame of
+  that register write starts
+* the packet in progress is abandoned with the words already read for the packets behind it, and the
+  pages that this port had not yet released are released
 * each descriptor queued for the port, and each one that arrives while the bit is 1, is taken and its
   pages released without reading
 
 The other port is not affected. A page shared with it is freed when that port has read it, and credits
 follow as in section 5.3. The abandoned packet never gets its ``port_X_end``, and its receiver must be
-reset. Flushed and abandoned packets are not counted in ``PORT_X_PACKETS``. When the bit is written
-back to 0, a descriptor whose release has begun is finished, and the port then sends the next queued
-packet from its first beat.
+reset. Flushed and abandoned packets are not counted in ``PORT_X_PACKETS``.
+
+When the bit is written back to 0, a release that has begun is finished, and every descriptor that
+the port had queued before the cycle in which the bit cleared is still flushed. A flush of any length
+therefore empties the port's queue as it stood when the flush ended. The port then sends the packets
+queued from that cycle on, each from its first beat.
 
 7 Register ring
 ===============
@@ -416,28 +441,37 @@ presented within 16 ring cycles after the data word of its request was taken.
 
 ``ring_in_ready`` is low:
 
-* while the ring is in reset, and for up to five ring cycles after ``rst_ring_n`` rises, while the
-  node's reset synchronizer releases it and its other synchronizers settle
-* from the cycle after the data word of a request for this node is taken until the data word of its
-  response has been sent
-* while the forward buffer, which holds one frame, is full
+* while the ring is in reset, and until the third ring edge after ``rst_ring_n`` rises (the fourth
+  when the rise comes too close to an edge), while the node's reset synchronizer releases it
+* from the cycle after the data word of a request for this node is taken, for frames of every node,
+  until the cycle after the data word of its response has been transferred on ``ring_out``
+* for a header, or for the data word of a frame that is forwarded, while the forward buffer, which
+  holds one frame, is full
+
+Once the node has taken the header of a request for itself, it takes the data word whenever it is
+offered, so it always takes both words of such a request.
 
 7.3 Register access
 -------------------
 
-The node passes a request to the register file over a level handshake into ``clk_core``. The core is
-ready for requests once its reset has ended and it has seen the node's request line low. A request for
-this node fails with error = 1 when the node, through its synchronizer, sees the core not ready as it
-takes the request's header word, or sees it stop being ready before the core has answered. The
-synchronizer delays what the node sees by up to three ring cycles, which gives these outcomes:
+The node passes a request for this node to the register file over a level handshake into
+``clk_core``. The core is ready for requests once its reset has ended, two cycles have passed and it
+has seen the node's request line low. The node sees the core's ready flag through a two-flop
+synchronizer and checks it at two points. The first is the ring cycle after it takes the request's
+data word, before it raises the request line, and there it sees the flag as the core held it at the
+ring edge before that data word was taken. The second is every cycle while it waits for the core's
+answer. The request fails with error = 1 when the node sees the core not ready at either point, unless
+the core's answer has already arrived. This gives these outcomes:
 
-* A request whose header is taken while ``rst_core_n`` is low and has been for three ring cycles or
-  more, or in the first ring cycle after such a reset ends, fails.
+* A request whose data word is taken two ring cycles (80 ns) or more after ``rst_core_n`` falls, and
+  no later than the first ring edge after it rises, fails.
 * A request that is waiting for the core when a core reset of any length asserts fails, unless the
   core answered it before the reset.
-* A request whose header is taken 8 or more ring cycles after ``rst_core_n`` rises, and after the
-  response of any request that was waiting across the reset, is executed.
-* Any other request near a core reset either fails or is executed on the reset values.
+* A request whose header is taken three ring cycles (120 ns) or more after ``rst_core_n`` rises, with
+  no core reset after that, is executed. ``ring_in_ready`` holds it back until the response of any
+  request that was waiting across the reset has been sent.
+* Any other request near a core reset either fails or is executed on the reset values. This includes
+  a request whose header is taken in the three ring cycles after ``rst_core_n`` rises.
 
 7.4 Errors
 ----------
@@ -503,7 +537,8 @@ to 3. After reset, packets therefore go to both ports unchanged.
 -------------------------------------
 
 Table 10 gives the bits of ``IRQ_STATUS``, which ``IRQ_ENABLE`` shares. A status bit is set by its
-event and stays set until it is cleared.
+event and stays set until it is cleared. An event in the cycle of a write that clears its bit sets the
+bit again.
 
 .. table:: Table 10. IRQ_STATUS and IRQ_ENABLE
 
@@ -515,7 +550,7 @@ event and stays set until it is cleared.
    [11:8]    link N: dropped at the header as oversize or with no port enabled (bit 8 + N)
    [12]      port A: substitution refused
    [13]      port B: substitution refused
-   [15:14]   unused
+   [15:14]   unused, read as 0
    ========  ===========================================================================
 
 Table 11 gives the fields of ``PORT_A_CTRL`` and ``PORT_B_CTRL``.
@@ -527,7 +562,7 @@ Table 11 gives the fields of ``PORT_A_CTRL`` and ``PORT_B_CTRL``.
    ========  ========  ================================================================
    [1:0]     lanes     0: 1 lane, 1: 2 lanes, 2 or 3: 4 lanes (section 6.2)
    [2]       flush     1 flushes the port (section 6.5)
-   [15:3]    unused
+   [15:3]    unused    read as 0
    ========  ========  ================================================================
 
 8.3 Remap entries
@@ -555,9 +590,16 @@ header beat is accepted after it (section 10).
 8.4 Counters
 ------------
 
-Counters are 16 bits wide and wrap from 0xFFFF to 0. Each counts at most one event a cycle, as in
-Table 13. A counter or IRQ bit is updated within 64 cycles of the event that it counts (the last beat
-of the packet at its link, or its end beat at its port).
+Counters are 16 bits wide and wrap from 0xFFFF to 0. Each counts the events of Table 13, at most one
+a cycle, except ``PORT_X_REMAP_ERRORS``, which counts up to four a cycle, one for each link. A write
+to a counter clears it and restarts it at the events of the same cycle, so a counter written in a
+cycle with one event reads 1 afterwards, and no event is lost.
+
+A counter or IRQ bit is updated when the ingress handles the beat that decides its event, which is
+the header beat for corrections, uncorrectable headers, drops at the header and refused substitutions,
+and the last beat for length errors. ``LINK_L_PACKETS`` counts once the packet's last write has been
+granted, and ``PORT_X_PACKETS`` within two cycles of the transfer of the end beat. At ``PAGES`` = 64
+every update comes within 200 cycles of the beat that decides it.
 
 .. table:: Table 13. Counted events
 
@@ -613,10 +655,10 @@ starts as after power-up.
    | ring_irq           | Falls within three ring cycles, because IRQ_STATUS | Low in reset. Follows the registers again      |
    |                    | is cleared.                                        | within three ring cycles after the release.    |
    +--------------------+----------------------------------------------------+------------------------------------------------+
-   | First access after | Fails when its header is taken in the first ring   | Held off by ring_in_ready until the node       |
-   | the release        | cycle after a reset of three ring cycles or more.  | leaves reset, then executed.                   |
-   |                    | Executed when taken 8 or more ring cycles after    |                                                |
-   |                    | rst_core_n rises (section 7.3).                    |                                                |
+   | First access after | Fails or is executed on the reset values when its  | Held off by ring_in_ready until the node       |
+   | the release        | header is taken in the first three ring cycles     | leaves reset, then executed.                   |
+   |                    | after rst_core_n rises, and is executed from three |                                                |
+   |                    | ring cycles (120 ns) on (section 7.3).             |                                                |
    +--------------------+----------------------------------------------------+------------------------------------------------+
 
 With ``test_mode`` = 1 the synchronizers are bypassed, and each reset pin resets its domain directly.
@@ -637,8 +679,9 @@ is free, the testbench must accept either result.
    | (both ports finish it together)          | returned.                                                                  |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A grant and a release of one page in one | They never name one page, because a page that is being released is in use  |
-   | cycle                                    | and so is not free. A page freed in cycle t can be granted by a search in  |
-   |                                          | cycle t + 1 or later.                                                      |
+   | cycle                                    | and so is not free. A page whose last release comes in cycle t is marked   |
+   |                                          | free at the end of cycle t + 1, and its grant can reach an ingress from    |
+   |                                          | cycle t + 4.                                                               |
    +------------------------------------------+----------------------------------------------------------------------------+
    | Releases of two pages of one link and a  | All are counted, and the pulses leave one a cycle.                         |
    | whole-charge return of its ingress in    |                                                                            |
@@ -665,36 +708,40 @@ is free, the testbench must accept either result.
    | Four descriptor enqueues at one port in  | Written one a cycle in round robin over the links, and none is lost. The   |
    | one cycle                                | order within a link is kept, and the order between links is free.          |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A table write while packets of that      | Packets whose header beat was accepted before the write keep their         |
-   | entry are stored or being received       | enables, vc_out and dt_out. A header accepted after the write's response   |
-   |                                          | frame has started uses the new entry. A header accepted between the        |
-   |                                          | request and the response uses the old or the new entry, whole.             |
+   | A table write while packets of that      | Each packet keeps the enables, vc_out and dt_out of the entries as they    |
+   | entry are stored or being received       | stood when its header was looked up, a few cycles after its header beat    |
+   |                                          | was accepted, or later while the ingress waits for a spare page, write     |
+   |                                          | room or its descriptor to be taken. A header accepted after the write's    |
+   |                                          | response frame has started uses the new entry. A header accepted between   |
+   |                                          | the request and the response uses the old or the new entry, whole.         |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A write to a counter in the cycle in     | The write wins. The counter is 0 afterwards and the event of that cycle is |
-   | which it counts                          | lost.                                                                      |
+   | A write to a counter in the cycle in     | The counter restarts at the events of that cycle. After one event it reads |
+   | which it counts                          | 1, and no event is lost.                                                   |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | An IRQ_STATUS bit set by its event and   | Set wins, and the bit stays 1.                                             |
+   | An IRQ_STATUS bit set by its event and   | The event sets the bit again, and it stays 1.                              |
    | cleared by a write in one cycle          |                                                                            |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A write of PORT_X_CTRL.lanes during a    | The packet finishes in the old lane mode. The new one applies from the     |
    | packet                                   | next packet.                                                               |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A flush while a packet is mid-way        | port_X_valid falls in the cycle after the bit is set, before the write's   |
-   |                                          | response starts. The packet is abandoned, its pages and those of all       |
-   |                                          | queued packets of the port are released, and the other port keeps running  |
-   |                                          | (section 6.5).                                                             |
+   | A flush while a packet is mid-way        | port_X_valid falls at the first clk_core edge after the bit is set, before |
+   |                                          | the write's response starts. The packet is abandoned, its pages and those  |
+   |                                          | of all queued packets of the port are released, and the other port keeps   |
+   |                                          | running (section 6.5).                                                     |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A flush cleared while a descriptor is    | That release is finished. A packet whose descriptor was queued before the  |
-   | being released                           | clear is either sent whole or flushed whole. Packets whose header beat is  |
-   |                                          | accepted after the clear's response are sent.                              |
+   | A flush cleared while a descriptor is    | That release is finished. Every descriptor queued at the port before the   |
+   | being released or queued                 | cycle in which the bit clears is flushed too, however short the flush was. |
+   |                                          | Descriptors queued from that cycle on are sent whole, and so are all       |
+   |                                          | packets whose header beat is accepted after the clear's response.          |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A register access during a core reset    | error = 1 with no effect when its header is taken after rst_core_n has     |
-   |                                          | been low for three ring cycles. Earlier, or around a shorter reset, it     |
-   |                                          | fails or is executed on the reset values (section 7.3).                    |
+   | A register access during a core reset    | error = 1 with no effect when its data word is taken two ring cycles or    |
+   |                                          | more after rst_core_n falls and no later than the first ring edge after it |
+   |                                          | rises. Otherwise it fails or is executed on the reset values (section      |
+   |                                          | 7.3).                                                                      |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A register access in the first ring      | error = 1, and the access has no effect.                                   |
-   | cycle after a core reset of three ring   |                                                                            |
-   | cycles or more                           |                                                                            |
+   | A register access whose header is taken  | It fails or is executed on the reset values. From three ring cycles on it  |
+   | in the first three ring cycles after a   | is executed.                                                               |
+   | core reset                               |                                                                            |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A core reset of any length during a      | The core stays not ready until it has seen the request low, so the node    |
    | register access                          | always sees the reset. The access ends with error = 1 unless the core      |
@@ -711,6 +758,9 @@ is free, the testbench must accept either result.
    +------------------------------------------+----------------------------------------------------------------------------+
    | A request for this node while the        | ring_in_ready is low until that response has been sent.                    |
    | previous response is still waiting       |                                                                            |
+   +------------------------------------------+----------------------------------------------------------------------------+
+   | A frame for another node while a request | ring_in_ready is low for it too, and the frame is taken after the response |
+   | for this node is being executed          | has been sent.                                                             |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A credit pulse and a charge on one link  | Both count, and credit[N] is unchanged.                                    |
    | in one cycle                             |                                                                            |

@@ -26,12 +26,13 @@ strip at the north edge (section 8.5). Table 1 gives the main figures.
    Ring clock            ``clk_ring``, 25 MHz (40 ns), asynchronous to ``clk_core``
    Link inputs           four, 32 bits a beat, valid/ready with page credits
    Output ports          two, 64 bits a beat over 1, 2 or 4 lanes of 16 bits, up to 1.5 Gb/s a lane
-   Packet buffer         32 KiB in eight 512 x 64 single-port banks, 128 pages of 256 bytes
-   Link quota            32 pages (8,192 bytes) per link
+   Packet buffer         32 KiB in eight 512 x 64 single-port banks, 64 pages of 512 bytes
+   Link quota            16 pages (8,192 bytes) per link
    Largest packet        8,192 bytes with header and footer
    Sustained rate        four links at one 64-bit word per five cycles each, every packet on both ports
                          at four 1.5 Gb/s lanes
-   Size                  about 31,000 cells (estimate) and ten SRAM macros
+   Size                  38,136 logic cells after synthesis at the slow corner, and ten SRAM macros
+   Core                  2,213.28 x 1,391.04 um (base), 2,213.28 x 1,292.76 um (strip)
    ====================  ============================================================================
 
 The names in Table 2 are shared by the RTL, the constraints, the flow, the sign-off configuration and
@@ -47,7 +48,7 @@ the documents.
    Clocks                      ``clk_core`` (8.695 ns), ``clk_ring`` (40 ns)
    Resets, active low          ``rst_core_n``, ``rst_ring_n``
    Modes                       ``func``, ``shift``
-   Parameters                  ``PAGES`` = 128 (64 to 256 accepted), ``NODE_ID`` = 1
+   Parameters                  ``PAGES`` = 64 (64 to 256 accepted), ``NODE_ID`` = 1
    Port prefixes               ``link0_`` to ``link3_``, ``port_a_``, ``port_b_``, ``ring_``,
                                ``scan_``, ``test_mode``
    ==========================  ==============================================================
@@ -74,10 +75,10 @@ names.
    +--------------------+--------------------------------+------------------------------------------------------------+
    | Unit               | Instances                      | Contents                                                   |
    +====================+================================+============================================================+
-   | link_ingress       | u_ingress_0 to u_ingress_3     | header ECC correction, short and long packet parse, lookup |
-   |                    |                                | in both remap tables, 64-bit packing, 4-word write FIFO,   |
-   |                    |                                | one spare page, page chaining, descriptor build, charge    |
-   |                    |                                | and credit count                                           |
+   | link_ingress       | u_ingress_0 to u_ingress_3     | two-beat input FIFO, header ECC correction, short and long |
+   |                    |                                | packet parse, lookup in both remap tables, 64-bit packing, |
+   |                    |                                | 4-word write FIFO, one spare page, page chaining,          |
+   |                    |                                | descriptor build, charge and credit count                  |
    +--------------------+--------------------------------+------------------------------------------------------------+
    | buffer_manager     | u_buffer_manager               | free-page bitmap and allocator, page link table, reader    |
    |                    |                                | counts, two release ports, discard walker, held counts,    |
@@ -92,7 +93,8 @@ names.
    +--------------------+--------------------------------+------------------------------------------------------------+
    | output_scheduler   | u_scheduler_a, u_scheduler_b   | remap table, enqueue arbiter, descriptor queue, round      |
    |                    |                                | robin over links, read requester with an 8-word prefetch   |
-   |                    |                                | FIFO, header regeneration, lane distribution, pacer, flush |
+   |                    |                                | FIFO, headers of up to four packets, header regeneration,  |
+   |                    |                                | lane distribution, pacer, flush                            |
    +--------------------+--------------------------------+------------------------------------------------------------+
    | sram_256x32_2p     | u_scheduler_a.u_queue,         | descriptor queue, RM_IHPSG13_2P_256x32_c2_bm_bist, four    |
    |                    | u_scheduler_b.u_queue, macro   | 64-entry queues by link                                    |
@@ -113,10 +115,11 @@ names.
 SRAMs, clock gates and synchronizers appear only inside the wrappers ``sram_512x64``,
 ``sram_256x32_2p``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``, which are the only modules that
 instantiate kit cells or macros. The SRAM wrappers tie the bit masks high, the BIST inputs low and
-A_DLY (and B_DLY) high. They drive A_MEN from the enable, A_WEN from the enable with write, and A_REN
-from the enable without write, and read data is valid in the cycle after the read. The top level
-instantiates each unit by name, without generate blocks, because the floorplan scripts find the
-macros and units by these names.
+A_DLY (and B_DLY) high. The bank wrapper drives A_MEN from the enable, A_WEN from the enable with
+write, and A_REN from the enable without write. In the queue wrapper port A only writes and port B
+only reads. Read data is valid in the cycle after the read. The top level instantiates each unit by
+name, without generate blocks, because the floorplan scripts find the macros and units by these
+names.
 
 Clock gates (sg13g2_slgcp_1) are placed where a wide register has an enable: each remap table, the
 settings of the register file, each ingress packing register, each bank's read data register in the
@@ -130,14 +133,35 @@ arbiter, and each prefetch FIFO. Each unit with a clock gate has a ``test_enable
 -------------------
 
 The buffer holds 32 KiB in eight banks of 512 x 64 bits, divided into ``PAGES`` pages of
-32768 / ``PAGES`` bytes (128 pages of 256 bytes, 32 words each). Word w of page p lies in bank w mod 8
-at row p x 4 + floor(w / 8). Consecutive words therefore go to consecutive banks, and each packet is
-striped over all eight. For example, word 13 of page 5 is in bank 5 at row 21. Word k of a packet, counted from
-its header, is word k mod 32 of page floor(k / 32) of the packet's page chain.
+32768 / ``PAGES`` bytes. At ``PAGES`` = 64 a page holds 512 bytes, which is 64 words and 8 rows of
+each bank. Word w of page p lies in bank w mod 8 at row p x ``ROWS_PER_PAGE`` + floor(w / 8), where
+``ROWS_PER_PAGE`` = 512 / ``PAGES``. Consecutive words therefore go to consecutive banks, and each
+packet is striped over all eight. For example, word 13 of page 5 is in bank 5 at row 41. Word k of a
+packet, counted from its header, is word k mod ``PAGE_WORDS`` of page floor(k / ``PAGE_WORDS``) of the
+packet's page chain, where ``PAGE_WORDS`` = 4096 / ``PAGES`` (64).
 
-The ingress stores the whole packet: the header as corrected, the payload, the footer and the padding
-of the last beat. Beat 2j goes into bits [31:0] of word j and beat 2j + 1 into bits [63:32]. A last
-word with a single beat has bits [63:32] at 0, and a short packet takes one word.
+The ingress stores the whole packet: the header as corrected (its data bits and ECC[5:0]), the
+payload, the footer and the padding of the last beat. Beat 2j goes into bits [31:0] of word j and
+beat 2j + 1 into bits [63:32]. A last word with a single beat has bits [63:32] at 0, and a short
+packet takes one word.
+
+``PAGES`` is 64. The page count sets the size of the buffer manager's tables (free-page bitmap, reader
+counts, page links and page owners), which are flip-flops, and the width of every page field. Table 4
+gives the logic cells (instances less macros, buffers and tie cells) that synthesis of the same RTL
+gave at the slow corner for each accepted value. The floorplan was planned for an estimate of about
+31,000 cells, and 64 comes nearest to it. The buffer size, the quota in bytes, the largest packet and
+the descriptor format are the same at every value, and the rules of this document hold for any
+``PAGES`` from 64 to 256.
+
+.. table:: Table 4. Logic cells by page count
+
+   =========  ==========  ========  ===========
+   ``PAGES``  Page        Quota     Logic cells
+   =========  ==========  ========  ===========
+   64         512 bytes   16 pages  38,136
+   128        256 bytes   32 pages  46,342
+   256        128 bytes   64 pages  64,407
+   =========  ==========  ========  ===========
 
 3.2 Page ownership
 ------------------
@@ -145,7 +169,8 @@ word with a single beat has bits [63:32] at 0, and a short packet takes one word
 A page passes through these steps:
 
 1. Grant. The allocator gives a free page to an ingress whose spare page slot is empty. The page now
-   counts in the link's held count.
+   counts in the link's held count. An ingress asks for a spare page whenever it holds none, so every
+   link holds one page even when it is idle.
 2. Use. When a packet starts writing the page, the ingress sets the page's reader count to the number
    of enabled ports (1 or 2). If the page is not the packet's first, it is linked behind the previous
    one in the link table.
@@ -154,25 +179,28 @@ A page passes through these steps:
 4. Release. A scheduler releases a page once the read of the packet's last word in that page has been
    granted at its bank. Each release lowers the reader count by one, and two releases of one page in
    one cycle lower it by two.
-5. Free. When the count reaches zero, the page's bitmap bit is set, the owner's held count falls by
-   one and one credit is queued for the owner link.
+5. Free. When the count reaches zero, the page is freed in the next cycle. Its bitmap bit is set, the
+   owner's held count falls by one and one credit is queued for the owner link.
 
-A packet that fails its length check after writing sends no descriptor. Its ingress hands the first
-page and the page count to the discard walker in the buffer manager, which follows the page links and
-frees one page a cycle. These pages return no credit, because the ingress returns the packet's whole
-charge at its last beat. A flushing scheduler walks the chain of each flushed packet and releases the
-pages through its normal release port.
+A packet that fails its length check after writing sends no descriptor. Once its last write has been
+granted, its ingress hands the first page and the number of pages written to the discard walker in
+the buffer manager, which follows the page links and frees one page a cycle. These pages return no
+credit, because the ingress returns the packet's whole charge at its last beat. The walker serves the
+discarding links one at a time in round robin. A flushing scheduler walks the chain of each flushed
+packet and releases the pages through its normal release port.
 
 3.3 Allocation
 --------------
 
-The free-page bitmap is searched in 8 groups of ``PAGES`` / 8 bits. The allocator grants at most one
-page every two cycles, in round robin over the ingress units that request, and grants a link only while
-its held count (pages granted and not yet freed, the spare included) is below ``QUOTA``. The grant
-clears its bit, and the releases and the walker set theirs, in one update at the end of the cycle, so
-every search sees the bitmap left by the previous grant. A page freed in one cycle can be granted by
-the next search. A grant never names a page that is released in the same cycle, because a page in use
-is never free.
+The free-page bitmap is searched in 8 groups of ``PAGES`` / 8 bits, and the result of the search is
+registered. The allocator grants at most one page every two cycles, in round robin over the ingress
+units that request, and grants a link only while its held count (pages granted and not yet freed,
+the spare included) is below ``QUOTA``. A grant clears its bit, and the pages freed by the two
+release ports and the walker set theirs, in one update at the end of the cycle. No grant is made in
+the cycle after a grant, because the search registered in that cycle was taken before the update, so
+every grant sees the bitmap left by the previous one. A page freed in one cycle is found by the
+search of the next cycle and can be granted in the cycle after that. A grant never names a page that
+is released in the same cycle, because a page in use is never free.
 
 The quota also partitions the buffer. Because the held counts of the four links add up to at most
 4 x ``QUOTA`` = ``PAGES``, a link below its quota always finds a free page, and no link can take the
@@ -183,10 +211,11 @@ pages that another needs.
 
 Each link has a return counter in the buffer manager. In one cycle it takes one credit from each
 release port and a whole charge from its ingress, and it sends one ``linkN_credit`` pulse a cycle while
-it is not zero. Each counter is loaded with ``QUOTA`` 16 cycles after the internal core reset is
-released, which sends the initial quota. Each ingress counts the same pulses and the pages that it
-charges, and its credit count equals the decoder's. The charge and return rules as seen at the link are
-in the interface specification, section 5.
+it is not zero. After a core reset each counter is loaded with ``QUOTA`` at the 15th clock edge after
+the internal reset is released, so the first pulse of the initial quota is high in the cycle after the
+16th edge. Each ingress counts the same pulses and the pages that it charges, and its credit count
+equals the decoder's. The charge and return rules as seen at the link are in the interface
+specification, section 5.
 
 3.5 Descriptors
 ---------------
@@ -196,22 +225,33 @@ page, zero-extended, in [7:0]. Each scheduler keeps its descriptors in a 256 x 3
 queues of 64 entries, one for each link, at row link x 64 + tail. Because a link holds at most ``QUOTA``
 pages and each stored packet holds at least one, a link has at most ``QUOTA`` descriptors queued at a
 port, and 64 entries are enough up to ``PAGES`` = 256. The queue's single write port is shared by
-the four ingress units through a round-robin enqueue arbiter that writes one descriptor a cycle. Each
-ingress holds its descriptor until each enabled port has taken it.
+the four ingress units through a round-robin enqueue arbiter that writes one descriptor a cycle.
 
-Both remap tables are read once, at the header, and the output data identifier goes into each port's
-descriptor. A later table write therefore never changes a stored packet, and a scheduler never has to
-skip a descriptor.
+The two ports of an ingress share one descriptor bus. When both ports are enabled and their output
+data identifiers differ, the ingress offers the descriptor to port A first, and to port B, with port
+B's identifier, once port A has taken it. Otherwise it offers the descriptor to every enabled port at
+once. The ingress holds its descriptor until each enabled port has taken it, and the last beat of its
+next packet to be stored waits for that.
+
+Both remap tables are read once, when the header leaves the first stage of the ingress, and the output
+data identifier goes into each port's descriptor. This is a few cycles after the header beat is
+accepted, and later only while the ingress waits for a spare page, for write room or for its
+descriptor to be taken. A later table write therefore never changes a stored packet, and a scheduler
+never has to skip a descriptor.
 
 3.6 Invariants
 --------------
 
-The RTL asserts the following, and the page ownership models of section 10.2 check them:
+The RTL asserts the following, and the page ownership models of section 10.2 check the same rules:
 
-* a page is never granted again before it is freed
-* a page's bitmap bit is set exactly when the page is neither held nor in use
-* a page in use has a reader count of 1 or 2
-* each held count equals the pages granted to its link and not yet freed, and never exceeds ``QUOTA``
+* a page is granted only while its bitmap bit is set and freed only while it is clear, so no page is
+  granted again before it is freed and none is freed twice
+* a release names a page in use with a reader count of 1 or 2, and both ports release one page in one
+  cycle only when its count is 2
+* a page is put into use only by the link that owns it, with 1 or 2 readers, and the discard walker
+  frees only pages of the link whose packet it discards
+* each held count and each return counter stays within ``QUOTA``, and an ingress never charges a page
+  while its credit count is 0
 
 The testbench checks from the pins that, on every link, the decoder's count, the pulses still queued
 and the charges not yet returned add up to ``QUOTA``.
@@ -222,9 +262,9 @@ and the charges not yet returned add up to ``QUOTA``.
 4.1 Load
 --------
 
-Table 4 derives the load on each shared resource from the sustained rate.
+Table 5 derives the load on each shared resource from the sustained rate.
 
-.. table:: Table 4. Load at the sustained rate
+.. table:: Table 5. Load at the sustained rate
 
    +--------------------------------+------------------------------------------+----------------------------+--------+
    | Resource                       | Offered                                  | Capacity                   | Use    |
@@ -239,9 +279,9 @@ Table 4 derives the load on each shared resource from the sustained rate.
    +--------------------------------+------------------------------------------+----------------------------+--------+
    | Port at four 1.5 Gb/s lanes    | 0.8 words a cycle                        | 0.8152 words a cycle       | 98%    |
    +--------------------------------+------------------------------------------+----------------------------+--------+
-   | Page grants                    | 0.8 / 32 = 0.025 pages a cycle           | one every two cycles       | 5%     |
+   | Page grants                    | 0.8 / 64 = 0.0125 pages a cycle          | one every two cycles       | 2.5%   |
    +--------------------------------+------------------------------------------+----------------------------+--------+
-   | Credit pulses, each link       | 0.2 / 32 = 0.0063 pulses a cycle         | one a cycle                | 1%     |
+   | Credit pulses, each link       | 0.2 / 64 = 0.0031 pulses a cycle         | one a cycle                | 0.3%   |
    +--------------------------------+------------------------------------------+----------------------------+--------+
    | Descriptor enqueues, each port | 4 packets per 2,405 cycles at 3,840-byte | one a cycle                | 0.2%   |
    |                                | lines                                    |                            |        |
@@ -265,11 +305,11 @@ first beat must follow the last beat of the previous one within a few cycles.
 4.3 Read pipeline
 -----------------
 
-Table 5 gives the read pipeline from a scheduler's request to its port register. Its latency is 6
+Table 6 gives the read pipeline from a scheduler's request to its port register. Its latency is 6
 cycles without bank conflicts, and the bank arbiter returns read data exactly 4 cycles after the cycle
 in which it accepts a read.
 
-.. table:: Table 5. Read pipeline
+.. table:: Table 6. Read pipeline
 
    ====  =================================================  =========================
    Edge  Register                                           Place
@@ -287,43 +327,50 @@ A read is issued only when a place in the 8-word prefetch FIFO is reserved for i
 reserved for 6 cycles, from the request until the word moves to the port register, so 8 places carry
 8 / 6 = 1.33 words a cycle without conflicts. That is above the one word a cycle that a port can take,
 and the two spare places cover a read that waits a cycle or two for the other port at the same bank.
+The scheduler keeps the regenerated headers of up to four packets whose reads have started, so the
+reads of short packets can run ahead of the port.
 
 4.4 Write path
 --------------
 
-Writes take the first three stages of Table 5 from the ingress write FIFO. An ingress produces at most
+Writes take the first three stages of Table 6 from the ingress write FIFO. An ingress produces at most
 one word every two cycles, at one beat a cycle on its link. Reads go before writes at a bank, and a
-write that has waited 4 cycles takes the bank next, and no writer starves. The two banks of a pair
+write that has waited 4 cycles takes the bank next, so no writer starves. The two banks of a pair
 share one write-data bus from the spine and take at most one write a cycle between them, against 0.2
-offered. The
-4-word write FIFO absorbs the 4-cycle wait at the full link rate (2 words) and the round robin among
-writers. When it fills, ``linkN_ready`` falls, so a burst slows the link but nothing is lost.
+offered. The 4-word write FIFO absorbs the 4-cycle wait at the full link rate (2 words) and the round
+robin among writers. When it fills, the ingress stops, its two-beat input FIFO fills and
+``linkN_ready`` falls, so a burst slows the link but nothing is lost.
 
 4.5 Line length and quota
 -------------------------
 
 The fixed quota bounds the line length at which the rate is sustained. With line-synchronized links,
 all four lines end together and each port sends them in round robin. In the worst case link 3 is
-served last, three packets later, while its next line keeps arriving. Table 6 works this case for
+served last, three packets later, while its next line keeps arriving. Table 7 works this case for
 3,840-byte lines.
 
-.. table:: Table 6. Pages held by the last link served
+.. table:: Table 7. Pages held by the last link served
 
    ==============================================  =========================================
    Figure                                          Value
    ==============================================  =========================================
-   Beats and pages of one line                     962 beats, 16 pages
+   Beats and pages of one line                     962 beats, 8 pages
    Line period at one word per five cycles         481 x 5 = 2,405 cycles
    Port time of one packet                         481 / 0.8152 = 590 cycles
    Wait of link 3 before its line is read          3 x 590 = 1,770 cycles
    Lines held by link 3 when its read starts       1 + 1,770 / 2,405 = 1.74
-   Pages charged at that moment                    16 + 12 = 28 of 32
+   Pages charged at that moment                    8 + 6 = 14 of 16
    ==============================================  =========================================
 
-The rate is sustained while 1.74 lines fit in 32 pages, which is lines of up to 18 pages (about
-4.6 KB). Longer lines still pass, but link 3 then waits for credits in every line period and the rate
-is no longer sustained. Packets over 8,192 bytes are dropped at the header, and a single packet
-never needs more than the quota.
+The 6 pages of the next line are its first 0.74 x 962 = 712 beats, charged at beats 0, 128 and so on
+up to 640. The rate is sustained while 1.74 lines fit in 16 pages, which is lines of up to 9 pages
+(about 4.6 KB). Longer lines still pass, but link 3 then waits for credits in every line period and
+the rate is no longer sustained. Packets over 8,192 bytes are dropped at the header, and a single
+packet never needs more than the quota.
+
+Every short packet is charged a whole page until both ports have sent it. Line start and end packets
+around every line would add up to two pages to the 14 of Table 7 and use the whole quota. The workload
+run of section 10.3 does not send them, and the rate with them is not covered.
 
 5 Clocks and resets
 ===================
@@ -343,9 +390,9 @@ address, the write flag and the write data in registers without reset and raises
 register file sees the request through ``sync_2ff``, performs the access, places the read data and the
 error flag in registers without reset and raises its acknowledge. The node sees the acknowledge through
 ``sync_2ff``, takes the read data and the error flag, and drops its request. The register file then
-drops the acknowledge, and the node waits until it sees it low. Table 7 lists the signals that cross.
+drops the acknowledge, and the node waits until it sees it low. Table 8 lists the signals that cross.
 
-.. table:: Table 7. Clock crossings
+.. table:: Table 8. Clock crossings
 
    ================================  ===============  ========================================
    Signal                            Direction        Crossing
@@ -361,39 +408,44 @@ drops the acknowledge, and the node waits until it sees it low. Table 7 lists th
 Three rules keep the handshake sound across a reset of either domain:
 
 * The core ready flag is cleared by the core reset and set only after the register file has seen the
-  request low through its synchronizer. The synchronizer's reset value must count as a high request
-  (for example by synchronizing the inverted request), so that a short core reset during an access is
-  never taken for the end of that access. The register file executes a request only while the flag is
-  set.
-* The ring node checks the synchronized ready flag as it takes the header word of a request for this
-  node, and again while it waits for the acknowledge. If the flag is low at the header, the response
-  has its error bit set and the request line is never raised. If it falls while the node waits, the
-  node drops the request and answers with an error.
-* The node raises its request only while it sees the acknowledge low. After its own reset it keeps
-  ``ring_in_ready`` low until its synchronizers have sampled for two cycles, so that it never acts on
+  request low through its synchronizer. That synchronizer resets to a low request, so the register
+  file ignores it for two cycles after its reset, until it holds samples of the real request. A short
+  core reset during an access is therefore never taken for the end of that access. The register file
+  executes a request only while the flag is set.
+* The ring node checks the synchronized ready flag in the ring cycle after it takes the data word of
+  a request for this node, before it raises the request line, and again in every cycle while it waits
+  for the acknowledge. If the flag is low at the first check, the request line is never raised and
+  the response has its error bit set. If the flag falls while the node waits and the acknowledge has
+  not arrived, the node drops the request and answers with an error.
+* The node raises its request only while it sees the acknowledge low, which waits out an acknowledge
+  left high by a ring reset. After its own reset the node raises ``ring_in_ready`` at its first clock
+  edge. A request for this node needs two more edges for its two words, so the first check of the
+  ready flag comes after the synchronizers have sampled the core twice, and the node never acts on
   their reset values.
 
 Because the ready flag stays low until the core has seen the request low, the node sees a core reset of
-any length that meets an access, and the access ends with an error instead of being replayed. The check
-at the header word makes an access in the first ring cycle after a core reset of three ring cycles or
-more fail every time, because the synchronized flag cannot have risen by then.
+any length that meets an access, and the access ends with an error instead of being replayed. A request
+whose first check sees the core in reset fails, and one whose header is taken three ring cycles or more
+after the core reset ends is executed. The outcome of every request near a core reset is given in the
+interface specification, section 7.3.
 
 5.3 Resets
 ----------
 
 Each reset asserts asynchronously and is released through its own ``reset_sync`` (two flops) in its own
 domain, ``u_core_reset`` for ``clk_core`` and ``u_ring_reset`` for ``clk_ring``. With ``test_mode`` at 1
-the raw pin resets the domain. The core reset clears the buffer state, the queues, the return
-counters, the register file and the remap tables. The registers that hold the handshake's address and
-data have no reset. The ring reset clears the ring node. What each reset alone does at the ports is
-given in the interface specification, section 9.
+the raw pin resets the domain. The core reset clears the buffer state (the bitmap, the page table and
+the page owners included), the queues, the return counters, the register file and the remap tables.
+The registers that hold the handshake's address, data and answer have no reset. The ring reset clears
+the ring node. What each reset alone does at the ports is given in the interface specification,
+section 9.
 
 6 Test
 ======
 
-The block has full scan and clock gating, and two modes, given in Table 8.
+The block has full scan and clock gating, and two modes, given in Table 9.
 
-.. table:: Table 8. Modes
+.. table:: Table 9. Modes
 
    =========  ===========  =============  ==============================================
    Mode       ``scan_en``  ``test_mode``  Clocks
@@ -426,12 +478,12 @@ with ``VDDARRAY!`` tied to VDD) and connect up to the TopMetal1 straps.
 
 Static IR drop must stay within 3% per rail, 32 mV at 1.08 V, measured from the points where the chip's
 TopMetal2 straps cross the block. The chip's grid above those points adds its own drop, and the block
-keeps well inside its limit to leave room for it. Table 9 gives the estimate. A rail or strap of
+keeps well inside its limit to leave room for it. Table 10 gives the estimate. A rail or strap of
 width w, fed at both ends a span L apart and collecting current density J from a band b wide, drops
 at most J x b x rho x L^2 / (8 x w) at its middle, where rho is the sheet resistance. The workload
 run's activity replaces the power estimate at sign-off.
 
-.. table:: Table 9. Static IR drop estimate (each rail)
+.. table:: Table 10. Static IR drop estimate (each rail)
 
    +------------------------------------------------------+--------------------------------------------------------+
    | Figure                                               | Value                                                  |
@@ -445,7 +497,7 @@ run's activity replaces the power estimate at sign-off.
    +------------------------------------------------------+--------------------------------------------------------+
    | Current                                              | 40 mW / 1.08 V = 37 mA, of which 18.5 mA in the logic  |
    +------------------------------------------------------+--------------------------------------------------------+
-   | Logic current density                                | 18.5 mA / 1.67 mm2 = 11 mA/mm2                         |
+   | Logic current density                                | 18.5 mA / 1.69 mm2 = 11 mA/mm2                         |
    +------------------------------------------------------+--------------------------------------------------------+
    | Metal1 rail (0.44 um, 0.135 ohm/sq, 7.56 um of rows) | 0.02 mV                                                |
    | between TopMetal1 straps 80 um apart                 |                                                        |
@@ -469,58 +521,92 @@ crossing the block at most 700 um apart.
 8.1 Outlines
 ------------
 
-The block is a rectangle of about 1.6:1 with its long side on the south edge, facing the PHY row.
-Starting utilization is the standard-cell area of the netlist as it enters global placement, with scan
-flip-flops in and synthesis buffers removed but no tree or repair buffers, divided by the core area
-less the macro area. Table 10 derives both outlines from the macro area and the estimated cell area.
-Both outlines and the strip depth are derived again, with the same formula, from the measured cell
-area when the RTL is frozen.
+The block is a rectangle with its long side on the south edge, facing the PHY row. Its core width is
+set by the two bank columns and the spine between them. Two columns of 784.48 um and a spine of 644 um
+make 2,212.96 um, which is rounded up to 4,611 sites of 0.48 um, a core width of 2,213.28 um in both
+revisions.
 
-.. table:: Table 10. Outline derivation
+Starting utilization is the standard-cell area of the netlist as it enters global placement, with
+scan flip-flops in and synthesis buffers removed but no tree or repair buffers, divided by the core
+area less the macro area. The core height of each revision follows from its utilization goal as
 
-   ==============================  ===========================  ===========================
-   Figure                          Base                         Strip
-   ==============================  ===========================  ===========================
-   Macro area                      8 x 784.48 x 191.34 +        same
+   core height = (cell area / utilization + macro area) / core width, rounded to whole rows of 3.78 um.
+
+Table 11 derives both outlines from the cell area measured on the base revision's netlist entering
+global placement at ``PAGES`` = 64. The strip revision places the same netlist.
+
+.. table:: Table 11. Outline derivation
+
+   ==============================  ===================================  ===================================
+   Figure                          Base                                 Strip
+   ==============================  ===================================  ===================================
+   Macro area                      8 x 784.48 x 191.34 +                same
                                    2 x 702.83 x 136.97
-                                   = 1.393 mm2
-   Cell area (estimate)            0.80 mm2                     0.80 mm2
-   Starting utilization            48%                          55%
-   Core area                       1.393 + 0.80 / 0.48          1.393 + 0.80 / 0.55
-                                   = 3.060 mm2                  = 2.848 mm2
-   Core width                      sqrt(3.060 x 1.6) = 2213 um  2213 um
-   Core height                     1383 um                      1287 um
-   ==============================  ===========================  ===========================
+                                   = 1,393,352 um2
+   Cell area                       809,638 um2                          809,638 um2
+   Utilization goal                48%                                  55%
+   Core height from the formula    (809,638 / 0.48 + 1,393,352) /       (809,638 / 0.55 + 1,393,352) /
+                                   2,213.28 = 1,391.64 um               2,213.28 = 1,294.65 um
+   Rows                            368.16, so 368                       342.4998, so 342
+   Core                            2,213.28 x 1,391.04 um               2,213.28 x 1,292.76 um
+   Starting utilization            809,638 / (3,078,761 - 1,393,352)    809,638 / (2,861,240 - 1,393,352)
+                                   = 48.0%                              = 55.2%
+   Die                             2,233.44 x 1,413.72 um               2,233.44 x 1,315.44 um
+   ==============================  ===================================  ===================================
 
-The strip is 1383 - 1287 = 96 um deep. The die adds the same core margin on all four sides in both
-revisions, so the south-west corner and the south, west and east edges stay in place.
+The strip is 1,391.04 - 1,292.76 = 98.28 um deep, which is 26 rows. The die adds a margin of 10.08 um
+on the west and east and 11.34 um on the south and north in both revisions, and its south-west corner
+stays at the origin, so the south, west and east edges keep their coordinates.
 
 8.2 Macros
 ----------
 
 The eight banks form two columns flush with the west and east core edges, each 784.48 um wide, which
-leaves a spine of 2213 - 2 x 784.48 = 644 um between them for both crossbars. Each column holds two
-facing pairs. In a pair the upper bank is placed R0, with its pins down, and the lower one MX, with its
-pins up, so both face a channel of about 90 um that holds their bank ports and is entered only from
-the spine. The pairs stand back to back. Under each column a descriptor SRAM is placed R0, with its pins
-facing the bottom band, and serves the scheduler on its side (queue A on the west, queue B on the east).
+leaves a spine of 2,213.28 - 2 x 784.48 = 644.32 um between them for both crossbars. Each column holds
+two facing pairs. In a pair the upper bank is placed R0, with its pins down, and the lower one MX, with
+its pins up, so both face a channel that holds their bank ports and is entered only from the spine.
+The pairs stand back to back. Under each column a descriptor SRAM is placed R0, with its pins facing
+the bottom band, and serves the scheduler on its side (queue A on the west, queue B on the east).
 
-The macro stack is 4 x 191.34 + 2 x 90 + 136.97 = 1,082 um, about 1,100 um with the halos. It stands
-at the same height above the south edge in both revisions. The bottom band is therefore about
-1287 - 1100 = 190 um deep in both, and the base keeps a reserve of the strip's depth at its north edge. No straps and
-no hold buffers are placed in the channel mouths.
+The macro script builds each column upwards from a bottom band of 188 um. It leaves a gap of 4 um
+between macros that stand back to back and a channel of 90 um between facing banks, and it moves the
+lower edge of every macro up onto the row grid, so that rows end on macro edges. Table 12 gives the
+resulting stack, which is the same in both columns and both revisions.
+
+.. table:: Table 12. Macro stack above the core's south edge
+
+   ============================  ===========  ========
+   Item                          Height (um)  Top (um)
+   ============================  ===========  ========
+   Bottom band (50 rows)         189.00       189.00
+   Descriptor queue, R0          136.97       325.97
+   Gap                           6.67         332.64
+   Bank 3 or 7, MX               191.34       523.98
+   Channel 1 or 3                92.16        616.14
+   Bank 2 or 6, R0               191.34       807.48
+   Gap                           5.22         812.70
+   Bank 1 or 5, MX               191.34       1,004.04
+   Channel 0 or 2                92.16        1,096.20
+   Bank 0 or 4, R0               191.34       1,287.54
+   ============================  ===========  ========
+
+The stack is 1,098.54 um high and ends 1,287.54 um above the south core edge. The base therefore
+keeps 1,391.04 - 1,287.54 = 103.50 um of reserve at its north edge, and the strip keeps 5.22 um. The
+gaps between macros back to back are at least 4 um and get no cells, and the channels are 92.16 um
+high. No straps and no hold buffers are placed in the channel mouths.
 
 8.3 Bottom band and spine
 -------------------------
 
-The bottom band holds the ingress units of links 0 and 1 under the west column, the port-side logic of
-both schedulers (prefetch FIFOs, header regeneration, lane distribution, pacers and port registers) in
-the middle, and the ingress units of links 2 and 3 under the east column. The rest of the schedulers,
-the buffer manager, the bank arbiter, the register file and the ring node stand in the spine.
+The bottom band, 189 um deep, holds the ingress units of links 0 and 1 under the west column, the
+port-side logic of both schedulers (prefetch FIFOs, header regeneration, lane distribution, pacers and
+port registers) in the middle, and the ingress units of links 2 and 3 under the east column. The rest
+of the schedulers, the buffer manager, the bank arbiter, the register file and the ring node stand in
+the spine.
 
 ::
 
-   north: ring pins and ring_irq at the centre (96 um reserve in the base)
+   north: ring pins and ring_irq at the centre (103 um reserve in the base)
    +--------------+------------------+--------------+
    | bank 0  R0   |  ring node       | bank 4  R0   |
    | channel 0    |  register file   | channel 2    |
@@ -537,11 +623,11 @@ the buffer manager, the bank arbiter, the register file and the ring node stand 
 8.4 Pins
 --------
 
-The pin script places each group as in Table 11, and the same script serves both revisions. Pins on
+The pin script places each group as in Table 13, and the same script serves both revisions. Pins on
 the south and north edges use the vertical routing layers, and pins on the west edge the horizontal
 ones. Signal routing stays on Metal1 to Metal5.
 
-.. table:: Table 11. Pin groups
+.. table:: Table 13. Pin groups
 
    ==============================  =====  ==========================================  ====
    Group                           Edge   Placement                                   Pins
@@ -563,11 +649,11 @@ rather than a rule tied to the edge's length, so they do not move when the die g
 ------------------
 
 The functional-safety controller to the north grows in the next stepping. After base sign-off, the
-strip revision gives it a full-width strip of 96 um off the north edge, which brings starting utilization to 55% with the
-same cells. The RTL and the synthesized netlist stay as they are, and the scan chain order is kept so
-that the test patterns stay valid. The macros may move but need not, because the stack already stands
-clear of the reserve. The south, west and east pins keep their coordinates and layers, and the north
-pins keep their order on the new edge.
+strip revision gives it a full-width strip of 98.28 um (26 rows) off the north edge, which brings
+starting utilization to 55.2% with the same cells. The RTL and the synthesized netlist stay as they
+are, and the scan chain order is kept so that the test patterns stay valid. The macros keep their
+places, because the stack ends 5.22 um below the strip's north core edge. The south, west and east
+pins keep their coordinates and layers, and the north pins keep their order on the new edge.
 
 The strip's sign-off configuration has a frozen table against the base layout (ports, logic and pin
 order), its own die-area goal, and a comparison of the pins on the three fixed edges. The revision is
@@ -578,9 +664,9 @@ and east edges match the base exactly.
 ===============
 
 Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with
-extracted parasitics and 5% OCV. Table 12 gives the budgets.
+extracted parasitics and 5% OCV. Table 14 gives the budgets.
 
-.. table:: Table 12. Timing budget
+.. table:: Table 14. Timing budget
 
    +--------------------------------------+----------------+------------------------------------------------------------+
    | Path or item                         | Budget         | Derivation                                                 |
@@ -622,7 +708,7 @@ The constraints carry only these exceptions, each for the reason given:
 
 * Paths between ``clk_core`` and ``clk_ring`` get a maximum delay of one ``clk_core`` period, without
   clock latency, and no hold check. The clocks are asynchronous, and every signal that crosses goes
-  through ``sync_2ff`` or is one of the held buses of Table 7. The held buses are stable from before
+  through ``sync_2ff`` or is one of the held buses of Table 8. The held buses are stable from before
   the request or acknowledge rises until after it has passed two synchronizer flops, and the bound
   keeps them settled before the synchronized signal is seen.
 * Paths from ``rst_core_n`` and ``rst_ring_n`` get a maximum delay of one period in place of a
@@ -646,7 +732,9 @@ that no port accepts a transfer in reset, and the credit rules of the interface 
 section 5.
 
 The testbench has twelve runs, selected by ``+test=NAME``. Each ends with the line ``BENCH PASS`` or
-``BENCH FAIL``, has a watchdog, and all twelve together run in under 40 seconds. The workload run
+``BENCH FAIL``, has a watchdog, and all twelve together run in under 40 seconds. The model and the
+testbench follow ``PAGES`` = 64 unless ``+pages=N`` names another accepted value, which must match the
+parameter of the block under test. The workload run
 prints ``FIGURE link_words_per_kcycle``, ``FIGURE port_a_words_per_kcycle`` and
 ``FIGURE port_b_words_per_kcycle``. Each counts 64-bit words per 1,000 cycles over a window of eight
 whole line periods after two periods of warm-up, rounded to the nearest integer: beats accepted on all
@@ -687,14 +775,14 @@ above can collide. The decisions that the models need are the rules of sections 
 released by both ports in one cycle is freed once with one credit, a freed page can be granted from
 the next search, pages freed by the discard walker return no credit, and a return counter takes up to
 three increments a cycle. Each counterexample that the models find becomes a case in the run of
-Table 13 that covers its unit, and the rule it exposes is added to this section.
+Table 15 that covers its unit, and the rule it exposes is added to this section.
 
 10.3 Test plan
 --------------
 
-Table 13 gives the twelve runs of the testbench.
+Table 15 gives the twelve runs of the testbench.
 
-.. table:: Table 13. Testbench runs
+.. table:: Table 15. Testbench runs
 
    +------------------+------------------------------------------------+------------------------------------------------+
    | Run              | Drives                                         | Checks                                         |
@@ -746,12 +834,12 @@ Table 13 gives the twelve runs of the testbench.
    |                  | and an access in the first ring cycle after    | in flight lost, no access replayed, the next   |
    |                  | it.                                            | access executed.                               |
    +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=ring       | Every register read and written, unmapped      | Reset values and access types, frames          |
-   |                  | addresses, writes to ID, frames for other      | forwarded unchanged and whole, responses ahead |
-   |                  | nodes and responses forwarded, ring_out_ready  | of forwarded frames, the write winning over a  |
-   |                  | held low, gaps on ring_in, counters written    | count, set winning over a clear, ring_irq.     |
-   |                  | while they count, IRQ bits cleared while       |                                                |
-   |                  | events arrive.                                 |                                                |
+   | +test=ring       | Every register read and written, unmapped      | Reset values and access types, unused bits     |
+   |                  | addresses, writes to ID, frames for other      | read as 0, frames forwarded unchanged and      |
+   |                  | nodes and responses forwarded, ring_out_ready  | whole, responses ahead of forwarded frames, a  |
+   |                  | held low, gaps on ring_in, counters written    | counter restarting at the events of the cycle  |
+   |                  | while they count, IRQ bits cleared while       | in which it is written, an event setting its   |
+   |                  | events arrive.                                 | IRQ bit again as it is cleared, ring_irq.      |
    +------------------+------------------------------------------------+------------------------------------------------+
    | +test=flush      | One port stalled mid-packet with port_X_ready  | Valid dropped before the write's response, the |
    |                  | low and flushed while the other port runs,     | other port unaffected, every page and credit   |
