@@ -29,8 +29,22 @@ SYNTH_RUN = DESIGN_NAME=$(DESIGN) RTL_FILE_LIST=$(RTL_FILE_LIST) FUNC_SDC=$(FUNC
 # ============================================================================
 # The flow runs its stages in the layout tool, which takes OpenROAD's
 # commands. Its databases are its own, so other tools get DEF.
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
+
+# The tree builder spends clock skew on setup unless it is bounded. Unbounded,
+# it built 0.61 ns of skew and clocked the SRAMs up to 0.58 ns ahead of their
+# registers, so the tree keeps all skew within 0.15 ns.
+LAYOUT_CTS_ARGS  = -max_skew 0.15
+
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) "LAYOUT_CTS_ARGS=$(LAYOUT_CTS_ARGS)"
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# The layout tool draws no pictures, so OpenROAD's GUI draws them from DEF,
+# without a display.
+PICTURE_EXE ?= openroad
+PICTURE_RUN  = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -gui -exit $(FLOW_ROOT)/flow/pictures.tcl
 
 # ============================================================================
 # Equivalence
