@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # flow.mk
-# Synthesis, floorplan and placement targets
+# Synthesis and layout targets from netlist to GDS
 # ----------------------------------------------------------------------------
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -32,39 +32,123 @@ LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 EQUIV_DIR       = $(BUILD_DIR)/equivalence
 
-.PHONY: synth floorplan place check-floorplan timing early-signoff equivalence
+.PHONY: synth floorplan place cts grt route final gds pictures check-floorplan timing \
+        timing-final early-signoff equivalence
 
 # ============================================================================
-# Synthesis
+# Stage stamps
 # ============================================================================
-synth: $(NETLIST)
+# Each stage depends on a stamp that holds the checksums of its inputs. The
+# stamp is rewritten only when they differ, so a stage runs again when the
+# content of an input changes, not its date.
+STAMP_DIR = $(LAYOUT_OBJECTS)/stamps
 
-$(NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "cells,\|met with\|missed" $(SYNTH_DIR)/synth.log || true
+define stamp_inputs
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$$$$$; { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # ============================================================================
 # Layout stages
 # ============================================================================
 # The stages run without the flow's own synthesis: the netlist and the
-# constraints are handed over as its first results, and each stage is run
-# only when its inputs change.
-$(LAYOUT_DIR)/1_synth.odb: $(NETLIST) $(FUNC_SDC)
+# constraints are handed over as its first results. Every stage keeps its
+# database, so a run goes on from the first stage whose inputs changed.
+CTS_HOOKS    = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl reset_tree.tcl post_cts.tcl netlist_procs.tcl \
+                 sram_clock.tcl sram_hold.tcl)
+GRT_HOOKS    = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_layers.tcl global_route.tcl global_route_checks.tcl \
+                 netlist_procs.tcl sram_clock.tcl sram_hold.tcl)
+
+$(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl FORCE
+	$(call stamp_inputs)
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "cells,\|met with\|missed" $(SYNTH_DIR)/synth.log || true
+
+$(STAMP_DIR)/1_synth.sha: $(NETLIST) $(FUNC_SDC) FORCE
+	$(call stamp_inputs)
+
+$(LAYOUT_DIR)/1_synth.odb: $(STAMP_DIR)/1_synth.sha
 	mkdir -p $(LAYOUT_DIR)
 	cp $(NETLIST) $(LAYOUT_DIR)/1_2_yosys.v
 	cp $(FUNC_SDC) $(LAYOUT_DIR)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth
 
-floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+$(STAMP_DIR)/2_floorplan.sha: $(LAYOUT_DIR)/1_synth.odb $(LAYOUT_CONFIG) $(FLOORPLAN_HOOKS) FORCE
+	$(call stamp_inputs)
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/1_synth.odb $(LAYOUT_CONFIG) $(FLOORPLAN_HOOKS)
+$(LAYOUT_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.sha
 	$(LAYOUT_MAKE) do-floorplan
 
-place: $(LAYOUT_DIR)/3_place.odb
+$(STAMP_DIR)/3_place.sha: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_CONFIG) $(PLACE_HOOKS) FORCE
+	$(call stamp_inputs)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb $(PLACE_HOOKS)
+$(LAYOUT_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha
 	$(LAYOUT_MAKE) do-place
+
+$(STAMP_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_CONFIG) $(CTS_HOOKS) $(FUNC_SDC) FORCE
+	$(call stamp_inputs,"$(LAYOUT_CTS_ARGS)")
+
+$(LAYOUT_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.sha
+	$(LAYOUT_MAKE) do-cts
+
+$(STAMP_DIR)/5_1_grt.sha: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_CONFIG) $(GRT_HOOKS) FORCE
+	$(call stamp_inputs)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(STAMP_DIR)/5_1_grt.sha
+	$(LAYOUT_MAKE) do-5_1_grt
+
+$(STAMP_DIR)/5_route.sha: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_CONFIG) FORCE
+	$(call stamp_inputs)
+
+$(LAYOUT_DIR)/5_route.odb: $(STAMP_DIR)/5_route.sha
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(STAMP_DIR)/6_final.sha: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_CONFIG) FORCE
+	$(call stamp_inputs)
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMP_DIR)/6_final.sha
+	$(LAYOUT_MAKE) do-finish
+
+$(STAMP_DIR)/6_final_gds.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_CONFIG) FORCE
+	$(call stamp_inputs)
+
+$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.sha
+	$(LAYOUT_MAKE) do-gds
+
+synth:     $(NETLIST)
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+place:     $(LAYOUT_DIR)/3_place.odb
+cts:       $(LAYOUT_DIR)/4_cts.odb
+grt:       $(LAYOUT_DIR)/5_1_grt.odb
+route:     $(LAYOUT_DIR)/5_route.odb
+final:     $(LAYOUT_DIR)/6_final.odb
+gds:       $(LAYOUT_DIR)/6_final.gds
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# The routed layout and the global-route congestion map, drawn from DEF.
+PICTURE_DIR = $(BUILD_DIR)/pictures
+
+$(PICTURE_DIR)/layout.png: $(LAYOUT_DIR)/6_final.odb $(SETTINGS) $(FLOW_ROOT)/flow/pictures.tcl
+	mkdir -p $(PICTURE_DIR)
+	FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_KIND=layout PICTURE_FILE=$@ \
+	    $(PICTURE_RUN) > $(PICTURE_DIR)/layout.log 2>&1 || { tail -n 5 $(PICTURE_DIR)/layout.log; exit 1; }
+
+$(PICTURE_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb $(SETTINGS) $(FLOW_ROOT)/flow/pictures.tcl \
+                               $(FLOW_ROOT)/flow/route_layers.tcl
+	mkdir -p $(PICTURE_DIR)
+	FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(LAYOUT_DIR)/5_1_grt.def PICTURE_KIND=congestion PICTURE_FILE=$@ \
+	    $(PICTURE_RUN) > $(PICTURE_DIR)/congestion.log 2>&1 || { tail -n 5 $(PICTURE_DIR)/congestion.log; exit 1; }
+
+pictures: $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/congestion.png
 
 # ============================================================================
 # Checks
@@ -94,8 +178,17 @@ timing: $(LAYOUT_DIR)/3_place.odb $(SETTINGS)
 	    grep -A1 "^corner\|^wns\|^tns" $(BUILD_DIR)/reports/timing_$$corner.rpt; \
 	done
 
+# Routed timing on the extracted parasitics, at both corners.
+timing-final: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
+	for corner in slow fast; do \
+	    FLOW_SETTINGS=$(SETTINGS) TIMING_CORNER=$$corner TIMING_DB=$(LAYOUT_DIR)/6_final.odb \
+	    TIMING_SPEF=$(LAYOUT_DIR)/6_final.spef \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/flow/report_timing.tcl > $(BUILD_DIR)/reports/timing_final_$$corner.rpt 2>&1 || exit 1; \
+	    grep -A1 "^corner\|^wns\|^tns" $(BUILD_DIR)/reports/timing_final_$$corner.rpt; \
+	done
+
 early-signoff: $(LAYOUT_DIR)/3_place.odb
-	signoff run $(FLOW_ROOT)/signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_place.def
+	signoff run $(FLOW_ROOT)/signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_place.def --out $(FLOW_ROOT)/build/signoff/early
 
 # The placed netlist against the RTL.
 EQUIV_NETLIST = $(LAYOUT_DIR)/3_place.v

@@ -94,13 +94,30 @@ export SCAN_CHAIN_ORDER = $(SCAN_CHAIN_ORDER_$(FLOW_VARIANT))
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
-# The library limits fanout to 8, clock nets included.
-export CTS_CLUSTER_SIZE  = 8
+# The library limits fanout to 8, clock nets included. CTS_ARGS replaces the
+# stage's own flags, so the cluster size is given there again, and the layout
+# tool adds its own bound on skew.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -repair_clock_nets $(LAYOUT_CTS_ARGS)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC              = $(SDC_FILE)
 # The SRAM inputs ask for long hold times at the slow corner.
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ============================================================================
-# Routing and finishing
+# Global route
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_checks.tcl
+# Setup slack that global route may leave for detailed routing, 5 % of the
+# clk_core period.
+export ROUTE_SLACK_LIMIT     = -0.43
+
+# ============================================================================
+# Detailed route and finishing
 # ============================================================================
 # Decap cells break the Metal1 spacing rule next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

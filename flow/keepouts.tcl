@@ -67,7 +67,8 @@ foreach blockage [$block getBlockages] {
 # Macros on one side of the die's centre form a column. Between two neighbours whose pins face
 # each other lies a channel, which holds the bank ports and their wiring, so
 # other logic may fill it only up to a low density. Between neighbours back
-# to back lies a narrow gap that gets no cells at all.
+# to back lies a narrow gap that gets no cells at all, unless the two halos
+# already cover it.
 set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set columns {}
 foreach inst [$block getInsts] {
@@ -90,7 +91,7 @@ dict for {side stack} $columns {
             create_blockage -region $region -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
             hold_read_registers [list $lower $upper] [list $left $bottom $right $top] $channels
             incr channels
-        } else {
+        } elseif {$top > $bottom} {
             create_blockage -region $region
         }
     }

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # report_timing.tcl
-# Placed timing at one corner with the worst paths
+# Timing at one corner with the worst paths
 # ----------------------------------------------------------------------------
 
 # One corner is loaded at a time, so that the totals are that corner's own.
@@ -10,15 +10,33 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(TIMING_DB)
-read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed layout is timed on its extracted parasitics, with propagated
+# clocks and port budgets against the tree. The parasitics are read again
+# after the constraints, whose loads would otherwise stay untimed.
+set routed [expr {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""}]
+if {$routed} {
+    read_spef $::env(TIMING_SPEF)
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLOW_SDC)
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TIMING_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 puts "corner $corner"
 report_wns -max
 report_tns -max
 report_wns -min
 report_tns -min
+if {$routed} {
+    report_clock_skew
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 3

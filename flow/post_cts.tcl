@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl
+# Clock balance, port budgets and repair after the tree
+# ----------------------------------------------------------------------------
+
+global block dbu
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] netlist_procs.tcl]
+
+# ============================================================================
+# Clocks without a tree
+# ============================================================================
+# The tree builder may leave a clock of ten registers or fewer on its port
+# net, with no driven edge. Such a clock gets one buffer at its port.
+foreach port {clk_core clk_ring} {
+    set net   [[$block findBTerm $port] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_register $inst] || [[$inst getMaster] isBlock]} { incr sinks }
+    }
+    if {$sinks > 0} {
+        insert_buffer -net $port -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root -net_name ${port}_root
+        utl::warn FLW 981 "$port had no tree at $sinks sinks and got a root buffer"
+    }
+}
+
+# ============================================================================
+# Port budgets against the tree
+# ============================================================================
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock balance
+# ============================================================================
+# Routing moved the SRAM clock pins by up to 0.09 ns against their registers,
+# so each pin is set to trail them by 0.05 ns here and judged again on global
+# routes.
+set parasitics  -placement
+set clock_trail 0.05
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+# ============================================================================
+# SRAM input hold
+# ============================================================================
+# Global routing judges the SRAM pins again on its own parasitics, so the
+# delay here keeps only a small reserve.
+set hold_reserve 0.02
+source [file join [file dirname [info script]] sram_hold.tcl]
+
+# ============================================================================
+# Repair
+# ============================================================================
+repair_timing_helper
+
+# Hold repair puts its cells next to the ends it pads, some of them at a
+# mouth, which they leave here.
+hold_cells_out_of_mouths
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
