@@ -89,3 +89,13 @@ comma := ,
 
 EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
             status=$$?; grep "Verdict" run.log; exit $$status
+
+# ============================================================================
+# Simulation checks
+# ============================================================================
+# The scan shift runs the routed netlist on the kit's cell models with the
+# specify blocks off. The SRAM models need FUNCTIONAL without them.
+SIM_THREADS    ?= 4
+SCAN_SHIFT_SIM  = $(SIM_EXE) sim -nospecify -D FUNCTIONAL -I $(SCAN_DIR) \
+                  -f $(SCAN_DIR)/files.f --top scan_shift_tb --threads $(SIM_THREADS)
+XCHECK_SIM      = $(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top xcheck_tb --threads $(SIM_THREADS)
