@@ -5,6 +5,7 @@
 
 include flow.mk
 include model/model.mk
+include scripts/scan.mk
 
 SIGNOFF_CONFIG = signoff/cassowary_agg.toml
 
