@@ -41,4 +41,4 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
 }
-save_image -area $area -width 2400 $::env(PICTURE_FILE)
+save_image -area $area -width 1000 $::env(PICTURE_FILE)

@@ -23,7 +23,7 @@ foreach port {clk_core clk_ring} {
         if {[is_register $inst] || [[$inst getMaster] isBlock]} { incr sinks }
     }
     if {$sinks > 0} {
-        insert_buffer -net $port -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root -net_name ${port}_root
+        insert_buffer -net $port -buffer_cell sg13g2_buf_8 -buffer_name ${port}_root -net_name ${port}_root_net
         utl::warn FLW 981 "$port had no tree at $sinks sinks and got a root buffer"
     }
 }

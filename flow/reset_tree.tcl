@@ -126,10 +126,10 @@ dict for {root leaves} $roots {
         foreach group [split_by_location $items 8] {
             set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-            set buffer [odb::dbInst_create $block $master "${prefix}_${level}_$index"]
+            set buffer [odb::dbInst_create $block $master "${prefix}_buffer_${level}_$index"]
             $buffer setLocation [expr {int($x)}] [expr {int($y)}]
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block "${prefix}_${level}_$index"]
+            set net [odb::dbNet_create $block "${prefix}_net_${level}_$index"]
             $net setSigType SIGNAL
             [$buffer findITerm X] connect $net
             foreach item $group {

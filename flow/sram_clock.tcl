@@ -56,7 +56,7 @@ for {set round 0} {$round < 4} {incr round} {
     foreach clock $early {
         set name "[string map {. _} [[$clock getInst] getName]]_[[$clock getMTerm] getName]_delay"
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pin $clock] \
-            -location [center $clock] -buffer_name $name -net_name $name
+            -location [center $clock] -buffer_name $name -net_name ${name}_net
         incr balance_buffers
     }
     estimate_parasitics $parasitics

@@ -87,10 +87,10 @@ for {set round 0} {$round < 10} {incr round} {
                            $round [dict size $short] [tcl::mathfunc::min {*}[dict values $short]]]
     dict for {driver slack} $short {
         set cell [expr {$hold_target - $slack > 0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-        set name "[string map {. _ \[ _ \] _ $ _} [[$driver getInst] getName]]_hold"
+        set name "[string map {\\ {} . _ \[ _ \] _ $ _} [[$driver getInst] getName]]_hold"
         lassign [[$driver getInst] getLocation] x y
         insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [sta_pin $driver]]] \
-            -location [in_microns [out_of_mouths $x $y]] -buffer_name $name -net_name $name
+            -location [in_microns [out_of_mouths $x $y]] -buffer_name $name -net_name ${name}_net
         incr hold_cells
     }
     estimate_parasitics $parasitics
