@@ -9,12 +9,12 @@ include scripts/scan.mk
 
 SIGNOFF_CONFIG = signoff/cassowary_agg.toml
 
-.PHONY: test bench function
+.PHONY: test bench function signoff feed-points
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Function checks on the RTL, the flow through placement with its own checks,
+# Function checks on the RTL (with coverage and mutants), the flow through placement with its own checks,
 # the early sign-off of the placed constraints and the equivalence of the
 # placed netlist with the RTL.
 test:
@@ -31,4 +31,21 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The whole flow to GDS, the sign-off command on the base revision, and the
+# project's own checks: scan shift, four-state reset check and floorplan.
+FEED_POINTS = signoff/feed_points.toml
+
+feed-points: $(LAYOUT_DIR)/6_final.odb
+	python3 scripts/feed_points.py $(LAYOUT_DIR)/6_final.def > $(FEED_POINTS)
+
+signoff: gds pictures feed-points
+	scripts/run_checks.sh \
+	    "signoff=signoff run $(SIGNOFF_CONFIG) --out build/signoff/cassowary_agg-base" \
+	    "scan-shift=$(MAKE) --no-print-directory scan-shift" \
+	    "xcheck=$(MAKE) --no-print-directory xcheck" \
+	    "floorplan=$(MAKE) --no-print-directory check-floorplan"

@@ -777,6 +777,33 @@ the next search, pages freed by the discard walker return no credit, and a retur
 three increments a cycle. Each counterexample that the models find becomes a case in the run of
 Table 15 that covers its unit, and the rule it exposes is added to this section.
 
+Both models report no error on the protocol as stated (1,858,621 states for the message model and
+1,922,262 for the pipeline model, each in under four minutes on two threads). With two links the quota
+is PAGES divided by the number of links, so that the quotas fill the buffer as they do with four. The
+models settle the following rules, which the RTL keeps:
+
+* A scheduler takes ``next[p]`` in or before the cycle in which it releases page ``p``, and the walker
+  takes it in the cycle in which it frees ``p``. A freed page's link, count and owner are treated as lost.
+* A grant clears its bitmap bit at the edge of its pulse, and the next search starts only after that
+  edge. A page freed at an edge can be granted two edges later at the earliest, so a release and a
+  grant of one page never fall on one edge.
+* A descriptor or a discard is offered only after the cycle that took the packet's last page use.
+* A packet dropped at the header needs no spare page.
+
+Each model was also run on deliberately broken copies, to see that its checks fire: a search allowed
+while a grant is in flight gave the R1 double grant, a return counter taking one increment a cycle lost a
+credit (R4), a double release counted as one left a page held for good (deadlock), granting only while
+held + 1 was below the quota stopped a two-page packet (deadlock), a descriptor sent before its page use
+let a reader reach an unwritten page, and a dropped packet without its charge return broke credit
+conservation. The runs ``+test=alloc`` and ``+test=credits`` carry the matching cases.
+
+The cuts leave out the following. In the message model, grants, charge returns and credit pulses take
+effect in the step that sends them, so their timing is checked only in the pipeline model, and a
+scheduler takes a descriptor and reads its first page in one step. In the pipeline model, descriptors
+go straight into the queues without holding registers or enqueue arbiters, and grants in consecutive
+slots are reached but not marked as a cover point, since the marker added 28% to the states. Neither
+model covers flush, a core reset in mid-traffic, the delay of the initial credit pulses or the data path.
+
 10.3 Test plan
 --------------
 

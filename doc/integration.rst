@@ -1,0 +1,61 @@
+=================================
+Cassowary-AGG Integration Notes
+=================================
+
+1 Block
+=======
+
+Cassowary-AGG is delivered as a hard block of the deserializer in IHP SG13G2. It is implemented flat,
+with its ten SRAM macros inside, and is timed by its own Liberty views at the slow, typical and fast
+corners of the kit. The port budgets of ``doc/interface.rst`` are met at the block's pins, counted from
+the mean clock arrival at the registers behind them. The block has two revisions of one netlist: the
+base outline and the strip revision, which is shorter by a full-width strip at its north edge. South,
+west and east pins keep their coordinates between the revisions, and north pins keep their order.
+
+2 Pins
+======
+
+Every wide interface leaves through the south edge, in the PHY row's order from the west: link 0,
+link 1, port A, port B, link 2 and link 3, each group above its own unit. The clocks, resets, scan and
+test pins stand on the west edge at fixed coordinates inside the bottom band. The ring pins and
+``ring_irq`` stand at the centre of the north edge. The east edge has no pins. Signal pins are on
+Metal5 or below, and the block uses no layer above TopMetal1.
+
+3 Clocks and resets
+===================
+
+``clk_core`` must come from the link PHY macro at 115 MHz (8.695 ns) and ``clk_ring`` from the
+register ring at 25 MHz. The two clocks are asynchronous, and the block makes its own crossings. Both
+resets are asynchronous, active low, and are released inside the block through two-flop
+synchronizers of their own domains.
+
+The link decoders share ``rst_core_n`` with the block. A decoder must clear its credit count on
+``rst_core_n`` and must be out of reset within 16 ``clk_core`` cycles after the block's reset is
+released, because the block returns each link's whole quota as pulses starting then. A decoder that
+comes out of reset later loses credits for good.
+
+4 Power
+=======
+
+The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs about 80 um apart across the
+whole core. The chip must feed them with TopMetal2 straps of each net that run east to west across the
+block at most 700 um apart, with a via stack at every crossing with a TopMetal1 strap of the same net.
+The static IR drop of the block is held to 3% of the supply on each rail with feeds at those crossings
+(VDD straps at 350 um and 1050 um above the die's south edge, VSS 20 um above each, in the sign-off
+configuration). The drop of the chip's own grid above the crossings adds to this and must be budgeted
+by the chip.
+
+5 Test
+======
+
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 40 ns. The block has
+eight scan chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 hold the ``clk_core``
+registers (1,097 or 1,098 each) and chain 7 the 134 ``clk_ring`` registers. ``test_mode`` bypasses the
+reset synchronizers, and ``scan_en`` opens every clock gate. In mode ``func`` both must be held at 0.
+
+6 Register ring
+===============
+
+The block is ring node 1 (``NODE_ID``). Frames for other nodes pass through it unchanged. Both ring
+directions have ready signals, so the upstream node must hold a frame while ``ring_in_ready`` is low,
+and the block holds ``ring_out_valid`` and its data while ``ring_out_ready`` is low.
