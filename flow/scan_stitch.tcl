@@ -294,9 +294,9 @@ while {[llength $items] > 8} {
     foreach group [split_by_location $items 8] {
         set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-        set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
         place_near $buffer $x $y
-        set net [new_net "scan_en_tree_${level}_$index"]
+        set net [new_net "scan_en_net_${level}_$index"]
         [$buffer findITerm X] connect $net
         foreach item $group {
             set pin [lindex $item 0]
