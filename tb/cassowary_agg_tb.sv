@@ -758,6 +758,43 @@ module cassowary_agg_tb;
     wait_quiet(40000);
     set_pace(0, PORT_PACE_RESET);
     set_pace(1, PORT_PACE_RESET);
+
+    // Slots counted exactly, at increments whose low bits carry a share of
+    // the rate. Each slot must carry a beat while a backlog waits.
+    set_lanes(0, 0);
+    set_lanes(1, 0);
+    for (int step = 0; step < 2; step++) begin
+      bit [15:0] pace_value[2];
+      longint beats_start[2];
+      longint start;
+      pace_value = step ? '{16'h40C0, 16'h8100} : '{16'h8100, 16'h40C0};
+      set_pace(0, pace_value[0]);
+      set_pace(1, pace_value[1]);
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 2; i++) driver[l].send(long_for(l, 2'(i), 6'h2A, 900 + 2 * i + l));
+      end
+      wait_core(400);
+      start = cycle;
+      for (int p = 0; p < 2; p++) beats_start[p] = receiver[p].beats_total;
+      wait_core(6000);
+      for (int p = 0; p < 2; p++) begin
+        longint slots;
+        longint taken;
+        slots = (cycle - start) * pace_value[p] / 65536;
+        taken = receiver[p].beats_total - beats_start[p];
+        $display("%t lanes: port %s took %0d beats in %0d slots at PACE 0x%04h", $realtime,
+                 receiver[p].name(), taken, slots, pace_value[p]);
+        if (taken < slots - 4) begin
+          fail($sformatf("%t port %s: %0d beats in %0d cycles at PACE 0x%04h, expected %0d",
+                         $realtime, receiver[p].name(), taken, cycle - start, pace_value[p], slots));
+        end
+      end
+      set_pace(0, 16'hFFFF);
+      set_pace(1, 16'hFFFF);
+      wait_quiet(40000);
+    end
+    set_pace(0, PORT_PACE_RESET);
+    set_pace(1, PORT_PACE_RESET);
     set_lanes(1, 2);
 
     // Shorts and the smallest longs at one lane
@@ -862,6 +899,32 @@ module cassowary_agg_tb;
     check_registers();
     restore_tables();
 
+    // Headers that wait for a page behind a short packet, each followed by a
+    // payload beat that reads as a header with the opposite refusal
+    for (int l = 0; l < 4; l++) begin
+      set_entry(0, l, 3, entry(1, 2'd3, 1, 6'h2B, 6'h01));
+      set_entry(1, l, 2, entry(1, 2'd2, 1, 6'h2C, 6'h02));
+    end
+    pause_all();
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 6; i++) begin
+        link_packet packet;
+        driver[l].send(short_for(l, 2'd0, 6'h02, 2 * i + 1));
+        packet = long_for(l, 2'd0, 6'h2A, 40 + i);
+        packet.beats[1][7:0] = (i % 2) ? {2'd3, 6'h2B} : {2'd2, 6'h2C};
+        driver[l].send(packet);
+        driver[l].send(short_for(l, 2'd1, 6'h02, 2 * i + 2));
+        packet = (i % 2) ? long_for(l, 2'd3, 6'h2B, 50 + i) : long_for(l, 2'd2, 6'h2C, 50 + i);
+        packet.beats[1][7:0] = {2'd0, 6'h2A};
+        driver[l].send(packet);
+      end
+    end
+    @(posedge clk_core);
+    go_all();
+    wait_quiet(20000);
+    check_registers();
+    restore_tables();
+
     // Every field of every entry rewritten while packets of that entry are
     // stored or being received
     for (int round = 0; round < 2; round++) begin
@@ -914,16 +977,37 @@ module cassowary_agg_tb;
     wait_core(40);
     check_quota();
 
-    // Single-bit errors in each data and code bit
+    // Small charges returned whole, from drops at the header and from early
+    // ends, one packet at a time on every link
+    for (int pages_charged = 1; pages_charged <= 5; pages_charged++) begin
+      for (int l = 0; l < 4; l++) begin
+        int beats;
+        beats = (pages_charged - 1) * page_beats + 1 + (l * 37) % (page_beats - 1);
+        packet = long_for(l, 2'(l), 6'h2A, 4 * page_beats * pages_charged + 40);
+        packet.beats = packet.beats[0:beats - 1];
+        driver[l].send(packet);
+        packet = long_for(l, 2'(l), 6'h2B, 4 * page_beats * pages_charged);
+        packet.beats[0][0] = ~packet.beats[0][0];
+        packet.beats[0][1] = ~packet.beats[0][1];
+        packet.beats = packet.beats[0:beats - 1];
+        packet.ready_from = 32;
+        driver[l].send(packet);
+      end
+      wait_drivers_idle(5000);
+      wait_core(60);
+      check_quota();
+    end
+
+    // Single-bit errors in each data and code bit, on every link
     ports_ready(READY_ALWAYS, READY_RANDOM, 75);
     for (int b = 0; b < 30; b++) begin
-      int l;
-      l = b % 4;
-      if (b % 3 == 0) packet = short_for(l, 2'(b), 6'(b % 16), b + 1);
-      else packet = long_for(l, 2'(b), 6'h10 + 6'(b), 20 + b);
-      packet.beats[0][b] = ~packet.beats[0][b];
-      driver[l].send(packet);
-      driver[l].send(long_for(l, 2'd0, 6'h2C, 10 + b));
+      for (int l = 0; l < 4; l++) begin
+        if ((b + l) % 3 == 0) packet = short_for(l, 2'(b), 6'(b % 16), b + 1);
+        else packet = long_for(l, 2'(b + l), 6'h10 + 6'(b), 20 + b);
+        packet.beats[0][b] = ~packet.beats[0][b];
+        driver[l].send(packet);
+        if (b % 4 == l) driver[l].send(long_for(l, 2'd0, 6'h2C, 10 + b));
+      end
     end
 
     // Code bits 7:6 are ignored
@@ -1032,6 +1116,25 @@ module cassowary_agg_tb;
     driver[2].send(long_for(2, 2'd0, 6'h2A, 64));
     wait_quiet(40000);
     restore_tables();
+    check_registers();
+
+    // Discards ending together on all links, with stored packets between
+    ports_ready(READY_ALWAYS, READY_RANDOM, 80);
+    for (int round = 0; round < 3; round++) begin
+      pause_all();
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 4; i++) begin
+          packet = long_for(l, 2'(i), 6'h2A, 4 * page_beats * (1 + (i + round) % 3) + 100);
+          packet.beats = packet.beats[0:page_beats * (1 + (i + round) % 3) - 1 + 4 * round];
+          driver[l].send(packet);
+          if ((i + l) % 2) driver[l].send(long_for(l, 2'(i), 6'h2B, 4 * page_beats - 30));
+        end
+      end
+      @(posedge clk_core);
+      go_all();
+      wait_quiet(40000);
+    end
+    fill_quota(1);
     check_registers();
 
     reg_write(ADDR_IRQ_ENABLE, 16'h3FFF);
@@ -1309,6 +1412,43 @@ module cassowary_agg_tb;
     wait_ring(4);
     wait_quota(300);
     check_registers();
+
+    // A core reset just after the request line rises, before the core can
+    // see it, so the access must end with an error
+    request = ring.push(ring_agent::request_frame(1'b1, NODE_ID, ADDR_IRQ_ENABLE, 16'h0033));
+    waited = 0;
+    while (waited < 2) begin
+      @(posedge clk_ring);
+      if (ring_in_valid && ring_in_ready) waited++;
+    end
+    @(posedge clk_ring);
+    #3.0 rst_core_n = 1'b0;
+    #(period_ns * 1.5) rst_core_n = 1'b1;
+    drop_stimulus();
+    wait_request(request, 400);
+    if (!request.done || request.lost || !request.response.header[13] || request.response.data != 0) begin
+      fail($sformatf("%t ring: write met by a core reset as its request rose answered error %0b data 0x%04h",
+                     $realtime, request.response.header[13], request.response.data));
+    end
+    wait_ring(4);
+    wait_quota(300);
+    check_registers();
+
+    // Pages shared by both ports at a core reset, then reused with one reader
+    ports_ready(READY_NEVER, READY_NEVER);
+    background_traffic(6, 300);
+    wait_core(1500);
+    #(period_ns * 0.45) rst_core_n = 1'b0;
+    drop_stimulus();
+    wait_core(5);
+    #(period_ns * 0.3) rst_core_n = 1'b1;
+    wait_quota(300);
+    wait_ring(4);
+    for (int l = 0; l < 4; l++) set_entry(l % 2, l, 0, entry(0, 2'd0));
+    ports_ready(READY_ALWAYS, READY_RANDOM, 70);
+    background_traffic(10, 500);
+    wait_quiet(40000);
+    restore_tables();
 
     // With test_mode the reset pin reaches the core directly
     test_mode = 1'b1;
@@ -1607,6 +1747,28 @@ module cassowary_agg_tb;
     end
   endtask
 
+  task automatic wait_port_drained(int port, int limit);
+    int waited;
+    waited = 0;
+    while (model.queued(port) != 0 || receiver[port].busy()) begin
+      @(posedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("%t port %s: %0d stored packets not sent", $realtime, receiver[port].name(),
+                       model.queued(port)));
+        return;
+      end
+    end
+  endtask
+
+  // Flush set and cleared by two writes in a row
+  task automatic short_flush(int port);
+    receiver[port].relaxed = 1'b1;
+    reg_write(ADDR_PORT_BASE[port] + PORT_CTRL, 16'h0006);
+    receiver[port].abandon();
+    reg_write(ADDR_PORT_BASE[port] + PORT_CTRL, 16'h0002);
+    receiver[port].relaxed = 1'b0;
+  endtask
+
   task automatic test_flush();
     int waited;
 
@@ -1678,6 +1840,44 @@ module cassowary_agg_tb;
       end
       wait_quiet(40000);
     end
+
+    // Short flushes that clear while descriptors of every link are still
+    // queued, then traffic on the same port
+    for (int p = 0; p < 2; p++) begin
+      receiver[p].set_mode(READY_NEVER);
+      receiver[1 - p].set_mode(READY_ALWAYS);
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < quota; i++) driver[l].send(short_for(l, 2'(i), 6'h02, i + 1));
+      end
+      wait_drivers_idle(20000);
+      wait_port_drained(1 - p, 20000);
+      wait_core(100);
+      short_flush(p);
+      receiver[p].set_mode(READY_RANDOM, 70);
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 6; i++) begin
+          if (i % 2) driver[l].send(short_for(l, 2'(i), 6'h03, 16'h0200 + i));
+          else driver[l].send(long_for(l, 2'(i), 6'h2A, random.range(0, 600)));
+        end
+      end
+      wait_quiet(40000);
+    end
+
+    // Short flushes with reads in flight on a running port
+    for (int p = 0; p < 2; p++) begin
+      ports_ready(READY_ALWAYS, READY_ALWAYS);
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 2; i++) driver[l].send(long_for(l, 2'(i), 6'h2A, random.range(1200, 1600)));
+      end
+      wait_drivers_idle(20000);
+      while (!receiver[p].busy()) @(posedge clk_core);
+      short_flush(p);
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 3; i++) driver[l].send(long_for(l, 2'(i), 6'h2A, random.range(0, 900)));
+      end
+      wait_quiet(40000);
+    end
+    fill_quota(0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1698,6 +1898,37 @@ module cassowary_agg_tb;
     end
   endtask
 
+  // Packets that fill each quota exactly, with the ports stopped. All the
+  // buffer's pages are then held at once and every beat must be taken, which
+  // fails if any page has leaked.
+  task automatic fill_quota(int round);
+    int sizes[$];
+    int total;
+    total = 0;
+    while (total < quota) begin
+      sizes.push_back(round ? 1 + (sizes.size() * 2) % 3 : 1);
+      if (total + sizes[$] > quota) sizes[$] = quota - total;
+      total += sizes[$];
+    end
+    ports_ready(READY_NEVER, READY_NEVER);
+    for (int l = 0; l < 4; l++) begin
+      driver[l].idle_percent = 0;
+      foreach (sizes[i]) begin
+        driver[l].send(long_for(l, 2'(i + l), 6'h2A, 4 * (sizes[i] * page_beats - 1) - 2));
+      end
+    end
+    wait_drivers_idle(6000);
+    wait_core(100);
+    for (int l = 0; l < 4; l++) begin
+      if (driver[l].credit != 0) begin
+        fail($sformatf("%t link %0d: %0d credits left with its quota in use", $realtime, l,
+                       driver[l].credit));
+      end
+    end
+    ports_ready(READY_RANDOM, READY_ALWAYS, 60);
+    wait_quiet(60000);
+  endtask
+
   task automatic test_alloc();
     // Long runs of grants
     ports_ready(READY_ALWAYS, READY_ALWAYS);
@@ -1716,6 +1947,10 @@ module cassowary_agg_tb;
       ports_ready(READY_ALWAYS, READY_RANDOM, 80);
       wait_quiet(60000);
     end
+
+    // Every page held at once
+    fill_quota(0);
+    fill_quota(1);
 
     // Four links crossing page boundaries in the same cycles
     ports_ready(READY_ALWAYS, READY_ALWAYS);
