@@ -56,6 +56,9 @@ the documents.
 The ports, the protocols, the register map, and the outcome of each reset and of requests that meet
 are specified in the Cassowary-AGG Interface Specification, which this document does not repeat.
 
+The RTL is frozen at commit bcc6267, after the first full layout and sign-off runs of the base
+revision. From then on an RTL change needs a reason from a report, a review or a failing test.
+
 2 Units
 =======
 
@@ -556,7 +559,10 @@ global placement at ``PAGES`` = 64. The strip revision places the same netlist.
 
 The strip is 1,391.04 - 1,292.76 = 98.28 um deep, which is 26 rows. The die adds a margin of 10.08 um
 on the west and east and 11.34 um on the south and north in both revisions, and its south-west corner
-stays at the origin, so the south, west and east edges keep their coordinates.
+stays at the origin, so the south, west and east edges keep their coordinates. The die areas are
+3.157 mm2 for the base and 2.938 mm2 for the strip. The frozen RTL (section 1) measured 812,806 um2 of
+cells entering global placement, 48.2% of the base core and 55.4% of the strip's, within a point of
+both goals, so the outlines stand.
 
 8.2 Macros
 ----------
