@@ -3,6 +3,8 @@
 # Cassowary-AGG build, checks and sign-off
 # ----------------------------------------------------------------------------
 
+all: views
+
 include flow.mk
 include model/model.mk
 include scripts/scan.mk
