@@ -25,7 +25,7 @@ LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
 LAYOUT_OBJECTS  = $(BUILD_DIR)/objects/ihp-sg13g2/$(DESIGN)/$(REVISION)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
                   scan_insert.tcl pins.tcl macros.tcl keepouts.tcl pdn.tcl write_def.tcl)
-PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl legalize.tcl place_checks.tcl)
+PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.tcl legalize.tcl place_checks.tcl)
 LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(REVISION) \
                   WORK_HOME=$(BUILD_DIR) $(LAYOUT_FLOW_ARGS)

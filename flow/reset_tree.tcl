@@ -8,19 +8,7 @@ global db block
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-proc output_term {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc driver_term {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] netlist_procs.tcl]
 
 proc is_repeater {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]

@@ -18,19 +18,7 @@ set stripe      [expr {int(40 * $dbu)}]
 # ============================================================================
 # Netlist helpers
 # ============================================================================
-proc output_term {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc driver_term {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
+source [file join [file dirname [info script]] netlist_procs.tcl]
 
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
