@@ -23,7 +23,9 @@ the PHY row. The global-route congestion map is in
 
 The table gives each target against the latest measured figure, with the
 run and commit that gave it. Runs are recorded in [runs/](runs/index.rst).
-R07 is the sign-off command's run on the routed base of commit d83c240.
+R07 is the sign-off command's run on the routed base of commit d83c240, which
+a clean rebuild at commit 5dc9a36 reproduces exactly. The base revision is
+signed off; the strip revision is not yet built.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -38,8 +40,8 @@ R07 is the sign-off command's run on the routed base of commit d83c240.
 | Static IR drop | within 3% per rail | 0.11% (1.27 mV), 50.4 mW on the workload | R07, d83c240 |
 | Signal routing Metal1 to Metal5 | yes | Metal2 to Metal5, router violations 0 | R07, d83c240 |
 | Equivalence, netlist against RTL | proved | proved (signoff equiv and rtl, eqcheck) | R07, d83c240 |
-| DRC and LVS | clean | LVS clean; DRC see the run record | R06, R07 |
-| Sign-off of the base revision | SIGNOFF PASS | see [runs/](runs/index.rst) | R07 |
+| DRC and LVS | clean | DRC 0 markers (main and extra rules), LVS clean | R07, d83c240 |
+| Sign-off of the base revision | SIGNOFF PASS | SIGNOFF PASS (29 passed) | R07, d83c240 |
 | Sign-off of the strip revision | SIGNOFF PASS | not run | open |
 | Three-edge pin comparison | pass | not run | open |
 
@@ -57,8 +59,8 @@ the flow from synthesis to GDS on the designed floorplan with scan, clock
 tree, routing and fill; the scan shift simulation, the four-state reset
 check and the floorplan check.
 
-Open: the strip revision's layout, sign-off and three-edge pin comparison;
-the hand-off views (LEF and Liberty per corner) as make targets. Items that
+Open: the strip revision's layout, sign-off and three-edge pin comparison.
+Items that
 fail stand in [signoff/pending](signoff/pending) with their figures, and the
 locked cell limit, which plans 62,000 cells against the requirements'
 estimate of about 31,000, is listed there too.
@@ -76,6 +78,7 @@ the equivalence of the placed netlist with the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make` | the hand-off views of the base revision in `build/base/views/`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
 | `make bench` | the testbench's twelve runs on the RTL under the sign-off command |
 | `make model` | the two Murphi models of the page ownership protocol (needs the Debian package rumur) |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages of the base revision |
