@@ -60,7 +60,12 @@ tree, routing and fill; the scan shift simulation, the four-state reset
 check and the floorplan check.
 
 Open: the strip revision's layout, sign-off and three-edge pin comparison.
-Items that
+Known weaknesses: global routing of the base ends 21 tracks over the
+adjusted capacity on 18 edges (at TopMetal1 via stacks beside the channel
+mouths, with raw tracks free) before detailed routing, which then finishes
+with no violation; on a second mutant draw the buffer manager's discard
+round robin survives, because no run discards several packets in a row on
+one link while the others are idle. Items that
 fail stand in [signoff/pending](signoff/pending) with their figures, and the
 locked cell limit, which plans 62,000 cells against the requirements'
 estimate of about 31,000, is listed there too.
