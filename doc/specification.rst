@@ -31,7 +31,7 @@ strip at the north edge (section 8.5). Table 1 gives the main figures.
    Largest packet        8,192 bytes with header and footer
    Sustained rate        four links at one 64-bit word per five cycles each, every packet on both ports
                          at four 1.5 Gb/s lanes
-   Size                  38,136 logic cells after synthesis at the slow corner, and ten SRAM macros
+   Size                  37,999 logic cells after synthesis at the slow corner, and ten SRAM macros
    Core                  2,213.28 x 1,391.04 um (base), 2,213.28 x 1,292.76 um (strip)
    ====================  ============================================================================
 
@@ -165,6 +165,11 @@ the descriptor format are the same at every value, and the rules of this documen
    128        256 bytes   32 pages  46,342
    256        128 bytes   64 pages  64,407
    =========  ==========  ========  ===========
+
+The size check of the sign-off limits plans 62,000 cells and accepts a synthesized netlist of up to
+1.5 times that, 93,000 logic cells. The plan is twice the estimate of about 31,000, because synthesis
+settings alone move the count by half. The frozen RTL at ``PAGES`` = 64 synthesizes to 37,999 logic
+cells (run R04), after the bank read-data registers lost their reset.
 
 3.2 Page ownership
 ------------------

@@ -63,6 +63,10 @@ min = 800
 figure = "bench_port_b_words_per_kcycle"
 min = 800
 
+[[goal]]
+figure = "die_area_um2"
+max = 3160000
+
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
