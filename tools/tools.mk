@@ -13,6 +13,15 @@ SIM_EXE    ?= poppy
 
 TOOLS_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+# Every program of this layer must be installed before a check starts.
+.PHONY: check-tools
+check-tools:
+	@missing=""; \
+	for program in $(SYNTH_EXE) $(LAYOUT_EXE) $(EQUIV_EXE) $(SIM_EXE) $(PICTURE_EXE); do \
+	    command -v $$program > /dev/null || missing="$$missing $$program"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing programs:$$missing"; exit 1; fi
+
 # ============================================================================
 # Synthesis
 # ============================================================================
