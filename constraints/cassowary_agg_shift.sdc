@@ -45,8 +45,12 @@ set_output_delay {*}$core_edge 0.0 $core_outputs
 # scan chains 0 to 6
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_edge 0.0 $core_scan_inputs
-set_output_delay {*}$core_edge 0.0 $core_scan_outputs
+# The chip's scan routing takes 16 ns of the 40 ns shift period each way,
+# as the ring ports do at the same rate (integration notes, scan chains).
+set_input_delay  {*}$core_edge -max 16.0 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0.0  $core_scan_inputs
+set_output_delay {*}$core_edge -max 16.0 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0.0  $core_scan_outputs
 
 # ============================================================================
 # clk_ring interfaces
@@ -60,8 +64,10 @@ set_input_delay  {*}$ring_edge 0.0 $ring_inputs
 set_output_delay {*}$ring_edge 0.0 $ring_outputs
 
 # scan chain 7 holds the clk_ring registers
-set_input_delay  {*}$ring_edge 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_edge 0.0 [get_ports {scan_out[7]}]
+set_input_delay  {*}$ring_edge -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_edge -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_edge -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_edge -min 0.0  [get_ports {scan_out[7]}]
 
 # ============================================================================
 # Tester bounds
@@ -71,12 +77,6 @@ set_output_delay {*}$ring_edge 0.0 [get_ports {scan_out[7]}]
 set_max_delay 40.0 -from [concat $core_inputs $ring_inputs]
 # Functional outputs are not strobed during shift and take the same bound.
 set_max_delay 40.0 -to [concat $core_outputs $ring_outputs]
-# The specification gives the scan ports no budget, so the shift data gets
-# one shift period from the pin. Hold is still checked at the first flop.
-set_max_delay 40.0 -from [get_ports {scan_in[*]}]
-# One shift period from the last flop of each chain to its pin.
-set_max_delay 40.0 -to [get_ports {scan_out[*]}]
-
 # ============================================================================
 # Resets
 # ============================================================================

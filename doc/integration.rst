@@ -53,6 +53,12 @@ eight scan chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 hold the
 registers (1,097 or 1,098 each) and chain 7 the 134 ``clk_ring`` registers. ``test_mode`` bypasses the
 reset synchronizers, and ``scan_en`` opens every clock gate. In mode ``func`` both must be held at 0.
 
+Each scan port has a shift-mode budget of 16 ns of the 40 ns period outside the block, the same as
+the ring ports at that rate. The chip's path from its scan source to ``scan_in[k]`` and from
+``scan_out[k]`` to its scan sink must each fit in 16 ns, measured from the mean clock arrival at the
+block's registers, and must add no hold requirement beyond 0 ns at the block's pins. The block's
+shift constraints time its side against these budgets.
+
 6 Register ring
 ===============
 
