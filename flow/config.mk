@@ -64,6 +64,10 @@ export FLOORPLAN_CHANNEL_HEIGHT  = 90
 export FLOORPLAN_MACRO_GAP       = 4.0
 export FLOORPLAN_MACRO_HALO      = 2.0
 export FLOORPLAN_CHANNEL_DENSITY = 30
+# Supply via stacks stay this far from each spine edge, and further from the
+# channel mouths (specification, section 8.6).
+export SPINE_VIA_CLEARANCE       = 45
+export MOUTH_VIA_CLEARANCE       = 125
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] netlist_procs.tcl]
 
-global_route
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

@@ -98,4 +98,20 @@ dict for {side stack} $columns {
 }
 utl::info FLW 941 "keep-outs: halos of [to_microns $halo] um, $channels channels at $::env(FLOORPLAN_CHANNEL_DENSITY) % density"
 
+# ============================================================================
+# North reserve
+# ============================================================================
+# Cells above a column reach the spine only across the banks' tops or down
+# the die margin, where global routing overflowed, so the reserve above the
+# columns takes no cells.
+set core [$block getCoreArea]
+dict for {side stack} $columns {
+    set left  [tcl::mathfunc::min {*}[lmap inst $stack { [$inst getBBox] xMin }]]
+    set right [tcl::mathfunc::max {*}[lmap inst $stack { [$inst getBBox] xMax }]]
+    set top   [expr {[tcl::mathfunc::max {*}[lmap inst $stack { [$inst getBBox] yMax }]] + $halo}]
+    if {$top < [$core yMax]} {
+        create_blockage -region [list [to_microns $left] [to_microns $top] [to_microns $right] [to_microns [$core yMax]]]
+    }
+}
+
 cut_rows -halo_width_x [to_microns $halo] -halo_width_y [to_microns $halo]

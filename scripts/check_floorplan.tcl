@@ -294,6 +294,39 @@ if {$stage eq "floorplan"} {
     }
     check [expr {$crossing == 0}] "no Metal5 strap over the channels ($crossing found)"
     check [expr {$mouth_straps == 0}] "no TopMetal1 strap within 20 um of a channel mouth ($mouth_straps found)"
+
+    # No supply via stack in the spine near its edges above the band, nor near a channel
+    # mouth in the channel's rows and as far above and below.
+    set edge  [expr {int(round($::env(SPINE_VIA_CLEARANCE) * $dbu))}]
+    set reach [expr {int(round($::env(MOUTH_VIA_CLEARANCE) * $dbu))}]
+    lassign $spine_span spine_left spine_right
+    set lowest_macro [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { set lowest_macro [expr {min($lowest_macro, [[$inst getBBox] yMin])}] }
+    }
+    set windows [list [list $spine_left [expr {$spine_left + $edge}] $lowest_macro [$core yMax]] \
+                      [list [expr {$spine_right - $edge}] $spine_right $lowest_macro [$core yMax]]]
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        set mouth [expr {$x1 == [$core xMin] ? $x2 : $x1}]
+        lappend windows [list [expr {$mouth - $reach}] [expr {$mouth + $reach}] [expr {$y1 - $reach}] [expr {$y2 + $reach}]]
+    }
+    set near_vias 0
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} continue
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                foreach window $windows {
+                    lassign $window left right bottom top
+                    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { incr near_vias }
+                }
+            }
+        }
+    }
+    check [expr {$near_vias == 0}] [format "no supply via within %s um of the spine's edges or %s um of a channel mouth (%d found)" \
+        $::env(SPINE_VIA_CLEARANCE) $::env(MOUTH_VIA_CLEARANCE) $near_vias]
 }
 
 # ============================================================================
@@ -437,6 +470,44 @@ if {$stage eq "placed"} {
         }
     }
     puts [format "note  bottom band density %.1f %%" [expr {100 * $band_area / ($core_width * double($band_top - [$core yMin]))}]]
+
+    # No cell in the north reserve above the columns.
+    set stack_top [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}] }
+    }
+    set reserve_cells 0
+    foreach inst [$block getInsts] {
+        if {![standard_cell $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        if {[$box yMin] >= $stack_top && ([$box xMax] <= [lindex $west_column 1] || [$box xMin] >= [lindex $east_column 0])} {
+            incr reserve_cells
+        }
+    }
+    check [expr {$reserve_cells == 0}] "no cell in the north reserve above the columns ($reserve_cells found)"
+
+    # Distance of each pin stage from its pins, for the record: the input
+    # stage of each ingress and the lane stage of each scheduler.
+    foreach {stage pins pattern} {
+        "ingress 0 input stage"  link0_*  {^u_ingress_0\.(input_|s1_|s2_)}
+        "ingress 1 input stage"  link1_*  {^u_ingress_1\.(input_|s1_|s2_)}
+        "ingress 2 input stage"  link2_*  {^u_ingress_2\.(input_|s1_|s2_)}
+        "ingress 3 input stage"  link3_*  {^u_ingress_3\.(input_|s1_|s2_)}
+        "scheduler a lane stage" port_a_* {^u_scheduler_a\.u_lanes\.}
+        "scheduler b lane stage" port_b_* {^u_scheduler_b\.u_lanes\.}
+    } {
+        lassign [span_of [group_pins $pins]] low high
+        set middle [expr {($low + $high) / 2}]
+        set distances {}
+        foreach inst [$block getInsts] {
+            if {![regexp $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lappend distances [expr {abs($x - $middle) + ($y - [$die yMin])}]
+        }
+        set distances [lsort -real $distances]
+        puts [format "note  %s: median %.0f um, farthest %.0f um from the middle of its pins" $stage \
+                  [um [lindex $distances [expr {[llength $distances] / 2}]]] [um [lindex $distances end]]]
+    }
 }
 
 puts "[expr {$failed ? "FAILED" : "PASSED"}]: floorplan check at the $stage stage, $failed failed"
