@@ -11,7 +11,7 @@ include scripts/scan.mk
 
 SIGNOFF_CONFIG = signoff/cassowary_agg.toml
 
-.PHONY: test bench function signoff feed-points
+.PHONY: test bench function signoff feed-points check-pins layouts
 
 # ============================================================================
 # Continuous integration
@@ -38,16 +38,29 @@ function:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The whole flow to GDS, the sign-off command on the base revision, and the
-# project's own checks: scan shift, four-state reset check and floorplan.
-FEED_POINTS = signoff/feed_points.toml
+# Both revisions to GDS, the sign-off command on each, and the project's own
+# checks: three-edge pin comparison, scan shift, four-state reset check, and
+# floorplan with starting utilization.
+FEED_POINTS   = signoff/feed_points_$(REVISION).toml
+LAYOUT_DEF_OF = build/$(1)/results/ihp-sg13g2/$(DESIGN)/$(1)/6_final.def
 
 feed-points: $(LAYOUT_DIR)/6_final.odb
 	python3 scripts/feed_points.py $(LAYOUT_DIR)/6_final.def > $(FEED_POINTS)
 
-signoff: gds pictures feed-points
+check-pins:
+	python3 scripts/compare_pins.py $(call LAYOUT_DEF_OF,base) $(call LAYOUT_DEF_OF,strip)
+
+layouts:
+	$(MAKE) --no-print-directory gds pictures feed-points REVISION=base
+	$(MAKE) --no-print-directory gds pictures feed-points REVISION=strip
+
+signoff: layouts
 	scripts/run_checks.sh \
-	    "signoff=signoff run $(SIGNOFF_CONFIG) --out build/signoff/cassowary_agg-base" \
-	    "scan-shift=$(MAKE) --no-print-directory scan-shift" \
+	    "signoff-base=signoff run $(SIGNOFF_CONFIG) --out build/signoff/cassowary_agg-base" \
+	    "signoff-strip=signoff run $(SIGNOFF_CONFIG) -D variant=strip --out build/signoff/cassowary_agg-strip" \
+	    "pins=$(MAKE) --no-print-directory check-pins" \
+	    "scan-shift-base=$(MAKE) --no-print-directory scan-shift REVISION=base" \
+	    "scan-shift-strip=$(MAKE) --no-print-directory scan-shift REVISION=strip" \
 	    "xcheck=$(MAKE) --no-print-directory xcheck" \
-	    "floorplan=$(MAKE) --no-print-directory check-floorplan"
+	    "floorplan-base=$(MAKE) --no-print-directory check-floorplan REVISION=base" \
+	    "floorplan-strip=$(MAKE) --no-print-directory check-floorplan REVISION=strip"

@@ -24,7 +24,7 @@ LAYOUT_CONFIG   = $(FLOW_ROOT)/flow/config.mk
 LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
 LAYOUT_OBJECTS  = $(BUILD_DIR)/objects/ihp-sg13g2/$(DESIGN)/$(REVISION)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
-                  scan_insert.tcl pins.tcl macros.tcl keepouts.tcl pdn.tcl write_def.tcl)
+                  scan_insert.tcl pins.tcl macros.tcl keepouts.tcl pdn.tcl mouth_vias.tcl write_def.tcl)
 PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.tcl legalize.tcl place_checks.tcl)
 LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(REVISION) \
@@ -86,7 +86,15 @@ $(STAMP_DIR)/2_floorplan.sha: $(LAYOUT_DIR)/1_synth.odb $(LAYOUT_CONFIG) $(FLOOR
 $(LAYOUT_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.sha
 	$(LAYOUT_MAKE) do-floorplan
 
-$(STAMP_DIR)/3_place.sha: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_CONFIG) $(PLACE_HOOKS) FORCE
+# The strip revision keeps the base revision's scan chain order.
+BASE_SCAN_CHAINS         = $(FLOW_ROOT)/build/base/results/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
+SCAN_ORDER_INPUT_strip   = $(BASE_SCAN_CHAINS)
+
+$(BASE_SCAN_CHAINS):
+	$(MAKE) --no-print-directory place REVISION=base
+
+$(STAMP_DIR)/3_place.sha: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_CONFIG) $(PLACE_HOOKS) \
+                          $(SCAN_ORDER_INPUT_$(REVISION)) FORCE
 	$(call stamp_inputs)
 
 $(LAYOUT_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha

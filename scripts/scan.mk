@@ -18,7 +18,7 @@ CLOCK_GATE_MODEL = $(FLOW_ROOT)/tb/sg13g2_slgcp_1.v
 # with the chain report of the stitching step. The simulation then shifts a
 # pattern through all chains at once and expects it at each scan output after
 # the reported length, so a chain that was rewired fails both parts.
-SCAN_DIR          ?= $(FLOW_ROOT)/build/scan/shift
+SCAN_DIR          ?= $(BUILD_DIR)/scan_shift
 SCAN_NETLIST      ?= $(LAYOUT_DIR)/6_final.v
 SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_CELL_LIBRARY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

@@ -2,10 +2,12 @@
 # cassowary_agg.toml
 # Sign-off configuration of the base and strip revisions
 # ----------------------------------------------------------------------------
-include = ["signoff/cassowary_agg.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/cassowary_agg.limits.toml", "signoff/revision_$variant.toml",
+           "signoff/feed_points_$variant.toml"]
 name = "cassowary_agg-$variant"
 design = "design.json"
 
+# The base revision by default; the strip revision with -D variant=strip.
 [vars]
 variant = "base"
 
