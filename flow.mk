@@ -140,6 +140,16 @@ final:     $(LAYOUT_DIR)/6_final.odb
 gds:       $(LAYOUT_DIR)/6_final.gds
 
 # ============================================================================
+# Flow settings
+# ============================================================================
+# The pictures, checks and reports read the flow's own settings, written out
+# as Tcl by the flow's make files, and the layouts as DEF or database.
+SETTINGS = $(LAYOUT_OBJECTS)/settings.tcl
+
+$(SETTINGS): $(LAYOUT_CONFIG) $(FLOW_ROOT)/flow/settings.mk
+	$(LAYOUT_MAKE) -f $(FLOW_ROOT)/flow/settings.mk settings > /dev/null
+
+# ============================================================================
 # Pictures
 # ============================================================================
 # The routed layout and the global-route congestion map, drawn from DEF.
@@ -161,12 +171,6 @@ pictures: $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/congestion.png
 # ============================================================================
 # Checks
 # ============================================================================
-# The checks and reports read the flow's own settings, written out as Tcl by
-# the flow's make files, and the layouts as DEF or database.
-SETTINGS = $(LAYOUT_OBJECTS)/settings.tcl
-
-$(SETTINGS): $(LAYOUT_CONFIG) $(FLOW_ROOT)/flow/settings.mk
-	$(LAYOUT_MAKE) -f $(FLOW_ROOT)/flow/settings.mk settings > /dev/null
 
 CHECK_RUN = $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(LAYOUT_OBJECTS)/check_$$CHECK_STAGE.log 2>&1; \
             status=$$?; grep -E "^(pass|FAIL|note|PASSED|FAILED)" $(LAYOUT_OBJECTS)/check_$$CHECK_STAGE.log; \
