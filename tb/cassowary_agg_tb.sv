@@ -1966,6 +1966,206 @@ module cassowary_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // discards
+  // --------------------------------------------------------------------------
+
+  int discards_sent[4];
+  int stored_sent[4];
+
+  // Last beat before the word count ends
+  function automatic link_packet early_last(int link, bit [1:0] vc, int beats);
+    link_packet packet;
+    packet = long_for(link, vc, 6'h2A, 4 * beats + 40);
+    packet.beats = packet.beats[0:beats - 1];
+    discards_sent[link]++;
+    return packet;
+  endfunction
+
+  // Beats past the expected count before the last
+  function automatic link_packet overrun(int link, bit [1:0] vc, int expected, int extra);
+    link_packet packet;
+    packet = long_for(link, vc, 6'h2B, 4 * (expected - 1) - 2);
+    repeat (extra) packet.beats.push_back(random.next());
+    discards_sent[link]++;
+    return packet;
+  endfunction
+
+  function automatic link_packet short_overrun(int link, bit [1:0] vc, int number);
+    link_packet packet;
+    packet = short_for(link, vc, 6'h02, number);
+    packet.beats.push_back(random.next());
+    discards_sent[link]++;
+    return packet;
+  endfunction
+
+  function automatic link_packet stored_long(int link, bit [1:0] vc, int wc);
+    stored_sent[link]++;
+    return long_for(link, vc, 6'h1E, wc);
+  endfunction
+
+  function automatic link_packet stored_short(int link, bit [1:0] vc, int number);
+    stored_sent[link]++;
+    return short_for(link, vc, 6'h03, number);
+  endfunction
+
+  task automatic clear_discard_counts();
+    for (int l = 0; l < 4; l++) begin
+      reg_write(ADDR_LINK_BASE + 10'(4 * l + LINK_PACKETS), 16'h0000);
+      reg_write(ADDR_LINK_BASE + 10'(4 * l + LINK_DISCARDS), 16'h0000);
+      discards_sent[l] = 0;
+      stored_sent[l] = 0;
+    end
+    for (int p = 0; p < 2; p++) reg_write(ADDR_PORT_BASE[p] + PORT_PACKETS, 16'h0000);
+    reg_write(ADDR_IRQ_STATUS, 16'hFFFF);
+  endtask
+
+  // Counts since the last clear, against the packets sent and not the model
+  task automatic check_discard_counts(string phase, bit [15:0] irq_expected);
+    bit [15:0] value;
+    int stored_total;
+
+    stored_total = 0;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(ADDR_LINK_BASE + 10'(4 * l + LINK_DISCARDS), value);
+      if (value != 16'(discards_sent[l])) begin
+        fail($sformatf("%t %s: LINK_%0d_DISCARDS reads %0d, %0d packets discarded", $realtime, phase,
+                       l, value, discards_sent[l]));
+      end
+      reg_read(ADDR_LINK_BASE + 10'(4 * l + LINK_PACKETS), value);
+      if (value != 16'(stored_sent[l])) begin
+        fail($sformatf("%t %s: LINK_%0d_PACKETS reads %0d, %0d packets stored", $realtime, phase, l,
+                       value, stored_sent[l]));
+      end
+      stored_total += stored_sent[l];
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      reg_read(ADDR_PORT_BASE[p] + PORT_PACKETS, value);
+      if (value != 16'(stored_total)) begin
+        fail($sformatf("%t %s: PORT_%s_PACKETS reads %0d, %0d packets stored", $realtime, phase,
+                       receiver[p].name(), value, stored_total));
+      end
+    end
+
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value != irq_expected) begin
+      fail($sformatf("%t %s: IRQ_STATUS reads 0x%04h, expected 0x%04h", $realtime, phase, value,
+                     irq_expected));
+    end
+    check_irq_pin();
+  endtask
+
+  // Every link with beats waiting must have one taken within the limit
+  task automatic watch_progress(int limit, int total_limit);
+    longint seen[4];
+    longint moved[4];
+    int waited;
+
+    for (int l = 0; l < 4; l++) begin
+      seen[l] = driver[l].halfwords;
+      moved[l] = cycle;
+    end
+    waited = 0;
+    while (!drivers_idle()) begin
+      @(posedge clk_core);
+      for (int l = 0; l < 4; l++) begin
+        if (driver[l].halfwords != seen[l] || driver[l].idle()) begin
+          seen[l] = driver[l].halfwords;
+          moved[l] = cycle;
+        end else if (cycle - moved[l] > limit) begin
+          fail($sformatf("%t link %0d: no beat taken for %0d cycles with %0d packets waiting",
+                         $realtime, l, limit, driver[l].queue.size()));
+          show_links();
+          moved[l] = cycle;
+        end
+      end
+      if (++waited > total_limit) begin
+        fail($sformatf("%t workload not sent after %0d cycles", $realtime, total_limit));
+        return;
+      end
+    end
+  endtask
+
+  // Discards in a row on one link: one to sixteen pages written, last beats
+  // on both sides of a page boundary, an overrun charged two pages that
+  // writes one, and a short packet with a second beat
+  task automatic discard_series(int link);
+    driver[link].send(early_last(link, 2'd0, 1));
+    driver[link].send(early_last(link, 2'd1, 40));
+    driver[link].send(early_last(link, 2'd2, page_beats + 1));
+    driver[link].send(overrun(link, 2'd3, page_beats - 8, 20));
+    driver[link].send(early_last(link, 2'd0, page_beats));
+    driver[link].send(short_overrun(link, 2'd1, 7));
+    driver[link].send(early_last(link, 2'd2, 2 * page_beats + 50));
+    driver[link].send(overrun(link, 2'd3, 2 * page_beats + 4, 3));
+    driver[link].send(early_last(link, 2'd1, 15 * page_beats + 3));
+    driver[link].send(early_last(link, 2'd0, 2));
+    driver[link].send(stored_long(link, 2'd0, 300 + link));
+    driver[link].send(stored_short(link, 2'd1, 16'h0100 + link));
+  endtask
+
+  task automatic test_discards();
+    int order[4] = '{1, 2, 3, 0};
+    int groups[3][$] = '{'{0, 1, 3}, '{1, 2}, '{0, 2, 3}};
+    bit [15:0] irq_bits;
+
+    cycle_limit = cycle + 90000;
+    reg_write(ADDR_IRQ_ENABLE, 16'h00F0);
+    clear_discard_counts();
+
+    // One link at a time, the others idle. The links take their turns in
+    // round-robin order, so each series first finds the walker last on the
+    // link before it and then on its own link.
+    ports_ready(READY_ALWAYS, READY_ALWAYS);
+    foreach (order[i]) begin
+      discard_series(order[i]);
+      wait_quiet(20000);
+      check_discard_counts($sformatf("link %0d alone", order[i]), 16'h0010 << order[i]);
+      reg_write(ADDR_IRQ_STATUS, 16'h0010 << order[i]);
+      check_irq_pin();
+    end
+    fill_quota(0);
+
+    // Two or three links at once, with stored packets between
+    clear_discard_counts();
+    foreach (groups[round]) begin
+      irq_bits = 16'h0000;
+      ports_ready(READY_RANDOM, READY_ALWAYS, 75);
+      pause_all();
+      foreach (groups[round][g]) begin
+        int link;
+        link = groups[round][g];
+        irq_bits |= 16'h0010 << link;
+        for (int i = 0; i < 4; i++) begin
+          if (i == 2) driver[link].send(overrun(link, 2'(i), page_beats * (1 + round) + 6, 5));
+          else driver[link].send(early_last(link, 2'(i), page_beats * (1 + (i + round) % 3) + 4 * round));
+          if (i % 2) driver[link].send(stored_long(link, 2'(i), 200 + 100 * i));
+        end
+      end
+      @(posedge clk_core);
+      go_all();
+      wait_quiet(40000);
+      check_discard_counts($sformatf("links together, round %0d", round), irq_bits);
+      reg_write(ADDR_IRQ_STATUS, irq_bits);
+    end
+    fill_quota(1);
+
+    // Long stored workload on every link
+    clear_discard_counts();
+    ports_ready(READY_RANDOM, READY_RANDOM, 80);
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 30; i++) begin
+        if (random.percent(25)) driver[l].send(stored_short(l, 2'(i), 16'h0200 + i));
+        else driver[l].send(stored_long(l, 2'(i), random.range(0, 1200)));
+      end
+    end
+    watch_progress(3000, 40000);
+    wait_quiet(40000);
+    check_discard_counts("stored workload", 16'h0000);
+    fill_quota(0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
 
@@ -1976,7 +2176,10 @@ module cassowary_agg_tb;
       "workload":   test_workload();
       "lanes":      test_lanes();
       "remap":      test_remap();
-      "errors":     test_errors();
+      "errors": begin
+        test_errors();
+        test_discards();
+      end
       "short":      test_short();
       "credits":    test_credits();
       "conflicts":  test_conflicts();
@@ -1985,6 +2188,7 @@ module cassowary_agg_tb;
       "ring":       test_ring();
       "flush":      test_flush();
       "alloc":      test_alloc();
+      "discards":   test_discards();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
