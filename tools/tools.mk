@@ -45,7 +45,12 @@ LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
 # registers, so the tree keeps all skew within 0.15 ns.
 LAYOUT_CTS_ARGS  = -max_skew 0.15
 
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) "LAYOUT_CTS_ARGS=$(LAYOUT_CTS_ARGS)"
+# Settings of the layout tool's own, which the floorplan hook reads once and
+# the design keeps through every later stage.
+LAYOUT_TOOL_SETTINGS = $(TOOLS_DIR)/layout_settings.tcl
+
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) "LAYOUT_CTS_ARGS=$(LAYOUT_CTS_ARGS)" \
+                   LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_SETTINGS)
 
 # ============================================================================
 # Pictures
