@@ -80,7 +80,7 @@ $(LAYOUT_DIR)/1_synth.odb: $(STAMP_DIR)/1_synth.sha
 	cp $(FUNC_SDC) $(LAYOUT_DIR)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth
 
-$(STAMP_DIR)/2_floorplan.sha: $(LAYOUT_DIR)/1_synth.odb $(LAYOUT_CONFIG) $(FLOORPLAN_HOOKS) FORCE
+$(STAMP_DIR)/2_floorplan.sha: $(LAYOUT_DIR)/1_synth.odb $(LAYOUT_CONFIG) $(FLOORPLAN_HOOKS) $(LAYOUT_TOOL_SETTINGS) FORCE
 	$(call stamp_inputs)
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.sha

@@ -34,3 +34,10 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 puts [format "outline: core %.2f x %.2f um (%d sites, %d rows), spine %.2f um" \
           $core_width $core_height $core_sites $core_rows [expr {$core_width - 2 * $bank_width}]]
 puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+# ============================================================================
+# Layout tool settings
+# ============================================================================
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}
