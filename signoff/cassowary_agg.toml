@@ -49,6 +49,21 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
 
 # ============================================================================
+# Scan port budgets
+# ============================================================================
+# In shift mode the chip's scan wiring takes 16 ns of the 40 ns period each
+# way, as the ring ports do at that rate (integration notes, section 5).
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 [[crossing]]
