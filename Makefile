@@ -54,10 +54,20 @@ layouts:
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=base
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=strip
 
+# The two revisions are signed off side by side, each in its own folder.
+SIGNOFF_BOTH = signoff run $(SIGNOFF_CONFIG) --out build/signoff/cassowary_agg-base > build/signoff/base.log 2>&1 & \
+               base=$$!; \
+               signoff run $(SIGNOFF_CONFIG) -D variant=strip --out build/signoff/cassowary_agg-strip \
+                   > build/signoff/strip.log 2>&1 & \
+               strip=$$!; \
+               wait $$base; base_status=$$?; wait $$strip; strip_status=$$?; \
+               tail -n 3 build/signoff/base.log build/signoff/strip.log; \
+               exit $$((base_status | strip_status))
+
 signoff: layouts
+	mkdir -p build/signoff
 	scripts/run_checks.sh \
-	    "signoff-base=signoff run $(SIGNOFF_CONFIG) --out build/signoff/cassowary_agg-base" \
-	    "signoff-strip=signoff run $(SIGNOFF_CONFIG) -D variant=strip --out build/signoff/cassowary_agg-strip" \
+	    'signoff=$(SIGNOFF_BOTH)' \
 	    "pins=$(MAKE) --no-print-directory check-pins" \
 	    "scan-shift-base=$(MAKE) --no-print-directory scan-shift REVISION=base" \
 	    "scan-shift-strip=$(MAKE) --no-print-directory scan-shift REVISION=strip" \

@@ -3,16 +3,33 @@ cassowary_agg-base,bench_cycles,35085
 cassowary_agg-base,bench_link_words_per_kcycle,800
 cassowary_agg-base,bench_port_a_words_per_kcycle,800
 cassowary_agg-base,bench_port_b_words_per_kcycle,800
-cassowary_agg-base,cell_area_um2,892467
+cassowary_agg-base,cell_area_um2,891856
 cassowary_agg-base,core_area_um2,3.07876e+06
 cassowary_agg-base,die_area_um2,3.15746e+06
-cassowary_agg-base,excepted_endpoints,12552
-cassowary_agg-base,exceptions,20
-cassowary_agg-base,hold_slack_ns,0.097055
+cassowary_agg-base,excepted_endpoints,12516
+cassowary_agg-base,exceptions,18
+cassowary_agg-base,hold_slack_ns,0.084206
 cassowary_agg-base,max_delays_ns,48.695
 cassowary_agg-base,period_ns,8.695
-cassowary_agg-base,power_mw,50.4127
-cassowary_agg-base,setup_slack_ns,0.96212
+cassowary_agg-base,power_mw,49.114
+cassowary_agg-base,setup_slack_ns,0.968408
 cassowary_agg-base,synth_cells,41132
-cassowary_agg-base,timed_endpoints,41052
-cassowary_agg-base,wire_length_um,3.71641e+06
+cassowary_agg-base,timed_endpoints,41032
+cassowary_agg-base,wire_length_um,3.44732e+06
+cassowary_agg-strip,bench_cycles,35085
+cassowary_agg-strip,bench_link_words_per_kcycle,800
+cassowary_agg-strip,bench_port_a_words_per_kcycle,800
+cassowary_agg-strip,bench_port_b_words_per_kcycle,800
+cassowary_agg-strip,cell_area_um2,889455
+cassowary_agg-strip,core_area_um2,2.86124e+06
+cassowary_agg-strip,die_area_um2,2.93796e+06
+cassowary_agg-strip,excepted_endpoints,12516
+cassowary_agg-strip,exceptions,18
+cassowary_agg-strip,hold_slack_ns,0.080464
+cassowary_agg-strip,max_delays_ns,48.695
+cassowary_agg-strip,period_ns,8.695
+cassowary_agg-strip,power_mw,48.8369
+cassowary_agg-strip,setup_slack_ns,0.804666
+cassowary_agg-strip,synth_cells,41132
+cassowary_agg-strip,timed_endpoints,41032
+cassowary_agg-strip,wire_length_um,3.53844e+06
