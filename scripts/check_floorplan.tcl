@@ -306,10 +306,13 @@ if {$stage eq "floorplan"} {
     }
     set windows [list [list $spine_left [expr {$spine_left + $edge}] $lowest_macro [$core yMax]] \
                       [list [expr {$spine_right - $edge}] $spine_right $lowest_macro [$core yMax]]]
-    foreach channel $channels {
-        lassign $channel x1 y1 x2 y2
-        set mouth [expr {$x1 == [$core xMin] ? $x2 : $x1}]
-        lappend windows [list [expr {$mouth - $reach}] [expr {$mouth + $reach}] [expr {$y1 - $reach}] [expr {$y2 + $reach}]]
+    # A channel's rows are those of its keep-out, inside the banks' halos.
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] <= 0} continue
+        set box   [$blockage getBBox]
+        set mouth [expr {[$box xMin] == [$core xMin] ? [$box xMax] : [$box xMin]}]
+        lappend windows [list [expr {$mouth - $reach}] [expr {$mouth + $reach}] \
+                             [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
     }
     set near_vias 0
     foreach net {VDD VSS} {
@@ -488,7 +491,7 @@ if {$stage eq "placed"} {
 
     # Distance of each pin stage from its pins, for the record: the input
     # stage of each ingress and the lane stage of each scheduler.
-    foreach {stage pins pattern} {
+    foreach {pin_stage pins pattern} {
         "ingress 0 input stage"  link0_*  {^u_ingress_0\.(input_|s1_|s2_)}
         "ingress 1 input stage"  link1_*  {^u_ingress_1\.(input_|s1_|s2_)}
         "ingress 2 input stage"  link2_*  {^u_ingress_2\.(input_|s1_|s2_)}
@@ -505,7 +508,7 @@ if {$stage eq "placed"} {
             lappend distances [expr {abs($x - $middle) + ($y - [$die yMin])}]
         }
         set distances [lsort -real $distances]
-        puts [format "note  %s: median %.0f um, farthest %.0f um from the middle of its pins" $stage \
+        puts [format "note  %s: median %.0f um, farthest %.0f um from the middle of its pins" $pin_stage \
                   [um [lindex $distances [expr {[llength $distances] / 2}]]] [um [lindex $distances end]]]
     }
 }
