@@ -9,13 +9,15 @@ The plan was reviewed before any design work by working concrete cases through i
 and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A fault was recorded only when it could be shown with a failing
 case, and the plan was then fixed. Findings R1 to R14 come from that review. A second pass over the
-fixed plan found six more cases, S1 to S6, which were held for the plan and fixed in it.
+fixed plan found six more cases, S1 to S6, which were held for the plan and fixed in it. A reading of
+the routed and signed-off base revision (run R07) found L1 to L8, which changed the floorplan.
 
 Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
-by their plusargs. R10 to R14 are physical or timing findings. They are covered by the placed and
-routed runs of both revisions recorded in ``runs/``, by the floorplan check
-(``scripts/check_floorplan.tcl``) on every placed design and by the hold slack at sign-off, not by the
-testbench.
+by their plusargs. R10 to R14 and L1 to L3 are physical or timing findings. They are covered by the
+placed and routed runs of both revisions recorded in ``runs/`` (R10 and R14 by the strip's runs R08,
+R18 and R19 and by the three-edge pin comparison of ``scripts/compare_pins.py``), by the floorplan
+check (``scripts/check_floorplan.tcl``) on every placed design and by the hold slack at sign-off, not
+by the testbench.
 
 .. table:: Table 1. Findings
 
@@ -167,4 +169,52 @@ testbench.
    |      | or a frame arriving while ring_out |          | ring reset, and responses go       |                              |
    |      | was stalled, was lost.             |          | before forwarded frames at frame   |                              |
    |      |                                    |          | boundaries.                        |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L1   | Global route ended 21 tracks over  | minor    | Supply via stacks kept 45 um off   | runs R14 to R18,             |
+   |      | before detailed routing (R07),     |          | the spine's edges and 125 um off   | scripts/check_floorplan.tcl  |
+   |      | beside the via stacks of the       |          | the channel mouths, no cells above |                              |
+   |      | straps nearest the spine's edges   |          | the columns, Metal3 reserve 0.35,  |                              |
+   |      | and in the die margins.            |          | and the synthesized logic kept in  |                              |
+   |      |                                    |          | both revisions. Overflow 0 in the  |                              |
+   |      |                                    |          | base and 2 tracks in the strip     |                              |
+   |      |                                    |          | (R18).                             |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L2   | Units not held to the band. The    | minor    | Not fixed. Held at the foot, the   | runs R09 to R13, pin-stage   |
+   |      | ingress registers spread over the  |          | units need about 1,090 nets a pair | distances noted by           |
+   |      | whole spine, and the input         |          | through a band that passes about   | scripts/check_floorplan.tcl  |
+   |      | registers of ingress 0 stood up to |          | 700, and smaller fences or net     |                              |
+   |      | 1.3 mm from the link0 pins.        |          | weights moved whole units to the   |                              |
+   |      |                                    |          | far end (R09 to R13). The units    |                              |
+   |      |                                    |          | are placed freely; the             |                              |
+   |      |                                    |          | specification states their places  |                              |
+   |      |                                    |          | (section 8.3).                     |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L3   | Strip without the north reserve,   | minor    | Judged at global route (R08: 22    | runs R08, R18 and R19        |
+   |      | with the spine already at 80 to    |          | tracks, as the base). The macros   |                              |
+   |      | 100% in the congestion map.        |          | keep their places.                 |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L4   | Tool names outside the tool layer, | minor    | The program check is a target of   | CI run of each landing       |
+   |      | in the README and in the CI        |          | the tool layer's make include; the |                              |
+   |      | script.                            |          | README speaks of the equivalence   |                              |
+   |      |                                    |          | checker.                           |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L5   | The cells_limit pending row listed | minor    | Row removed; the specification     | signoff size check           |
+   |      | no miss.                           |          | states the estimate, the plan of   |                              |
+   |      |                                    |          | the limits and the measured count  |                              |
+   |      |                                    |          | (section 3.1).                     |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L6   | Mutant in the discard round robin  | minor    | A discard sequence in the errors   | +test=errors, mutant 107 of  |
+   |      | of the buffer manager survived on  |          | run: ten discards in a row on each | the second draw caught       |
+   |      | a second draw. It shows only when  |          | link alone, in the order 1, 2, 3,  |                              |
+   |      | a lone discard on one link follows |          | 0, then on two and three links at  |                              |
+   |      | the walker's service of the link   |          | once, with the counters,           |                              |
+   |      | before it.                         |          | interrupts and credits checked.    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L7   | Scan ports in shift mode had no    | minor    | 16 ns of the 40 ns shift period    | shift-mode slack at sign-off |
+   |      | budget, so any chip path passed.   |          | outside the block each way, as for |                              |
+   |      |                                    |          | the ring ports; stated in the      |                              |
+   |      |                                    |          | integration notes.                 |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | L8   | make signoff had not run as one    | minor    | Run from a clean clone for both    | run R19                      |
+   |      | command from a clean checkout.     |          | revisions (R19).                   |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+

@@ -609,24 +609,46 @@ high. No straps and no hold buffers are placed in the channel mouths.
 8.3 Bottom band and spine
 -------------------------
 
-The bottom band, 189 um deep, holds the ingress units of links 0 and 1 under the west column, the
-port-side logic of both schedulers (prefetch FIFOs, header regeneration, lane distribution, pacers and
-port registers) in the middle, and the ingress units of links 2 and 3 under the east column. The rest
-of the schedulers, the buffer manager, the bank arbiter, the register file and the ring node stand in
-the spine.
+The bottom band, 189 um deep, lies under both columns and the spine and faces the PHY row. The
+placer places the units without regions. Table 13 gives where their registers stood in the base
+revision's placement (run R17) and why the plan of the band was left.
+
+.. table:: Table 13. Unit placement, base revision, run R17
+
+   ============================  ===========================================  ==============================
+   Unit                          Registers, median place (um)                 Note
+   ============================  ===========================================  ==============================
+   Ingress 0 to 3                spine, x 866 to 1,341, y 711 to 748          beside the bank arbiter
+   Input stages of ingress 0, 3  (194, 136) and (2,028, 115)                  under their link pins
+   Input stages of ingress 1, 2  (720, 270) and (1,367, 461)                  pulled towards the spine
+   Schedulers A and B            (747, 155) and (1,527, 132)                  band, by the queues and pins
+   Buffer manager                spine, (1,144, 204)                          above the port logic
+   Bank arbiter                  spine, (1,092, 750)                          between the channel mouths
+   Register file, ring node      spine, y 1,331 and 1,361                     under the ring pins
+   ============================  ===========================================  ==============================
+
+The plan held ingress 0 and 1 in the band under the west column, ingress 2 and 3 under the east
+column and the port side of both schedulers in the middle. That does not fit the interface. An
+ingress pair exchanges about 1,090 nets with the rest of the block (both remap tables, the page
+links, the write data and the descriptors), while the band under a column passes about 700 tracks
+out sideways and only the spine's 644 um carry wires north past the queues. Fences for the whole
+units stopped global routing, and fences or net weights for the pin stages alone (the input buffer
+and header stages of each ingress, the lane stage of each scheduler) moved whole units to the far
+end of the die, where their wires filled the die margins (runs R09 to R13). The floorplan check
+reports how far each pin stage stands from its pins.
 
 ::
 
-   north: ring pins and ring_irq at the centre (103 um reserve in the base)
+   north: ring pins and ring_irq at the centre (103 um reserve in the base, no cells above the columns)
    +--------------+------------------+--------------+
    | bank 0  R0   |  ring node       | bank 4  R0   |
    | channel 0    |  register file   | channel 2    |
-   | bank 1  MX   |  buffer manager  | bank 5  MX   |
-   | bank 2  R0   |  bank arbiter    | bank 6  R0   |
+   | bank 1  MX   |  bank arbiter    | bank 5  MX   |
+   | bank 2  R0   |  ingress units   | bank 6  R0   |
    | channel 1    |  crossbars       | channel 3    |
-   | bank 3  MX   |  schedulers      | bank 7  MX   |
+   | bank 3  MX   |  buffer manager  | bank 7  MX   |
    | desc queue A |                  | desc queue B |
-   | ingress 0, 1 | port registers   | ingress 2, 3 |
+   | scheduler A  |  port logic      | scheduler B  |
    +--------------+------------------+--------------+
    south: link0 link1 port_a port_b link2 link3 (west to east)
    west, within the band: clocks, resets, scan
@@ -634,11 +656,11 @@ the spine.
 8.4 Pins
 --------
 
-The pin script places each group as in Table 13, and the same script serves both revisions. Pins on
+The pin script places each group as in Table 14, and the same script serves both revisions. Pins on
 the south and north edges use the vertical routing layers, and pins on the west edge the horizontal
 ones. Signal routing stays on Metal1 to Metal5.
 
-.. table:: Table 13. Pin groups
+.. table:: Table 14. Pin groups
 
    ==============================  =====  ==========================================  ====
    Group                           Edge   Placement                                   Pins
@@ -671,13 +693,31 @@ order), its own die-area goal, and a comparison of the pins on the three fixed e
 accepted when both revisions sign off at the same limits and the pin coordinates on the south, west
 and east edges match the base exactly.
 
+8.6 Routing clearances
+----------------------
+
+Vertical wires pass the columns only in the spine and in the 10 um die margins, and the bank ports
+of each channel turn north and south at its mouth. Three rules keep those places free.
+
+* No supply via stack stands in the spine within 45 um of its edges above the band, nor within
+  125 um of a channel mouth in the channel's rows and 125 um above and below. A stack blocks Metal2
+  to Metal5 at each crossing of a rail with a TopMetal1 strap and took two thirds of a gcell's
+  vertical tracks there. The rails in those rows are fed by the straps further inside the spine.
+* No cell is placed above the columns in the base's north reserve, because such cells reach the
+  spine only through the die margins.
+* Global routing keeps 35% of Metal2 and Metal3, 5% of Metal4 and 10% of Metal5 in reserve.
+
+With these rules, and with the layout tool keeping the synthesized logic in both revisions (run R18),
+global routing ends with no overflow in the base and 2 tracks over in the strip, against 21 and 22
+before (runs R07 and R08).
+
 9 Timing budget
 ===============
 
 Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with
-extracted parasitics and 5% OCV. Table 14 gives the budgets.
+extracted parasitics and 5% OCV. Table 15 gives the budgets.
 
-.. table:: Table 14. Timing budget
+.. table:: Table 15. Timing budget
 
    +--------------------------------------+----------------+------------------------------------------------------------+
    | Path or item                         | Budget         | Derivation                                                 |
@@ -786,7 +826,7 @@ above can collide. The decisions that the models need are the rules of sections 
 released by both ports in one cycle is freed once with one credit, a freed page can be granted from
 the next search, pages freed by the discard walker return no credit, and a return counter takes up to
 three increments a cycle. Each counterexample that the models find becomes a case in the run of
-Table 15 that covers its unit, and the rule it exposes is added to this section.
+Table 16 that covers its unit, and the rule it exposes is added to this section.
 
 Both models report no error on the protocol as stated (1,858,621 states for the message model and
 1,922,262 for the pipeline model, each in under four minutes on two threads). With two links the quota
@@ -818,9 +858,9 @@ model covers flush, a core reset in mid-traffic, the delay of the initial credit
 10.3 Test plan
 --------------
 
-Table 15 gives the twelve runs of the testbench.
+Table 16 gives the twelve runs of the testbench.
 
-.. table:: Table 15. Testbench runs
+.. table:: Table 16. Testbench runs
 
    +------------------+------------------------------------------------+------------------------------------------------+
    | Run              | Drives                                         | Checks                                         |
@@ -844,7 +884,10 @@ Table 15 gives the twelve runs of the testbench.
    |                  | ECC bits, uncorrectable two-bit errors on      | interface specification, link counters,        |
    |                  | short and long packets, early last, overrun, a | IRQ_STATUS, IRQ_ENABLE and ring_irq, ready     |
    |                  | missed end, WC above 8,186, both ports         | high at the charge cap, credits back to the    |
-   |                  | disabled.                                      | quota.                                         |
+   |                  | disabled. Then ten discards after writing in a | quota, no descriptor for a discarded packet,   |
+   |                  | row on each link alone (links 1, 2, 3, 0), on  | every link served by the discard walker, all   |
+   |                  | two and three links at once, and a long good   | 64 pages held again after the discards, no     |
+   |                  | workload after them.                           | link stalled for 3,000 cycles.                 |
    +------------------+------------------------------------------------+------------------------------------------------+
    | +test=short      | Frame and line starts and ends with non-zero   | One page and one word each, field unchanged,   |
    |                  | 16-bit fields, between long packets and back   | 4-byte output with a new ECC, order kept.      |

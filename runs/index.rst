@@ -29,7 +29,34 @@ sign-off command's (R07's DRC count is in its record).
    R05  e59ee3a     GDS          64          +0.974  0.00    +0.091    16     0          892,380 after repair
    R06  5fb1e34     sign-off     64          +0.962  0.00    +0.097    16     0          see record
    R07  d83c240     sign-off     64          +0.962  0.00    +0.097    21     0          see record
+   R08  09764fa     global       64, strip   +0.969  0.00    +0.101    22     n/a        as R04, 55.4%
+                    route
+   R09  09764fa+    global       64          n/a     n/a     n/a       stop   n/a        unit fences, see record
+                    route
+   R10  09764fa+    global       64          +1.010  0.00    +0.101    2,434  n/a        unit fences, see record
+                    route
+   R11  09764fa+    global       64          +0.598  0.00    +0.100    3,702  n/a        unit fences, see record
+                    route
+   R12  09764fa+    global       64          +0.864  0.00    +0.101    60     n/a        unit fences, see record
+                    route
+   R13  09764fa+    global       64          +0.571  0.00    +0.101    2,398  n/a        net weights, see record
+                    route
+   R14  09764fa+    global       64, both    +0.983  0.00    +0.100    1, 4   n/a        base, strip; see record
+                    route
+   R15  09764fa+    global       64          +0.923  0.00    +0.100    8      n/a        see record
+                    route
+   R16  09764fa+    global       64, both    see     0.00    see       see    n/a        see record
+                    route                    record          record    record
+   R17  fa314e0     global       64, both    +0.918  0.00    +0.095    5, 1   n/a        base, strip; see record
+                    route
+   R18  f7cd890     global       64, both    +0.953  0.00    +0.101    0, 2   n/a        base, strip; see record
+                    route
    ===  ==========  ===========  ==========  ======  ======  ========  =====  =========  ====================================
+
+Runs marked 09764fa+ ran that commit's flow with the changes that their
+records name, which were kept only where a later commit says so. Hold at
+global route is the layout tool's figure at the slow and fast corners
+together.
 
 2 Records
 =========
@@ -40,5 +67,9 @@ sign-off command's (R07's DRC count is in its record).
 * ``r05_first_route.rst``: clock tree, routing and GDS of the base revision.
 * ``r06_first_signoff.rst``: the first sign-off runs, their failures by class and the fixes.
 * ``r07_base_signoff.rst``: the sign-off run on the corrected base layout.
+* ``r08_strip_first_route.rst``: the strip revision on the base floorplan, at global route.
+* ``r09_unit_regions.rst``: R09 to R13, units held at the foot of the die and why that was left.
+* ``r14_route_clearances.rst``: R14 to R17, supply vias, north reserve and Metal3 reserve.
+* ``r18_keep_logic.rst``: both revisions keep the synthesized logic, for the strip's frozen table.
 
 ``signoff.csv`` holds the main figures of R07, written by the sign-off command's ``--record``.
