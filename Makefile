@@ -3,7 +3,7 @@
 # Cassowary-AGG build, checks and sign-off
 # ----------------------------------------------------------------------------
 
-all: views
+all: all-views
 
 include flow.mk
 include model/model.mk
@@ -39,8 +39,8 @@ function:
 # Sign-off
 # ============================================================================
 # Both revisions to GDS, the sign-off command on each, and the project's own
-# checks: three-edge pin comparison, scan shift, four-state reset check, and
-# floorplan with starting utilization.
+# checks: three-edge pin comparison, hand-off views read back, scan shift,
+# four-state reset check, and floorplan with starting utilization.
 FEED_POINTS   = signoff/feed_points_$(REVISION).toml
 LAYOUT_DEF_OF = build/$(1)/results/ihp-sg13g2/$(DESIGN)/$(1)/6_final.def
 
@@ -69,6 +69,8 @@ signoff: layouts
 	scripts/run_checks.sh \
 	    'signoff=$(SIGNOFF_BOTH)' \
 	    "pins=$(MAKE) --no-print-directory check-pins" \
+	    "views-base=$(MAKE) --no-print-directory views check-views REVISION=base" \
+	    "views-strip=$(MAKE) --no-print-directory views check-views REVISION=strip" \
 	    "scan-shift-base=$(MAKE) --no-print-directory scan-shift REVISION=base" \
 	    "scan-shift-strip=$(MAKE) --no-print-directory scan-shift REVISION=strip" \
 	    "xcheck=$(MAKE) --no-print-directory xcheck" \

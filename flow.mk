@@ -217,45 +217,4 @@ equivalence: $(LAYOUT_DIR)/3_place.odb
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Each corner's timing model is written by the flow's abstract step in a
-# session of its own, so that no other corner's delays can enter it. The step
-# reads its layout from a work folder that links the routed results, so
-# nothing is written beside them.
-VIEW_DIR  = $(BUILD_DIR)/views
-VIEW_WORK = $(LAYOUT_OBJECTS)/views
-
-VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_FILES   = $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef .sdc) $(VIEW_LIBS)
-
-view_corner = $(firstword $(subst _, ,$*))
-
-# The models are written without set_driving_cell, because the top times its
-# own drivers into the block's pins.
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_final.odb $(FUNC_SDC)
-	rm -rf $(VIEW_WORK)/$(view_corner)
-	mkdir -p $(VIEW_WORK)/$(view_corner) $(VIEW_DIR)
-	ln -s $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(VIEW_WORK)/$(view_corner)/
-	sed -e '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(VIEW_WORK)/$(view_corner)/6_final.sdc
-	$(LAYOUT_MAKE) RESULTS_DIR=$(VIEW_WORK)/$(view_corner) LOG_DIR=$(VIEW_WORK)/$(view_corner) \
-	    REPORTS_DIR=$(VIEW_WORK)/$(view_corner) CORNERS=$(view_corner) do-generate_abstract \
-	    > $(VIEW_WORK)/$(view_corner).log 2>&1 || { tail -n 20 $(VIEW_WORK)/$(view_corner).log; exit 1; }
-	cp $(VIEW_WORK)/$(view_corner)/$(DESIGN)_$(view_corner).lib $@
-
-# Every corner's session writes the same abstract, and the slow one is kept.
-$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_slow_1p08V_125C.lib
-	cp $(VIEW_WORK)/slow/$(DESIGN).lef $@
-
-$(VIEW_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
-
-$(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).%: $(LAYOUT_DIR)/6_final.odb
-	mkdir -p $(VIEW_DIR)
-	cp $(LAYOUT_DIR)/6_final.$* $@
-
-$(VIEW_DIR)/$(DESIGN).sdc: $(FUNC_SDC)
-	mkdir -p $(VIEW_DIR)
-	cp $< $@
-
-views: $(VIEW_FILES)
+include $(FLOW_ROOT)/flow/views.mk

@@ -65,3 +65,40 @@ shift constraints time its side against these budgets.
 The block is ring node 1 (``NODE_ID``). Frames for other nodes pass through it unchanged. Both ring
 directions have ready signals, so the upstream node must hold a frame while ``ring_in_ready`` is low,
 and the block holds ``ring_out_valid`` and its data while ``ring_out_ready`` is low.
+
+7 Hand-off views
+================
+
+Each revision is handed off as the views below, made from its routed and filled layout by
+``make views REVISION=base`` or ``REVISION=strip`` in ``build/REVISION/views/``.
+
+========================================  ==========================================================
+File                                      Content
+========================================  ==========================================================
+``cassowary_agg.gds``                     layout with the SRAM and cell views merged
+``cassowary_agg.lef``                     abstract, with the whole outline obstructed on every
+                                          layer the block uses (Metal1 to TopMetal1)
+``cassowary_agg_CORNER.lib``              timing model of mode ``func`` at one corner
+``cassowary_agg_CORNER.spef``             parasitics at one corner
+``cassowary_agg.v``                       routed netlist without supply pins
+``cassowary_agg_pg.v``                    routed netlist with ``VDD`` and ``VSS`` on every cell
+``cassowary_agg_func.sdc``,               constraints of each mode, with the port budgets resolved
+``cassowary_agg_shift.sdc``               against the routed clock tree
+``cassowary_agg_pins.txt``                every pin shape with its direction, edge, layer and
+                                          rectangle in um
+========================================  ==========================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The kit's
+extraction rules hold one RC corner, so the slow and fast SPEF carry the flow's extraction with
+the capacitance scaled by 1.12 and 0.88, as sign-off times those corners. Each model is written in
+a session of its own from the functional constraints without ``set_driving_cell``, and its arcs
+count from the clock edge at the block's clock pin, with the tree's latency inside. The netlists
+hold the antenna diodes, because the SPEF joins them to their nets, and leave out the fill cells.
+
+The models cannot carry the block's bound on its reset pins, a ``set_max_delay`` of one core
+period that ignores the clock latency. Their recovery arcs on ``rst_core_n`` and ``rst_ring_n``
+count from the clock pin instead, so the chip must bound both reset paths in its own constraints.
+
+``make check-views REVISION=...`` reads the views back. The layout tool and KLayout compare the
+LEF and GDS with the routed database, and the timer compares each model's port timing with the
+routed netlist on the same corner's SPEF.

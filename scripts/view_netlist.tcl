@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# view_netlist.tcl
+# Instances and supply connections of a netlist view
+# ----------------------------------------------------------------------------
+
+# Links NETLIST_FILE against the kit's LEF views and writes each instance
+# with its master, and each supply pin that has no net, to NETLIST_FACTS.
+source $::env(FLOW_SETTINGS)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_verilog $::env(NETLIST_FILE)
+link_design $::env(NETLIST_TOP)
+
+set out [open $::env(NETLIST_FACTS) w]
+foreach instance [[ord::get_db_block] getInsts] {
+    puts $out "instance [$instance getName] [[$instance getMaster] getName]"
+    foreach term [$instance getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            puts $out "unpowered [$instance getName] [[$term getMTerm] getName]"
+        }
+    }
+}
+close $out
