@@ -11,8 +11,8 @@ the worst hold slack at the fast corner, all in ns. Before the clock tree the
 clocks are ideal, so hold is not yet repaired and is shown only for reference.
 Overflow is global-route overflow in tracks and DRC the router's violation
 count. Area is the standard-cell area entering global placement, or after
-repair where stated. R05's figures come from the layout tool's extraction, R06 and R07's from the
-sign-off command's (R07's DRC count is in its record).
+repair where stated. R05's figures come from the layout tool's extraction, R06, R07 and R19's from
+the sign-off command's (R07's DRC count is in its record).
 
 .. table:: Table 1. Runs
 
@@ -51,6 +51,8 @@ sign-off command's (R07's DRC count is in its record).
                     route
    R18  f7cd890     global       64, both    +0.953  0.00    +0.101    0, 2   n/a        base, strip; see record
                     route
+   R19  7920fc8     sign-off     64, base    +0.968  0.00    +0.084    0      0          891,856 after repair
+   R19  7920fc8     sign-off     64, strip   +0.805  0.00    +0.080    2      0          889,455 after repair
    ===  ==========  ===========  ==========  ======  ======  ========  =====  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -71,5 +73,8 @@ together.
 * ``r09_unit_regions.rst``: R09 to R13, units held at the foot of the die and why that was left.
 * ``r14_route_clearances.rst``: R14 to R17, supply vias, north reserve and Metal3 reserve.
 * ``r18_keep_logic.rst``: both revisions keep the synthesized logic, for the strip's frozen table.
+* ``r19_both_revisions.rst``: make signoff from a clean clone, SIGNOFF PASS for both revisions.
 
-``signoff.csv`` holds the main figures of R07, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the main figures of both revisions, written by the sign-off command's
+``--record`` from runs of the checks that give them on the layouts of R18, which R19 rebuilt
+exactly and passed against.

@@ -8,67 +8,76 @@ schedulers read every packet that their remap tables enabled, regenerate its
 header and send it on their own CSI-2 port at 1, 2 or 4 lanes, paced to the
 lane rate. A register ring node on its own 25 MHz clock holds the tables,
 port settings and counters. The block is implemented flat in IHP SG13G2 at
-115 MHz, with ten SRAM macros, full scan and clock gating, in a base outline
-and a shorter strip revision.
+115 MHz, with ten SRAM macros, full scan and clock gating, in two revisions:
+the base outline and the strip revision, 98.28 um shorter at the north edge
+for the block above it.
 
-![Routed base revision](doc/images/base_routed.png)
+![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
 
-The picture shows the routed base revision (run R07): the bank columns at the
-west and east core edges with the bank ports in their channels, the
-descriptor queues under them, the spine between, and the bottom band facing
-the PHY row. The global-route congestion map is in
-[doc/images/base_congestion.png](doc/images/base_congestion.png).
+The picture shows both routed revisions of run R19 side by side, the base
+on the left: the bank columns at the west and east core edges with the bank
+ports in their channels, the descriptor queues under them, the spine between,
+and the bottom band facing the PHY row. The global-route congestion maps are
+[doc/images/base_congestion.png](doc/images/base_congestion.png) and
+[doc/images/strip_congestion.png](doc/images/strip_congestion.png).
 
 ## Targets and results
 
-The table gives each target against the latest measured figure, with the
-run and commit that gave it. Runs are recorded in [runs/](runs/index.rst).
-R07 is the sign-off command's run on the routed base of commit d83c240, which
-a clean rebuild at commit 5dc9a36 reproduces exactly. The base revision is
-signed off; the strip revision is not yet built.
+The table gives each target against the measured figure of each revision,
+with the run and commit that gave it. Runs are recorded in
+[runs/](runs/index.rst). R19 is one `make signoff` from a clean clone of
+commit 7920fc8, which gave SIGNOFF PASS for both revisions and passed every
+one of the project's own checks. Both revisions are signed off.
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Link throughput | 800 words per 1000 cycles | 800 | bench `+test=workload`, R07, d83c240 |
-| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | bench `+test=workload`, R07, d83c240 |
-| Cell count | about 31,000 | 37,999 logic cells at PAGES = 64 | R04, 8dc477a |
-| Starting utilization, base | 48% | 48.2% (core 2213.28 x 1391.04 um) | R04, 8dc477a |
-| Starting utilization, strip | 55% | 55.2% planned (core height 1292.76 um) | derived from R04 |
-| Setup at 115 MHz, slow corner | slack >= 0 | +0.962 ns (func), +1.165 ns (shift) | R07, d83c240 |
-| Hold, fast corner | slack >= 0 | +0.097 ns | R07, d83c240 |
-| Port budgets, clock skew at port registers | as specified | met; port skew 0.092 ns | R07, d83c240 |
-| Static IR drop | within 3% per rail | 0.11% (1.27 mV), 50.4 mW on the workload | R07, d83c240 |
-| Signal routing Metal1 to Metal5 | yes | Metal2 to Metal5, router violations 0 | R07, d83c240 |
-| Equivalence, netlist against RTL | proved | proved (signoff equiv and rtl, eqcheck) | R07, d83c240 |
-| DRC and LVS | clean | DRC 0 markers (main and extra rules), LVS clean | R07, d83c240 |
-| Sign-off of the base revision | SIGNOFF PASS | SIGNOFF PASS (29 passed) | R07, d83c240 |
-| Sign-off of the strip revision | SIGNOFF PASS | not run | open |
-| Three-edge pin comparison | pass | not run | open |
+| Target | Required | Base | Strip | Run, commit |
+|---|---|---|---|---|
+| Link throughput | 800 words per 1000 cycles | 800 | 800 | bench `+test=workload`, R19, 7920fc8 |
+| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | bench `+test=workload`, R19, 7920fc8 |
+| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | R19, 7920fc8 |
+| Starting utilization | 48% base, 55% strip | 48.25% | 55.40% | R19, 7920fc8 |
+| Die area | at most 3,160,000 um2; strip's own goal 2,938,000 um2 | 3,157,459 um2 | 2,937,956 um2 | R19, 7920fc8 |
+| Setup at 115 MHz, func, slow / typ / fast | slack >= 0 | +0.968 / +2.382 / +3.130 ns | +0.805 / +2.354 / +3.123 ns | R19, 7920fc8 |
+| Setup, shift at 25 MHz, slow / typ / fast | slack >= 0 | +2.070 / +4.622 / +6.076 ns | +1.494 / +4.253 / +5.823 ns | R19, 7920fc8 |
+| Hold, func, slow / typ / fast | slack >= 0 | +0.322 / +0.166 / +0.084 ns | +0.235 / +0.134 / +0.080 ns | R19, 7920fc8 |
+| Hold, shift, slow / typ / fast | slack >= 0 | +0.322 / +0.166 / +0.084 ns | +0.235 / +0.134 / +0.080 ns | R19, 7920fc8 |
+| Port budgets, skew at port registers | as specified | met; port skew 0.075 ns | met; port skew 0.112 ns | R19, 7920fc8 |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks | R19, 7920fc8 |
+| Router violations, antenna violations | none | 0, 0 | 0, 0 | R19, 7920fc8 |
+| DRC and LVS | clean, no waiver | 0 markers of 862 rules, LVS clean | 0 markers, LVS clean | R19, 7920fc8 |
+| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | R19, 7920fc8 |
+| Power on the workload | reported | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | R19, 7920fc8 |
+| Equivalence, netlist against RTL | proved | proved (sign-off equiv and rtl, and the equivalence checker in CI) | proved | R19, 7920fc8 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% / 99.1%; 29 of 30, 17 of 20 | same bench | R19, 7920fc8 |
+| Strip against base | same ports, logic and pin order | n/a | frozen check passes | R19, 7920fc8 |
+| Three-edge pin comparison | south, west and east pins equal, north order kept | n/a | 355 pins, 0 differences | R19, 7920fc8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | R19, 7920fc8 |
 
 ## State
 
-The RTL is frozen at commit bcc6267: from then on an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL is frozen at commit bcc6267. Both revisions place the same
+synthesized netlist, and the strip keeps the base's scan chain order.
 
 Closed: the specification ([doc/specification.rst](doc/specification.rst),
 [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst))
 and the review table ([doc/design_review.rst](doc/design_review.rst)); the
-full RTL at PAGES = 64; the testbench with its twelve runs and reference
-model; the page ownership models; constraints for modes `func` and `shift`;
-the flow from synthesis to GDS on the designed floorplan with scan, clock
-tree, routing and fill; the scan shift simulation, the four-state reset
-check and the floorplan check.
+RTL at PAGES = 64, its testbench with twelve runs and the reference model;
+the page ownership models; the constraints of modes `func` and `shift`; the
+flow from synthesis to GDS for both revisions; the sign-off of both
+revisions (R19); the three-edge pin comparison, the scan shift simulation,
+the four-state reset check and the floorplan check; the hand-off views of
+both revisions and their read-back (`make`, `make check-views`, 91 of 91
+items on each revision's layout of R19, run on commit 210f241).
 
-Open: the strip revision's layout, sign-off and three-edge pin comparison.
-Known weaknesses: global routing of the base ends 21 tracks over the
-adjusted capacity on 18 edges (at TopMetal1 via stacks beside the channel
-mouths, with raw tracks free) before detailed routing, which then finishes
-with no violation; on a second mutant draw the buffer manager's discard
-round robin survives, because no run discards several packets in a row on
-one link while the others are idle. Items that
-fail stand in [signoff/pending](signoff/pending) with their figures, and the
-locked cell limit, which plans 62,000 cells against the requirements'
-estimate of about 31,000, is listed there too.
+Open: release 1.0 (`--release` runs of both revisions from a clean checkout,
+the release section of this file) has not been run. The strip's global
+route ends 2 tracks over before detailed routing (R19), which then ends with
+no violation. The units are placed without regions: holding them at the
+foot of the die was tried in five runs and left (R09 to R13), so the input
+stages of ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the floorplan
+check's notes in R19). The signed-off figures rest on the kit's SRAM timing
+views at three corners and on the nominal extraction rules scaled by the
+sign-off command for the slow and fast corners. Nothing stands in
+[signoff/pending](signoff/pending).
 
 ## Use
 
@@ -77,26 +86,32 @@ The test command, which CI runs, is:
     make test
 
 It runs the sign-off command's function checks on the RTL (lock, design,
-bench, coverage, mutants), synthesis and the flow through placement with its own checks
-and the floorplan check, the early sign-off of the placed constraints, and
-the equivalence of the placed netlist with the RTL. Other targets:
+bench, coverage, mutants), synthesis and the flow through placement with its
+own checks and the floorplan check, the early sign-off of the placed
+constraints, and the equivalence of the placed netlist with the RTL. Other
+targets:
 
 | Target | What it does |
 |---|---|
-| `make` | the hand-off views of the base revision in `build/base/views/`: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and SDC |
+| `make` | both revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
+| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip` for the strip) |
+| `make signoff` | both revisions from synthesis to GDS, the sign-off command on each, the three-edge pin comparison, the views read back, the scan shift simulation of each, the four-state check and the floorplan check of each |
+| `make layouts` | both revisions to GDS with pictures and feed points |
 | `make bench` | the testbench's twelve runs on the RTL under the sign-off command |
 | `make model` | the two Murphi models of the page ownership protocol (needs the Debian package rumur) |
-| `make synth`, `make floorplan`, `make place` | synthesis and the layout stages of the base revision |
-| `make check-floorplan` | the floorplan and scan check on the placed design |
+| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip` for the strip |
+| `make check-floorplan`, `make check-pins` | the floorplan and scan check on the placed design, the three-edge pin comparison of the routed revisions |
 | `make equivalence` | the placed netlist against the RTL |
-| `make gds` | the layout stages through GDS, each redone only when its inputs' content changes |
-| `make signoff` | the whole flow, the sign-off command on the base revision, the scan shift simulation, the four-state check and the floorplan check |
 | `make scan-shift`, `make xcheck` | the scan shift simulation of the routed netlist and the four-state reset check of the RTL |
+
+The sign-off command runs on one revision at a time:
+`signoff run signoff/cassowary_agg.toml` for the base and
+`signoff run signoff/cassowary_agg.toml -D variant=strip` for the strip.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, KLayout, Verilator and the synthesis, layout,
 simulation and equivalence tools that [tools/README.rst](tools/README.rst)
-names with their versions. Build results go to `build/`.
+names with their versions and steps. Build results go to `build/`.
 
 ## Layout of the repository
 
@@ -107,8 +122,8 @@ names with their versions. Build results go to `build/`.
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | the constraints of modes `func` and `shift` |
 | `flow/` | the layout flow's settings and hooks |
-| `tools/` | the tool layer: synthesis script, make include, tool notes |
-| `scripts/` | the floorplan check, the check runner, the scan and four-state checks, the feed points |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, review table |
+| `tools/` | the tool layer: synthesis script, make include, layout tool settings, tool notes |
+| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points |
+| `signoff/` | the sign-off configuration of both revisions, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and records |
