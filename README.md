@@ -76,8 +76,9 @@ foot of the die was tried in five runs and left (R09 to R13), so the input
 stages of ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the floorplan
 check's notes in R19). The signed-off figures rest on the kit's SRAM timing
 views at three corners and on the nominal extraction rules scaled by the
-sign-off command for the slow and fast corners. Nothing stands in
-[signoff/pending](signoff/pending).
+sign-off command for the slow and fast corners. The strip's overflow stands
+in [signoff/pending](signoff/pending) as a row of the project's own, which
+the sign-off verdicts do not read.
 
 ## Use
 
