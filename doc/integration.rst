@@ -12,6 +12,25 @@ the mean clock arrival at the registers behind them. The block has two revisions
 base outline and the strip revision, which is shorter by a full-width strip at its north edge. South,
 west and east pins keep their coordinates between the revisions, and north pins keep their order.
 
+Table 1 gives the outline and the figures measured at sign-off of each revision (run R19).
+
+.. table:: Table 1. Revisions
+
+   ==============================  =========================  =========================
+   Figure                          Base                       Strip
+   ==============================  =========================  =========================
+   Die (um)                        2,233.44 x 1,413.72        2,233.44 x 1,315.44
+   Die area (um2)                  3,157,459                  2,937,956
+   Core (um)                       2,213.28 x 1,391.04        2,213.28 x 1,292.76
+   Setup slack, func slow (ns)     +0.968                     +0.805
+   Hold slack, func fast (ns)      +0.084                     +0.080
+   Static IR drop                  3.31 mV (0.28%)            3.04 mV (0.25%)
+   Power on the workload           49.1 mW                    48.8 mW
+   ==============================  =========================  =========================
+
+The die's south-west corner is at the origin in both revisions, and the core sits 10.08 um in from
+the west and east edges and 11.34 um from the south and north edges.
+
 2 Pins
 ======
 
