@@ -74,7 +74,11 @@ route ends 2 tracks over before detailed routing (R19), which then ends with
 no violation. The units are placed without regions: holding them at the
 foot of the die was tried in five runs and left (R09 to R13), so the input
 stages of ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the floorplan
-check's notes in R19). The signed-off figures rest on the kit's SRAM timing
+check's notes in R19). The timing models of the views ask up to 17.5 ps more hold at
+`link2_valid` than the routed netlist does (within the read-back's 50 ps
+tolerance for pessimism; cause not found), and they cannot carry the reset
+pins' bound, which the chip must set itself (integration notes, section 7).
+The signed-off figures rest on the kit's SRAM timing
 views at three corners and on the nominal extraction rules scaled by the
 sign-off command for the slow and fast corners. The strip's overflow stands
 in [signoff/pending](signoff/pending) as a row of the project's own, which
