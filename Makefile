@@ -54,10 +54,14 @@ layouts:
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=base
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=strip
 
-# The two revisions are signed off side by side, each in its own folder.
-SIGNOFF_BOTH = signoff run $(SIGNOFF_CONFIG) --out build/signoff/cassowary_agg-base > build/signoff/base.log 2>&1 & \
+# The two revisions are signed off side by side, each in its own folder and on
+# seven cores. A release is run with SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
+SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+SIGNOFF_BOTH = $(SIGNOFF_RUN) --out build/signoff/cassowary_agg-base > build/signoff/base.log 2>&1 & \
                base=$$!; \
-               signoff run $(SIGNOFF_CONFIG) -D variant=strip --out build/signoff/cassowary_agg-strip \
+               $(SIGNOFF_RUN) -D variant=strip --out build/signoff/cassowary_agg-strip \
                    > build/signoff/strip.log 2>&1 & \
                strip=$$!; \
                wait $$base; base_status=$$?; wait $$strip; strip_status=$$?; \
