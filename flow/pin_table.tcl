@@ -3,9 +3,7 @@
 # Pin table of a routed block or its abstract
 # ----------------------------------------------------------------------------
 
-# One row for each pin shape: name, direction, edge, layer and rectangle in
-# um. The terminals are the block's or a LEF master's, with their shapes
-# given as dbBox objects in the block's coordinates.
+# Shapes are dbBox objects in the block's coordinates, for a LEF master too.
 proc pin_rows {terminals die} {
     lassign $die die_x1 die_y1 die_x2 die_y2
     set rows {}

@@ -13,6 +13,7 @@ Overflow is global-route overflow in tracks and DRC the router's violation
 count. Area is the standard-cell area entering global placement, or after
 repair where stated. R05's figures come from the layout tool's extraction, R06, R07 and R19's from
 the sign-off command's (R07's DRC count is in its record).
+Table 1 lists the runs in order.
 
 .. table:: Table 1. Runs
 

@@ -15,7 +15,7 @@ placement, chain stitching and detailed placement. The core was 2213.28 x
 
 The floorplan check passed at both stages, and the placed netlist was proved
 equal to the RTL. Placed timing at the slow corner, with ideal clocks, scan
-flops, clock gates, 5% derates and 0.26 ns uncertainty, is given below.
+flops, clock gates, 5% derates and 0.26 ns uncertainty, is given in Table 1.
 
 .. table:: Table 1. Placed timing, R01
 

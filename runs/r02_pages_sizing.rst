@@ -9,6 +9,7 @@ The RTL of commit 9234e7e was synthesized at the three values of PAGES that
 the specification accepts, with the flow's synthesis script at the slow
 corner. Logic cells are all instances less the ten macros, buffers and tie
 cells, and registers count every flip-flop.
+Table 1 gives the counts at each value of PAGES.
 
 .. table:: Table 1. Synthesis against PAGES
 

@@ -24,6 +24,7 @@ there by placement regions, and the core reset had to reach all of them. The
 registers carry a word only under ``read_valid_3``, which is reset, so their
 own reset served nothing. It was removed in the RTL (commit 5e2cb17), and
 their clock gate no longer opens during reset.
+Table 1 gives the placed timing before and after the change.
 
 .. table:: Table 1. Placed timing at the slow corner, before and after
 

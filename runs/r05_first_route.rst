@@ -39,6 +39,7 @@ columns only in the spine or the margins. Per-layer adjustments of 0.35,
 0.4, 0.05 and 0.1 on Metal2 to Metal5 brought it to 16 tracks on 15 edges,
 all at TopMetal1 via stacks beside the channel mouths, with raw tracks still
 free. Detailed routing then finished with no violation.
+Table 1 compares the first and last routed runs.
 
 .. table:: Table 1. Base revision, first and last routed runs
 

@@ -13,6 +13,8 @@ grouped by class below, with their diagnosis.
 2 Results by class
 ==================
 
+Table 1 gives the failures of the first two runs by class.
+
 .. table:: Table 1. First two sign-off runs
 
    ===================================  ===============================  ===============================

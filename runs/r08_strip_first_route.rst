@@ -14,7 +14,7 @@ north core edge, and the north reserve of the base is gone.
 ========
 
 Global routing ended 22 tracks over its adjusted capacity, as the base did in
-R07 (21), and timing held.
+R07 (21), and timing held. Table 1 compares the two revisions.
 
 .. table:: Table 1. Strip against base at global route
 

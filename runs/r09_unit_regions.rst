@@ -14,7 +14,7 @@ pins. Five runs on the base revision held the units there, each judged at
 global routing. Cells were found by query: a unit's registers by name, and
 every other cell whose outputs reach only that unit's registers and pins, or
 whose inputs come only from them. All ran on the flow of commit 09764fa
-with the changes named below, which were not kept.
+with the changes named below, which were not kept. Table 1 lists them.
 
 .. table:: Table 1. Attempts to hold the units at the foot
 

@@ -13,7 +13,7 @@ turn out of the channel mouths, and in the 10 um die margins beside the top
 banks, where wires ran to cells placed in the north reserve above the columns.
 Each run below changed one of these, on both revisions where marked, and was
 judged at global routing. Overflow is the total of the router's final
-congestion report, in tracks.
+congestion report, in tracks. Table 1 lists the runs.
 
 .. table:: Table 1. Routing clearance runs
 
@@ -52,7 +52,7 @@ the west margin beside the west queue's lower corner and at the east queue's
 lower corner, and the strip's one lies in the band below the west queue.
 Fences for the input stages help the base a little and the strip badly (R16:
 89 tracks), so the units stay free (R09). The congestion map of the base is
-``images/r17_base_congestion.png``.
+``images/r17_base_congestion.png``. Table 2 gives global routing before and after.
 
 .. table:: Table 2. Global routing before and after
 

@@ -35,6 +35,7 @@ the design at the floorplan. Keeping every tie cell as well was tried first,
 and moved some 1,100 tie cells and buffers next to the ports and SRAM pins,
 which took global routing to 682 tracks of overflow, so tie cells may still
 merge.
+Table 1 gives the figures before and after.
 
 .. table:: Table 1. Before and after, at global route
 

@@ -3,8 +3,6 @@
 # Floorplan and scan targets of the placed block
 # ----------------------------------------------------------------------------
 
-# The stage is floorplan for the layout entering global placement, placed for
-# the placed one.
 source $::env(CHECK_VARS)
 set stage $::env(CHECK_STAGE)
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

@@ -3,10 +3,6 @@
 # compare_pins.py
 # Three-edge pin comparison of the strip revision against the base revision
 # ----------------------------------------------------------------------------
-# The strip revision keeps every pin on the south, west and east edges where
-# the base revision has it: same name, layer and rectangle. The north pins
-# move with the north edge and keep their order along it. Both layouts are
-# read from their routed DEF. Every difference is printed, and any fails.
 
 import argparse
 import re

@@ -3,10 +3,6 @@
 # feed_points.py
 # Supply feed points where chip straps cross the block
 # ----------------------------------------------------------------------------
-# The chip's TopMetal2 straps run east to west across the block, VDD and VSS
-# each at the pitch that the integration notes state. Every crossing with a
-# TopMetal1 strap of the same net is a feed point. The points are written as
-# the sign-off command's power sources.
 
 import argparse
 import re

@@ -3,8 +3,6 @@
 # run_checks.sh
 # Runs named check steps and counts the results
 # ----------------------------------------------------------------------------
-# Each argument is NAME=COMMAND. Every step runs, even after a failure, and
-# its output goes to build/checks/NAME.log.
 
 mkdir -p build/checks
 passed=0

@@ -3,8 +3,6 @@
 # Die, pins and layers of the routed block or its LEF
 # ----------------------------------------------------------------------------
 
-# Reads LAYOUT_DB, or the technology LEF and LAYOUT_LEF, and writes the pin
-# table to LAYOUT_PINS and the die and layers to LAYOUT_FACTS.
 source $::env(FLOW_SETTINGS)
 source [file join [file dirname [info script]] .. flow pin_table.tcl]
 set top $::env(LAYOUT_TOP)

@@ -3,8 +3,6 @@
 # Instances and supply connections of a netlist view
 # ----------------------------------------------------------------------------
 
-# Links NETLIST_FILE against the kit's LEF views and writes each instance
-# with its master, and each supply pin that has no net, to NETLIST_FACTS.
 source $::env(FLOW_SETTINGS)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -3,10 +3,6 @@
 # Port timing of the block from its model or netlist
 # ----------------------------------------------------------------------------
 
-# The block is read either as its Liberty model, instantiated in a wrapper
-# with the same ports, or as the routed netlist with the corner's libraries
-# and parasitics. Both are timed with the same constraints, and the figures
-# go to TIMING_FIGURES if it is set.
 set top $::env(TIMING_TOP)
 
 # ============================================================================
