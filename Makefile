@@ -55,7 +55,9 @@ layouts:
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=strip
 
 # The two revisions are signed off side by side, each in its own folder and on
-# seven cores. A release is run with SIGNOFF_FLAGS="--release --record".
+# seven cores. A release is run with SIGNOFF_FLAGS=--release. The sign-off
+# command refuses --record in a release, so the record is written by a run of
+# its own with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 7
 SIGNOFF_RUN    = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
