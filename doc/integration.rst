@@ -7,12 +7,13 @@ Cassowary-AGG Integration Notes
 
 Cassowary-AGG is delivered as a hard block of the deserializer in IHP SG13G2. It is implemented flat,
 with its ten SRAM macros inside, and is timed by its own Liberty views at the slow, typical and fast
-corners of the kit. The port budgets of ``doc/interface.rst`` are met at the block's pins, counted from
-the mean clock arrival at the registers behind them. The block has two revisions of one netlist: the
-base outline and the strip revision, which is shorter by a full-width strip at its north edge. South,
-west and east pins keep their coordinates between the revisions, and north pins keep their order.
+corners of the kit. The port budgets of the interface specification (section 2) are met at the
+block's pins, counted from the mean clock arrival at the registers behind them. The block has two
+revisions of one netlist: the base outline and the strip revision, which is shorter by a full-width
+strip at its north edge. South, west and east pins keep their coordinates between the revisions,
+and north pins keep their order.
 
-Table 1 gives the outline and the figures measured at sign-off of each revision (run R19).
+Table 1 gives the outline and the figures measured at sign-off of each revision (run R20).
 
 .. table:: Table 1. Revisions
 
@@ -31,14 +32,102 @@ Table 1 gives the outline and the figures measured at sign-off of each revision 
 The die's south-west corner is at the origin in both revisions, and the core sits 10.08 um in from
 the west and east edges and 11.34 um from the south and north edges.
 
-2 Pins
-======
+2 Pins and ports
+================
+
+2.1 Pin placement
+-----------------
 
 Every wide interface leaves through the south edge, in the PHY row's order from the west: link 0,
 link 1, port A, port B, link 2 and link 3, each group above its own unit. The clocks, resets, scan and
 test pins stand on the west edge at fixed coordinates inside the bottom band. The ring pins and
-``ring_irq`` stand at the centre of the north edge. The east edge has no pins. Signal pins are on
-Metal5 or below, and the block uses no layer above TopMetal1.
+``ring_irq`` stand at the centre of the north edge. The east edge has no pins. Table 2 gives the
+count on each edge, which is the same in both revisions.
+
+.. table:: Table 2. Pins on each edge
+
+   =====  ====  =========  ===================================================================
+   Edge   Pins  Layer      Between the revisions
+   =====  ====  =========  ===================================================================
+   South  296   Metal4     same rectangle
+   West   22    Metal3     same rectangle
+   North  37    Metal4     same order and x, on an edge 98.28 um lower in the strip
+   East   0
+   =====  ====  =========  ===================================================================
+
+Each pin's name, direction, edge, layer and rectangle are listed in the pin file of the hand-off views
+(section 7), one file for each revision.
+
+2.2 Port budgets
+----------------
+
+A port budget is the share of the clock period that belongs to the chip's side of a port, counted
+from the mean clock arrival at the block's registers (Table 5 in section 3). The chip's path from
+its launching register to an input pin, or from an output pin to its capturing register, must fit
+within the budget at the slow corner, including the chip's clock skew against the block's arrival.
+The block takes the rest of the period on its side, less 0.26 ns of setup uncertainty. Inputs may
+change from 0 ns after that arrival, and outputs hold their values until 0 ns after it, so the
+chip's paths need no hold margin of their own at the block's pins. Table 3 gives the budgets of
+mode ``func``. The sign-off command checks the block's side of every port at each corner, and every
+port register of ``clk_core`` within 0.5 ns of its mean arrival.
+
+.. table:: Table 3. Port budgets in mode ``func``
+
+   ========================================================================  ============  =========  ==========
+   Ports                                                                     Clock         Chip (ns)  Block (ns)
+   ========================================================================  ============  =========  ==========
+   ``linkN_valid``, ``linkN_data``, ``linkN_last``                           ``clk_core``  3.9        4.535
+   ``linkN_ready``, ``linkN_credit``                                         ``clk_core``  3.5        4.935
+   ``port_X_ready``                                                          ``clk_core``  3.9        4.535
+   ``port_X_valid``, ``port_X_data``, ``port_X_strobe``,                     ``clk_core``  4.3        4.135
+   ``port_X_start``, ``port_X_end``
+   ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``                   ``clk_ring``  16         23.74
+   ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``, ``ring_irq``    ``clk_ring``  16         23.74
+   ========================================================================  ============  =========  ==========
+
+The budgets assume an sg13g2_buf_4 driving every input and 20 fF on every output. In mode ``shift``
+the scan ports have budgets of their own (section 5).
+
+2.3 Port timing at the pins
+---------------------------
+
+Table 4 gives the same ports as the chip's timer sees them, counted from the clock edge at the block's
+clock pin with the tree's latency inside. An input must arrive no later than its latest arrival and
+must not change before its earliest change, and an output changes between its earliest and latest
+change. The figures come from the routed netlist with its SPEF at the slow and fast corners, as the
+read-back of the views measured them (run R20), and the timing models carry them.
+
+.. table:: Table 4. Port timing at the pins in mode ``func`` (ns from the clock edge at the clock pin)
+
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   | Ports                                            | Figure            | Base slow  | Base fast  | Strip slow | Strip fast |
+   +==================================================+===================+============+============+============+============+
+   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 6.843      | 7.797      | 6.860      | 7.816      |
+   |                                                  +-------------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 1.356      | 0.576      | 1.493      | 0.623      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   | ``linkN_ready``, ``linkN_credit``                | latest change     | 3.894      | 1.457      | 4.255      | 1.589      |
+   |                                                  +-------------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 2.269      | 0.929      | 2.323      | 0.953      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   | ``port_X_ready``                                 | latest arrival    | 6.952      | 7.899      | 6.818      | 7.851      |
+   |                                                  +-------------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 1.301      | 0.547      | 1.429      | 0.603      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   | ``port_X`` outputs                               | latest change     | 2.925      | 1.131      | 3.310      | 1.265      |
+   |                                                  +-------------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 2.203      | 0.878      | 2.310      | 0.921      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.444     | 38.949     | 37.729     | 39.024     |
+   | ``ring_out_ready``                               |                   |            |            |            |            |
+   |                                                  +-------------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 0.495      | 0.268      | 0.451      | 0.253      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 1.764      | 0.740      | 1.733      | 0.726      |
+   | ``ring_out_data``, ``ring_irq``                  |                   |            |            |            |            |
+   |                                                  +-------------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 1.452      | 0.619      | 1.406      | 0.601      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
 
 3 Clocks and resets
 ===================
@@ -48,21 +137,70 @@ register ring at 25 MHz. The two clocks are asynchronous, and the block makes it
 resets are asynchronous, active low, and are released inside the block through two-flop
 synchronizers of their own domains.
 
+Each clock pin drives the block's own tree. Table 5 gives the mean clock arrival at the registers
+behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R20). The chip
+must balance its tree to each clock pin against this insertion delay, because the port budgets of
+section 2.2 count from that arrival.
+
+.. table:: Table 5. Clock insertion delay (ns)
+
+   ============  ==================  ==================  ==================
+   Clock         Corner              Base                Strip
+   ============  ==================  ==================  ==================
+   ``clk_core``  slow_1p08V_125C     1.849               1.948
+   ``clk_core``  typ_1p20V_25C       1.187               1.233
+   ``clk_core``  fast_1p32V_m40C     0.804               0.825
+   ``clk_ring``  slow_1p08V_125C     1.108               1.082
+   ``clk_ring``  typ_1p20V_25C       0.729               0.718
+   ``clk_ring``  fast_1p32V_m40C     0.513               0.511
+   ============  ==================  ==================  ==================
+
+The skew among the port registers of ``clk_core`` was at most 0.075 ns in the base and 0.112 ns in
+the strip (slow corner, R20).
+
 The link decoders share ``rst_core_n`` with the block. A decoder must clear its credit count on
 ``rst_core_n`` and must be out of reset within 16 ``clk_core`` cycles after the block's reset is
 released, because the block returns each link's whole quota as pulses starting then. A decoder that
 comes out of reset later loses credits for good.
 
-4 Power
-=======
+The chip must deliver each reset's release to the block's pin within one ``clk_core`` period of the
+source edge, without counting clock latency, which is the bound that the block's constraints place
+on both reset pins. The timing models do not carry this bound (section 7).
+
+4 Power and layers
+==================
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS in pairs about 80 um apart across the
 whole core. The chip must feed them with TopMetal2 straps of each net that run east to west across the
 block at most 700 um apart, with a via stack at every crossing with a TopMetal1 strap of the same net.
-The static IR drop of the block is held to 3% of the supply on each rail with feeds at those crossings
-(VDD straps at 350 um and 1050 um above the die's south edge, VSS 20 um above each, in the sign-off
-configuration). The drop of the chip's own grid above the crossings adds to this and must be budgeted
-by the chip.
+The sign-off configuration feeds the block at those crossings, with VDD straps at 350 um and 1050 um
+above the die's south edge and VSS straps 20 um above each, in both revisions.
+
+The chip's IR-drop limit is shared between the levels, because the drop of the chip's grid down to
+the crossings and the block's own drop from them add. The block takes 3% of the supply on each rail
+as its share, measured from the crossings, and the chip must keep the drop of its own grid down to
+the crossings within the rest of its limit. Table 6 gives the block's drop and power on the
+testbench's workload, at the typical corner (1.2 V).
+
+.. table:: Table 6. Power and static IR drop on the workload (run R20)
+
+   ============================  ================  ================
+   Figure                        Base              Strip
+   ============================  ================  ================
+   Power                         49.1 mW           48.8 mW
+   Clock tree power              11.3 mW           10.8 mW
+   SRAM macro power              4.8 mW            4.8 mW
+   Static IR drop, worst rail    3.31 mV (0.28%)   3.04 mV (0.25%)
+   ============================  ================  ================
+
+The block uses Metal1 to Metal5 for signals and for its grid, and TopMetal1 for its supply straps.
+TopMetal2 belongs to the chip, which may route over the whole block on it. The abstract obstructs
+Metal1 to TopMetal1 over the whole outline, so the chip routes no wire of its own on those layers
+over the block.
+
+The layout holds filler cells in the rows but no fill shapes on the front-end or metal layers, and
+the kit's density rules were not run on the block. The chip's fill step must fill the block's area
+together with the rest of the die, on every layer, keeping the kit's spacing to the block's shapes.
 
 5 Test
 ======
@@ -88,24 +226,27 @@ and the block holds ``ring_out_valid`` and its data while ``ring_out_ready`` is 
 7 Hand-off views
 ================
 
-Each revision is handed off as the views below, made from its routed and filled layout by
-``make views REVISION=base`` or ``REVISION=strip`` in ``build/REVISION/views/``.
+Each revision is handed off as the views of Table 7, made from its routed and filled layout by
+``make views REVISION=base`` or ``REVISION=strip`` in ``build/REVISION/views/``. The views of release
+1.0 were built by run R20 from commit aeee5ac.
 
-========================================  ==========================================================
-File                                      Content
-========================================  ==========================================================
-``cassowary_agg.gds``                     layout with the SRAM and cell views merged
-``cassowary_agg.lef``                     abstract, with the whole outline obstructed on every
-                                          layer the block uses (Metal1 to TopMetal1)
-``cassowary_agg_CORNER.lib``              timing model of mode ``func`` at one corner
-``cassowary_agg_CORNER.spef``             parasitics at one corner
-``cassowary_agg.v``                       routed netlist without supply pins
-``cassowary_agg_pg.v``                    routed netlist with ``VDD`` and ``VSS`` on every cell
-``cassowary_agg_func.sdc``,               constraints of each mode, with the port budgets resolved
-``cassowary_agg_shift.sdc``               against the routed clock tree
-``cassowary_agg_pins.txt``                every pin shape with its direction, edge, layer and
-                                          rectangle in um
-========================================  ==========================================================
+.. table:: Table 7. Hand-off views
+
+   ========================================  ==========================================================
+   File                                      Content
+   ========================================  ==========================================================
+   ``cassowary_agg.gds``                     layout with the SRAM and cell views merged
+   ``cassowary_agg.lef``                     abstract, with the whole outline obstructed on every
+                                             layer the block uses (Metal1 to TopMetal1)
+   ``cassowary_agg_CORNER.lib``              timing model of mode ``func`` at one corner
+   ``cassowary_agg_CORNER.spef``             parasitics at one corner
+   ``cassowary_agg.v``                       routed netlist without supply pins
+   ``cassowary_agg_pg.v``                    routed netlist with ``VDD`` and ``VSS`` on every cell
+   ``cassowary_agg_func.sdc``,               constraints of each mode, with the port budgets resolved
+   ``cassowary_agg_shift.sdc``               against the routed clock tree
+   ``cassowary_agg_pins.txt``                every pin shape with its direction, edge, layer and
+                                             rectangle in um
+   ========================================  ==========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The kit's
 extraction rules hold one RC corner, so the slow and fast SPEF carry the flow's extraction with
@@ -120,4 +261,7 @@ count from the clock pin instead, so the chip must bound both reset paths in its
 
 ``make check-views REVISION=...`` reads the views back. The layout tool and KLayout compare the
 LEF and GDS with the routed database, and the timer compares each model's port timing with the
-routed netlist on the same corner's SPEF.
+routed netlist on the same corner's SPEF, within 15 ps where the model is optimistic and 50 ps where
+it is pessimistic. In run R20 it passed 91 of 91 items of the base views and
+91 of 91 of the strip views. The models ask up to 17.5 ps more hold at ``link2_valid`` than
+the routed netlist does, which is pessimistic for the chip and inside the tolerance.

@@ -11,50 +11,52 @@ the worst hold slack at the fast corner, all in ns. Before the clock tree the
 clocks are ideal, so hold is not yet repaired and is shown only for reference.
 Overflow is global-route overflow in tracks and DRC the router's violation
 count. Area is the standard-cell area entering global placement, or after
-repair where stated. R05's figures come from the layout tool's extraction, R06, R07 and R19's from
+repair where stated. R05's figures come from the layout tool's extraction, R06, R07, R19 and R20's from
 the sign-off command's (R07's DRC count is in its record).
 Table 1 lists the runs in order.
 
 .. table:: Table 1. Runs
 
-   ===  ==========  ===========  ==========  ======  ======  ========  =====  =========  ====================================
-   Run  Commit      Stage        PAGES       WNS     TNS     Hold      Ovfl   DRC        Area (um2), utilization
-   ===  ==========  ===========  ==========  ======  ======  ========  =====  =========  ====================================
-   R01  8522410     detailed     128         -0.062  -0.36   -0.13     n/a    n/a        932,660, 48.2%
+   ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
+   Run  Commit      Stage        PAGES       WNS     TNS     Hold      Ovfl    DRC        Area (um2), utilization
+   ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
+   R01  8522410     detailed     128         -0.062  -0.36   -0.13     n/a     n/a        932,660, 48.2%
                     placement
-   R02  9234e7e     synthesis    64/128/256  n/a     n/a     n/a       n/a    n/a        see record
-   R03  5e2cb17     detailed     64          -0.36   -2.55   -0.64     n/a    n/a        809,638, 48.0%
+   R02  9234e7e     synthesis    64/128/256  n/a     n/a     n/a       n/a     n/a        see record
+   R03  5e2cb17     detailed     64          -0.36   -2.55   -0.64     n/a     n/a        809,638, 48.0%
         (before)    placement
-   R04  8dc477a     detailed     64          0.00    0.00    -0.16     n/a    n/a        812,806, 48.2%
+   R04  8dc477a     detailed     64          0.00    0.00    -0.16     n/a     n/a        812,806, 48.2%
                     placement
-   R05  e59ee3a     GDS          64          +0.974  0.00    +0.091    16     0          892,380 after repair
-   R06  5fb1e34     sign-off     64          +0.962  0.00    +0.097    16     0          see record
-   R07  d83c240     sign-off     64          +0.962  0.00    +0.097    21     0          see record
-   R08  09764fa     global       64, strip   +0.969  0.00    +0.101    22     n/a        as R04, 55.4%
+   R05  e59ee3a     GDS          64          +0.974  0.00    +0.091    16      0          892,380 after repair
+   R06  5fb1e34     sign-off     64          +0.962  0.00    +0.097    16      0          see record
+   R07  d83c240     sign-off     64          +0.962  0.00    +0.097    21      0          see record
+   R08  09764fa     global       64, strip   +0.969  0.00    +0.101    22      n/a        as R04, 55.4%
                     route
-   R09  09764fa+    global       64          n/a     n/a     n/a       stop   n/a        unit fences, see record
+   R09  09764fa+    global       64          n/a     n/a     n/a       stop    n/a        unit fences, see record
                     route
-   R10  09764fa+    global       64          +1.010  0.00    +0.101    2,434  n/a        unit fences, see record
+   R10  09764fa+    global       64          +1.010  0.00    +0.101    2,434   n/a        unit fences, see record
                     route
-   R11  09764fa+    global       64          +0.598  0.00    +0.100    3,702  n/a        unit fences, see record
+   R11  09764fa+    global       64          +0.598  0.00    +0.100    3,702   n/a        unit fences, see record
                     route
-   R12  09764fa+    global       64          +0.864  0.00    +0.101    60     n/a        unit fences, see record
+   R12  09764fa+    global       64          +0.864  0.00    +0.101    60      n/a        unit fences, see record
                     route
-   R13  09764fa+    global       64          +0.571  0.00    +0.101    2,398  n/a        net weights, see record
+   R13  09764fa+    global       64          +0.571  0.00    +0.101    2,398   n/a        net weights, see record
                     route
-   R14  09764fa+    global       64, both    +0.983  0.00    +0.100    1, 4   n/a        base, strip; see record
+   R14  09764fa+    global       64, both    +0.983  0.00    +0.100    1, 4    n/a        base, strip; see record
                     route
-   R15  09764fa+    global       64          +0.923  0.00    +0.100    8      n/a        see record
+   R15  09764fa+    global       64          +0.923  0.00    +0.100    8       n/a        see record
                     route
-   R16  09764fa+    global       64, both    see     0.00    see       see    n/a        see record
+   R16  09764fa+    global       64, both    see     0.00    see       see     n/a        see record
                     route                    record          record    record
-   R17  fa314e0     global       64, both    +0.918  0.00    +0.095    5, 1   n/a        base, strip; see record
+   R17  fa314e0     global       64, both    +0.918  0.00    +0.095    5, 1    n/a        base, strip; see record
                     route
-   R18  f7cd890     global       64, both    +0.953  0.00    +0.101    0, 2   n/a        base, strip; see record
+   R18  f7cd890     global       64, both    +0.953  0.00    +0.101    0, 2    n/a        base, strip; see record
                     route
-   R19  7920fc8     sign-off     64, base    +0.968  0.00    +0.084    0      0          891,856 after repair
-   R19  7920fc8     sign-off     64, strip   +0.805  0.00    +0.080    2      0          889,455 after repair
-   ===  ==========  ===========  ==========  ======  ======  ========  =====  =========  ====================================
+   R19  7920fc8     sign-off     64, base    +0.968  0.00    +0.084    0       0          891,856 after repair
+   R19  7920fc8     sign-off     64, strip   +0.805  0.00    +0.080    2       0          889,455 after repair
+   R20  aeee5ac     release      64, base    +0.968  0.00    +0.084    0       0          891,856 after repair
+   R20  aeee5ac     release      64, strip   +0.805  0.00    +0.080    2       0          889,455 after repair
+   ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
 records name, which were kept only where a later commit says so. Hold at
@@ -75,6 +77,7 @@ together.
 * ``r14_route_clearances.rst``: R14 to R17, supply vias, north reserve and Metal3 reserve.
 * ``r18_keep_logic.rst``: both revisions keep the synthesized logic, for the strip's frozen table.
 * ``r19_both_revisions.rst``: make signoff from a clean clone, SIGNOFF PASS for both revisions.
+* ``r20_release.rst``: release 1.0, make signoff under the release bars, SIGNOFF PASS for both revisions.
 
 ``signoff.csv`` holds the main figures of both revisions, written by the sign-off command's
 ``--record`` from runs of the checks that give them on the layouts of R18, which R19 rebuilt

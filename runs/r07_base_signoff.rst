@@ -47,6 +47,7 @@ levels, faults, record``. The lines below are taken from the command's output.
    PASS  lvs          11 of 11 items passed
    PASS  drc          3 of 3 items passed
    PASS  goals        3 of 3 items passed
+
 Table 1 gives the main figures of the run.
 
 .. table:: Table 1. Main figures, R07

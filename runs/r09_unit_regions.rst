@@ -1,6 +1,6 @@
-==========================================
+============================================
 R09 to R13 Units held at the foot of the die
-==========================================
+============================================
 
 1 Runs
 ======

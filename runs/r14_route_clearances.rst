@@ -1,6 +1,6 @@
-==============================================
+================================================
 R14 to R17 Supply vias, north reserve and Metal3
-==============================================
+================================================
 
 1 Runs
 ======
@@ -56,14 +56,14 @@ Fences for the input stages help the base a little and the strip badly (R16:
 
 .. table:: Table 2. Global routing before and after
 
-   ==========================  ========  ========  ========  ========
-   Figure                      R07 base  R17 base  R08 strip R17 strip
-   ==========================  ========  ========  ========  ========
-   Overflow (tracks)           21        5         22        1
-   Setup WNS slow (ns)         +0.955    +0.918    +0.969    +1.023
-   Hold WNS (ns)               +0.097    +0.095    +0.101    +0.100
-   Supply via shapes removed   0         7,375     0         7,132
-   ==========================  ========  ========  ========  ========
+   ==========================  =========  =========  =========  =========
+   Figure                      R07 base   R17 base   R08 strip  R17 strip
+   ==========================  =========  =========  =========  =========
+   Overflow (tracks)           21         5          22         1
+   Setup WNS slow (ns)         +0.955     +0.918     +0.969     +1.023
+   Hold WNS (ns)               +0.097     +0.095     +0.101     +0.100
+   Supply via shapes removed   0          7,375      0          7,132
+   ==========================  =========  =========  =========  =========
 
 3 Open
 ======

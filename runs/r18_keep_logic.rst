@@ -1,6 +1,6 @@
-=====================================
+======================================
 R18 Both revisions keep the same logic
-=====================================
+======================================
 
 1 Run
 =====

@@ -40,37 +40,30 @@ figures of both revisions, as the sign-off command measured them.
 
 .. table:: Table 1. Sign-off figures
 
-   ==================================  ==============  ==============
-   Figure                              Base            Strip
-   ==================================  ==============  ==============
-   Setup, func slow / typ / fast (ns)  +0.968 / +2.382 +0.805 / +2.354
-                                       / +3.130        / +3.123
-   Setup, shift slow / typ / fast      +2.070 / +4.622 +1.494 / +4.253
-   (ns)                                / +6.076        / +5.823
-   Hold, func slow / typ / fast (ns)   +0.322 / +0.166 +0.235 / +0.134
-                                       / +0.084        / +0.080
-   Hold, shift slow / typ / fast (ns)  +0.322 / +0.166 +0.235 / +0.134
-                                       / +0.084        / +0.080
-   Global route overflow (tracks)      0               2
-   Router violations                   0               0
-   DRC markers (862 rules)             0               0
-   Antenna violations                  0               0
-   LVS                                 clean           clean
-   Static IR drop                      3.31 mV, 0.28%  3.04 mV, 0.25%
-   Power on the workload (mW)          49.1            48.8
-   Clock power (mW)                    11.3            10.8
-   Port skew / clock skew (ns)         0.075 / 0.169   0.112 / 0.210
-   Die (um)                            2,233.44 x      2,233.44 x
-                                       1,413.72        1,315.44
-   Die area (um2)                      3,157,459       2,937,956
-   Starting utilization                48.25%          55.40%
-   Standard-cell area (um2)            891,856         889,455
-   Wire length (mm)                    3,447           3,538
-   Frozen against the base             n/a             ports, logic and
-                                                       pin order kept
-   Three-edge pin comparison           n/a             355 pins, 0
-                                                       differences
-   ==================================  ==============  ==============
+   ===================================  ========================  ===============================
+   Figure                               Base                      Strip
+   ===================================  ========================  ===============================
+   Setup, func slow / typ / fast (ns)   +0.968 / +2.382 / +3.130  +0.805 / +2.354 / +3.123
+   Setup, shift slow / typ / fast (ns)  +2.070 / +4.622 / +6.076  +1.494 / +4.253 / +5.823
+   Hold, func slow / typ / fast (ns)    +0.322 / +0.166 / +0.084  +0.235 / +0.134 / +0.080
+   Hold, shift slow / typ / fast (ns)   +0.322 / +0.166 / +0.084  +0.235 / +0.134 / +0.080
+   Global route overflow (tracks)       0                         2
+   Router violations                    0                         0
+   DRC markers (862 rules)              0                         0
+   Antenna violations                   0                         0
+   LVS                                  clean                     clean
+   Static IR drop                       3.31 mV, 0.28%            3.04 mV, 0.25%
+   Power on the workload (mW)           49.1                      48.8
+   Clock power (mW)                     11.3                      10.8
+   Port skew / clock skew (ns)          0.075 / 0.169             0.112 / 0.210
+   Die (um)                             2,233.44 x 1,413.72       2,233.44 x 1,315.44
+   Die area (um2)                       3,157,459                 2,937,956
+   Starting utilization                 48.25%                    55.40%
+   Standard-cell area (um2)             891,856                   889,455
+   Wire length (mm)                     3,447                     3,538
+   Frozen against the base              n/a                       ports, logic and pin order kept
+   Three-edge pin comparison            n/a                       355 pins, 0 differences
+   ===================================  ========================  ===============================
 
 Starting utilization comes from the floorplan check (813,220 um2 of cells
 entering global placement). Against the base, the strip added 4,067 cells,
