@@ -56,6 +56,7 @@ Table 1 lists the runs in order.
    R19  7920fc8     sign-off     64, strip   +0.805  0.00    +0.080    2       0          889,455 after repair
    R20  aeee5ac     release      64, base    +0.968  0.00    +0.084    0       0          891,856 after repair
    R20  aeee5ac     release      64, strip   +0.805  0.00    +0.080    2       0          889,455 after repair
+   R21  aeee5ac     record       64, both    as R20  0.00    as R20    0, 2    0          as R20
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -77,8 +78,9 @@ together.
 * ``r14_route_clearances.rst``: R14 to R17, supply vias, north reserve and Metal3 reserve.
 * ``r18_keep_logic.rst``: both revisions keep the synthesized logic, for the strip's frozen table.
 * ``r19_both_revisions.rst``: make signoff from a clean clone, SIGNOFF PASS for both revisions.
-* ``r20_release.rst``: release 1.0, make signoff under the release bars, SIGNOFF PASS for both revisions.
+* ``r20_release.rst``: release 1.0, make signoff under the release bars, SIGNOFF PASS for both
+  revisions, and R21, the record run on the same build.
 
 ``signoff.csv`` holds the main figures of both revisions, written by the sign-off command's
-``--record`` from runs of the checks that give them on the layouts of R18, which R19 rebuilt
-exactly and passed against.
+``--record`` in R21 on the release build of R20. They equal those recorded earlier from the layouts
+of R18, which R19 and R20 rebuilt exactly.

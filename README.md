@@ -55,8 +55,8 @@ Both revisions are signed off.
 | Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The DRC of a release leaves out the kit's extra rules above 10,000 cells.
-They were run in R19 on the same layouts (commit 7920fc8) and gave no
-marker in either revision.
+Run R21, which wrote the record on the same build, ran them too and found
+no marker in either revision.
 
 ## Release 1.0
 
