@@ -159,6 +159,8 @@ names with their versions and steps. Build results go to `build/`.
 
 ## Layout of the repository
 
+The folders hold the following.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, listed in `rtl/files.f` |
