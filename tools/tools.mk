@@ -101,6 +101,10 @@ EQUIV_JOB = printf '%s\n' \
 space := $(subst ,, )
 comma := ,
 
+# ECO: one round of comparing the released netlist, with the edit so far,
+# against the one synthesized from the changed RTL.
+ECO_DIFF_RUN = $(TOOLS_DIR)/eco_diff.sh
+
 EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
             status=$$?; grep "Verdict" run.log; exit $$status
 
