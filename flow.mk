@@ -13,6 +13,11 @@ DESIGN        = cassowary_agg
 REVISION     ?= base
 BUILD_DIR     = $(FLOW_ROOT)/build/$(REVISION)
 
+# An ECO revision (base-eco1, strip-eco1) starts from the routed database of
+# its released revision, with settings of its own (eco/eco.mk).
+ECO_REVISIONS     = base-eco1 strip-eco1
+RELEASED_REVISION = $(REVISION:%-eco1=%)
+
 RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
 RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RTL_FILE_LIST)))
 FUNC_SDC      = $(FLOW_ROOT)/constraints/$(DESIGN)_func.sdc
@@ -20,7 +25,7 @@ FUNC_SDC      = $(FLOW_ROOT)/constraints/$(DESIGN)_func.sdc
 SYNTH_DIR     = $(FLOW_ROOT)/build/base/synth
 NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
 
-LAYOUT_CONFIG   = $(FLOW_ROOT)/flow/config.mk
+LAYOUT_CONFIG   = $(FLOW_ROOT)/flow/$(if $(filter $(REVISION),$(ECO_REVISIONS)),eco1_config.mk,config.mk)
 LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
 LAYOUT_OBJECTS  = $(BUILD_DIR)/objects/ihp-sg13g2/$(DESIGN)/$(REVISION)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
@@ -71,6 +76,8 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "cells,\|met with\|missed" $(SYNTH_DIR)/synth.log || true
 
+ifeq ($(RELEASED_REVISION),$(REVISION))
+
 $(STAMP_DIR)/1_synth.sha: $(NETLIST) $(FUNC_SDC) FORCE
 	$(call stamp_inputs)
 
@@ -117,6 +124,8 @@ $(STAMP_DIR)/5_route.sha: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_CONFIG) FORCE
 
 $(LAYOUT_DIR)/5_route.odb: $(STAMP_DIR)/5_route.sha
 	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+endif
 
 $(STAMP_DIR)/6_final.sha: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_CONFIG) FORCE
 	$(call stamp_inputs)
@@ -166,7 +175,7 @@ $(PICTURE_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb $(SETTINGS) $(FLOW_ROOT
 	FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(LAYOUT_DIR)/5_1_grt.def PICTURE_KIND=congestion PICTURE_FILE=$@ \
 	    $(PICTURE_RUN) > $(PICTURE_DIR)/congestion.log 2>&1 || { tail -n 5 $(PICTURE_DIR)/congestion.log; exit 1; }
 
-pictures: $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/congestion.png
+pictures: $(PICTURE_DIR)/layout.png $(if $(filter $(REVISION),$(ECO_REVISIONS)),,$(PICTURE_DIR)/congestion.png)
 
 # ============================================================================
 # Checks
@@ -205,7 +214,7 @@ early-signoff: $(LAYOUT_DIR)/3_place.odb
 # The placed netlist against the RTL.
 EQUIV_NETLIST = $(LAYOUT_DIR)/3_place.v
 
-equivalence: $(LAYOUT_DIR)/3_place.odb
+define EQUIV_STEPS
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -213,8 +222,17 @@ equivalence: $(LAYOUT_DIR)/3_place.odb
 	$(EQUIV_CANDIDATE)
 	$(EQUIV_JOB)
 	$(EQUIV_RUN)
+endef
+
+equivalence: $(LAYOUT_DIR)/3_place.odb
+	$(EQUIV_STEPS)
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 include $(FLOW_ROOT)/flow/views.mk
+
+# ============================================================================
+# ECO revisions
+# ============================================================================
+include $(FLOW_ROOT)/eco/eco.mk

@@ -496,14 +496,16 @@ taken into ``clk_ring`` through a synchronizer, so it follows the registers with
 -------
 
 Registers are 16 bits wide at 10-bit word addresses. Table 9 gives the map with the values after a
-core reset. In the table L is the link (0 to 3) and V the virtual channel (0 to 3).
+core reset. In the table L is the link (0 to 3) and V the virtual channel (0 to 3). Two revisions of
+the block exist. Release 1.0 reads ``ID`` as 0xCA5A, and the ECO 1 revisions read it as 0xCA5B, so
+that software can tell the steppings apart. The map is otherwise the same in both.
 
 .. table:: Table 9. Register map
 
    =================  ==========================  ===========  ==========  ==================================
    Address            Name                        Access       Reset       Content
    =================  ==========================  ===========  ==========  ==================================
-   0x000              ``ID``                      RO           0xCA5A      block identifier
+   0x000              ``ID``                      RO           0xCA5A      block identifier (0xCA5B from ECO 1)
    0x001              ``IRQ_STATUS``              RW1C         0x0000      event bits (Table 10)
    0x002              ``IRQ_ENABLE``              RW           0x0000      enables of the same bits
    0x010              ``PORT_A_CTRL``             RW           0x0002      lanes and flush (Table 11)
@@ -590,10 +592,15 @@ header beat is accepted after it (section 10).
 8.4 Counters
 ------------
 
-Counters are 16 bits wide and wrap from 0xFFFF to 0. Each counts the events of Table 13, at most one
-a cycle, except ``PORT_X_REMAP_ERRORS``, which counts up to four a cycle, one for each link. A write
-to a counter clears it and restarts it at the events of the same cycle, so a counter written in a
-cycle with one event reads 1 afterwards, and no event is lost.
+Counters are 16 bits wide. Each counts the events of Table 13, at most one a cycle, except
+``PORT_X_REMAP_ERRORS``, which counts up to four a cycle, one for each link. A write to a counter
+clears it and restarts it at the events of the same cycle, so a counter written in a cycle with one
+event reads 1 afterwards, and no event is lost.
+
+In release 1.0 a counter wraps from 0xFFFF to 0. From ECO 1 on, every counter saturates. It stays at
+0xFFFF under further events, and ``PORT_X_REMAP_ERRORS`` ends at 0xFFFF in a cycle whose events
+would take the sum past it. A write still clears a saturated counter and restarts it at the events of
+its own cycle.
 
 A counter or IRQ bit is updated when the ingress handles the beat that decides its event, which is
 the header beat for corrections, uncorrectable headers, drops at the header and refused substitutions,

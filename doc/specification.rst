@@ -946,3 +946,97 @@ coverage and mutants, equivalence, clock-domain crossings, timing in both modes 
 electrical rules, the power grid and IR drop, DRC and LVS. Short scripts of the project add a scan shift
 simulation through every chain of the stitched netlist and a four-state simulation in which no control
 output is unknown after reset. The block is flat and needs no timing across levels of a hierarchy.
+
+11 ECO 1
+========
+
+11.1 Change
+-----------
+
+ECO 1 makes every event counter of the interface specification (section 8.4) saturate at 0xFFFF
+instead of wrapping, and sets ``ID`` to 0xCA5B. The chip's software reads the counters as
+statistics, and a counter that wraps hides an error flood behind a small value. No port, register
+address, reset value other than ``ID``, or timing budget changes, no register is added, and the scan
+chains keep their order. The change is made on the routed databases of release 1.0 (commit aeee5ac,
+run R20), whose RTL (commit bcc6267) and scripts stay as they are, so that ``make`` still rebuilds the
+released revisions.
+
+The RTL change is ``eco/eco1_counters.patch``. Each counter adds its events to its value, or to 0 in
+a cycle with a clearing write, in 17 bits, and takes 0xFFFF where the sum passes it. The testbench
+change is ``eco/eco1_bench.patch``. The build applies both to a copy of the sources in
+``build/eco1/source``, and the ECO revisions are signed off on that copy.
+
+11.2 Netlist edit
+-----------------
+
+The changed RTL is synthesized with the release's synthesis script. No tool computes the functional
+patch, so it is derived in three steps (``eco/eco.mk``).
+
+1. The equivalence checker compares the released and the changed synthesized netlists register by
+   register and names the register inputs that differ. It names them only in part, so the edit is
+   made with those found, compared again, and extended until the two netlists are proven equal. Three
+   rounds named all 321 changed inputs: the 320 bits of the twenty counters and bit 0 of the read
+   data register, which holds ``ID`` at address 0x000.
+2. ``scripts/eco_netlist.py`` copies the changed netlist's logic of each of those inputs back to
+   registers, macros, ports and constants. A net whose logic the released netlist has in the same
+   structure is taken from the released gate that drives it, so only logic that the release lacks
+   becomes a new cell. Synthesis restructures logic far from the change between runs, so this finds
+   little to share, and the new counter logic is new cells.
+3. ``flow/eco.tcl`` applies the edit to each revision's routed database. It creates the new cells and
+   nets, reconnects the 321 register inputs, and removes every cell that then drives nothing. The new
+   cells start at the mean place of the released cells on their nets and are legalized into free sites
+   with every released cell locked. Timing repair may then resize and buffer the new cells and nets
+   only, with every released cell and untouched net held. The touched nets lose their wires and are
+   routed by the global router in incremental mode and the detailed router. Antenna repair, filler
+   cells, extraction and GDS follow as in the release.
+
+The edit is proven before it reaches a layout: the released synthesized netlist with the edit is
+equal to the changed synthesized netlist (step 1). Each routed ECO netlist is then proven against the
+changed RTL by the sign-off command's equiv and rtl checks and by the project's own equivalence step
+(``make equivalence-eco``).
+
+11.3 Cells and nets touched
+---------------------------
+
+Table 17 gives the size of the edit, from the netlist edit (``build/eco1/edit/summary.txt``) and the
+layout edit's report (``eco.rpt`` of each ECO revision, run R22).
+
+.. table:: Table 17. Size of the edit
+
+   ======================================================  ==========  ==========
+   Item                                                    Base        Strip
+   ======================================================  ==========  ==========
+   Register inputs reconnected                             321         321
+   New cells of the netlist edit                           1,335       1,335
+   Released gates that the netlist edit no longer needs    1,052       1,052
+   Released cells removed from the layout                  1,050       1,055
+   New cells removed again by timing repair                18          17
+   Cells added by timing repair                            70          67
+   Nets rerouted by the edit                               1,847       1,845
+   ======================================================  ==========  ==========
+
+The new cells are 402 two-input NAND gates, 175 OAI21, 111 NOR2, 110 NAND2B, 106 AOI21 and 431 other
+gates and buffers. Most stand in the north of the spine beside the register file, and the rest near
+the event registers of the ingress units and schedulers that feed the counters.
+
+11.4 Targets of the ECO
+-----------------------
+
+The ECO's own targets are goals of its sign-off levels on the figures of the frozen check. They were
+derived from the netlist edit before the first sign-off run of an ECO level.
+
+* Cells added, at most 1,560: the 1,335 new cells of the edit, an allowance of 15 % of them (200) for
+  timing repair of the new logic, and 25 for antenna diodes.
+* Cells removed, at most 1,160: the 1,052 released gates that the edit no longer needs, and 10 % of
+  them (105) for buffers and hold cells of the release on those cones, which the layout sweep also
+  removes.
+* Cells resized and cells moved, 0 each: timing repair holds every released cell, and legalization
+  locks them.
+* Nets rerouted, at most 6,000: the nets that the edit deletes (1,052), the nets of the new and repair
+  cells (1,335 and 200), and the released nets that gain or lose a pin (at most 2 x 321 at the
+  registers and about 400 at the shared sources), about 3,000 in all, with the same again for the
+  detailed router's rerouting of neighbouring nets.
+
+The frozen check also keeps the ports, pin shapes, pin order, outline and clock tree of each
+revision as released. Placement is not kept by that check, because it would count the removed cells,
+and is held by the goal on moved cells instead.

@@ -24,6 +24,24 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
 set die  [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
+# An ECO picture shows the region of the cells whose names match
+# PICTURE_CELLS, with 20 um around them.
+if {$::env(PICTURE_KIND) eq "eco"} {
+    set box {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $::env(PICTURE_CELLS) [$inst getName]]} continue
+        set bbox [$inst getBBox]
+        set corners [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {![llength $box]} { set box $corners; continue }
+        set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+                      [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+    if {![llength $box]} { error "no cell matches $::env(PICTURE_CELLS)" }
+    set margin 20.0
+    lassign [lmap value $box { ord::dbu_to_microns $value }] x1 y1 x2 y2
+    set area [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -35,6 +53,9 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
+} elseif {$::env(PICTURE_KIND) eq "eco"} {
+    gui::set_display_controls "Layers/*" visible false
+    select -type Inst -name $::env(PICTURE_CELLS) -highlight 0
 } else {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false

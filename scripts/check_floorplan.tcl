@@ -342,6 +342,15 @@ proc driver_of {net} {
 
 proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
 
+# Repeaters of a routed layout: buffers, delay cells and inverters, with the
+# output pin and whether it inverts.
+proc repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} { return [list X 0] }
+    if {[string match sg13g2_inv_* $master]} { return [list Y 1] }
+    return {}
+}
+
 # The clock port behind a clock pin, through clock gates and buffers.
 proc clock_port {net} {
     while {$net ne "NULL"} {
@@ -357,26 +366,28 @@ proc clock_port {net} {
     return ""
 }
 
-# The next scan data pin or scan output behind a net, across buffers.
+# The next scan data pin or scan output behind a net, across repeaters with
+# an even number of inversions.
 proc scan_successor {net} {
-    set pending [list $net]
+    set pending [list $net 0]
     while {[llength $pending]} {
-        set net     [lindex $pending 0]
-        set pending [lrange $pending 1 end]
+        lassign $pending net inverted
+        set pending [lrange $pending 2 end]
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+            if {[string match scan_out* [$bterm getName]] && !$inverted} { return [list port [$bterm getName]] }
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop $inst] }
-            if {[is_buffer $inst]} { lappend pending [[$inst findITerm X] getNet] }
+            if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} { return [list flop $inst] }
+            lassign [repeater $inst] output inverts
+            if {$output ne ""} { lappend pending [[$inst findITerm $output] getNet] [expr {$inverted ^ $inverts}] }
         }
     }
     return {none {}}
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed eco}} {
     set scan_flops {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm SCD] ne "NULL"} { dict set scan_flops $inst [clock_port [[$inst findITerm CLK] getNet]] }
@@ -434,32 +445,39 @@ if {$stage eq "placed"} {
     check [expr {[dict size $on_chain] == [dict size $scan_flops]}] \
         "every scan flop on a chain: [dict size $on_chain] of [dict size $scan_flops]"
 
-    # The scan enable tree: buffers only from the port, at most eight loads a net.
+    # The scan enable tree: repeaters only from the port, buffers alone before
+    # routing, at most eight loads a net.
     set crowded 0
     set enables 0
-    set pending [list [[$block findBTerm scan_en] getNet]]
+    set inverters 0
+    set pending [list [[$block findBTerm scan_en] getNet] 0]
     while {[llength $pending]} {
-        set net     [lindex $pending 0]
-        set pending [lrange $pending 1 end]
+        lassign $pending net inverted
+        set pending [lrange $pending 2 end]
         set loads   0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr loads
             set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend pending [[$inst findITerm X] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            lassign [repeater $inst] output inverts
+            if {$output ne ""} {
+                lappend pending [[$inst findITerm $output] getNet] [expr {$inverted ^ $inverts}]
+                incr inverters $inverts
+            } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$inverted} {
                 incr enables
             }
         }
         if {$loads > 8} { incr crowded }
+    }
+    if {$stage eq "placed"} {
+        check [expr {$inverters == 0}] "scan_en tree of buffers alone ($inverters inverters)"
     }
     set expected_enables 0
     foreach inst [$block getInsts] {
         if {[$inst findITerm SCE] ne "NULL"} { incr expected_enables }
     }
     check [expr {$enables == $expected_enables && $crowded == 0}] \
-        "scan_en reaches all $expected_enables scan and clock gate enables through buffers alone ($enables found, $crowded nets over 8 loads)"
+        "scan_en reaches all $expected_enables scan and clock gate enables through repeaters in its own polarity ($enables found, $crowded nets over 8 loads)"
 
     # Standard cell density in the bottom band, for the record.
     set band_area 0.0
@@ -509,6 +527,56 @@ if {$stage eq "placed"} {
         puts [format "note  %s: median %.0f um, farthest %.0f um from the middle of its pins" $pin_stage \
                   [um [lindex $distances [expr {[llength $distances] / 2}]]] [um [lindex $distances end]]]
     }
+}
+
+# ============================================================================
+# ECO stage: starting utilization
+# ============================================================================
+# An ECO never builds a floorplan of its own. Its starting utilization is the
+# released floorplan's cell area plus the area of the cells that the ECO
+# added to the released routed layout, over the same free core area.
+proc def_components {path} {
+    set found [dict create]
+    set handle [open $path]
+    set inside 0
+    while {[gets $handle line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} { set inside 1; continue }
+        if {[string match "END COMPONENTS*" $line]} break
+        if {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} { dict set found $name $master }
+    }
+    close $handle
+    if {![dict size $found]} { error "no components in $path" }
+    return $found
+}
+
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no cell $name" }
+    expr {double([$master getWidth]) * [$master getHeight]}
+}
+
+if {$stage eq "eco"} {
+    set cell_area  0.0
+    set macro_area 0.0
+    dict for {name master} [def_components $::env(CHECK_RELEASE_FLOORPLAN)] {
+        if {[[[ord::get_db] findMaster $master] isBlock]} {
+            set macro_area [expr {$macro_area + [master_area $master]}]
+        } elseif {![string match sg13g2_fill* $master] && ![string match sg13g2_decap* $master]} {
+            set cell_area [expr {$cell_area + [master_area $master]}]
+        }
+    }
+    set released [def_components $::env(CHECK_RELEASE_LAYOUT)]
+    set added_area 0.0
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]] || ![standard_cell $inst]} continue
+        set added_area [expr {$added_area + [master_area [[$inst getMaster] getName]]}]
+        incr added
+    }
+    check [expr {$added > 0}] [format "the ECO added %d cells of %.0f um2 to the released layout" $added [expr {$added_area / $dbu / $dbu}]]
+    set free [expr {double($core_width) * $core_height - $macro_area}]
+    puts [format "note  starting utilization %.2f %%: released floorplan %.2f %% and ECO cells %.2f %%" \
+        [expr {100 * ($cell_area + $added_area) / $free}] [expr {100 * $cell_area / $free}] [expr {100 * $added_area / $free}]]
 }
 
 puts "[expr {$failed ? "FAILED" : "PASSED"}]: floorplan check at the $stage stage, $failed failed"

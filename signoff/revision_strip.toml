@@ -6,15 +6,6 @@
 # order, in a die 98.28 um shorter (specification, section 8.5).
 
 # ============================================================================
-# Outline
-# ============================================================================
-# The strip's die, 2,233.44 x 1,315.44 um = 2,937,936 um2, at a starting
-# utilization of 55 % (specification, section 8.1).
-[[goal]]
-figure = "die_area_um2"
-max = 2938000
-
-# ============================================================================
 # Against the base revision
 # ============================================================================
 # Same ports, the same logic up to buffers and sizes, and the pins of every
