@@ -265,3 +265,16 @@ routed netlist on the same corner's SPEF, within 15 ps where the model is optimi
 it is pessimistic. In run R20 it passed 91 of 91 items of the base views and
 91 of 91 of the strip views. The models ask up to 17.5 ps more hold at ``link2_valid`` than
 the routed netlist does, which is pessimistic for the chip and inside the tolerance.
+
+The extra hold comes from the layout tool's timer, which writes the models. By default it takes two
+inputs of one gate that carry the same signal as switching together, and shortens that gate's early
+delay. ``link2_valid`` reaches gate ``_66768_`` (an AOI221) on two pins, directly and through an
+inverter. The shortened early delay there moves the port's hold figure from ``u_ingress_2.credit[0]``
+to ``u_ingress_2.in_ready``. The sign-off timer, which also times the netlist in the read-back, makes
+no such reduction. On the base views of run R22 the models ask 16.4, 14.3 and 17.0 ps more hold at the
+slow, typical and fast corners. The layout tool's timer with the reduction turned off agrees with the
+netlist within 0.4 ps. Input slew (0 on both sides), clock arrival (within 0.3 ps at the capturing
+register), the libraries, derates and RC scale, and the tables' lookup were compared and differ by
+nothing. The same reduction gives 7.8 ps more hold at ``ring_in_data[6]`` at the slow corner. The
+models are left as the layout tool writes them, because the reduction only adds hold margin at the
+chip.

@@ -246,10 +246,6 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name]} { $inst setPlacementStatus [dict get $statuses $name] }
-}
 check_placement
 
 # ============================================================================
@@ -257,7 +253,9 @@ check_placement
 # ============================================================================
 # The new cells come from synthesis at unit size, placed next to loads that
 # may lie far apart. Repair may resize and buffer only them and their new
-# nets: every released cell and every net that the edit left alone is held.
+# nets: every released cell and every net that the edit left alone is held,
+# and the released cells stay locked, because the repair legalizes the cells
+# that it resizes and would otherwise push their neighbours aside.
 set released_names [dict create]
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] < 0} {
@@ -293,12 +291,7 @@ foreach inst [concat $new_cells $repair_cells] {
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }
 
-# The repair buffers are legalized with everything else locked again.
-foreach inst [$block getInsts] {
-    if {[dict exists $released_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+# The repair buffers are legalized with the released cells still locked.
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
