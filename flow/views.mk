@@ -37,10 +37,14 @@ VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_pg.v 
 
 views: $(VIEW_FILES)
 
-# Each revision is laid out first where its results are missing or stale.
+# Each revision is laid out first where its results are missing or stale,
+# the ECO revisions from the released ones.
 all-views:
 	$(MAKE) --no-print-directory gds views REVISION=base
 	$(MAKE) --no-print-directory gds views REVISION=strip
+	$(MAKE) --no-print-directory eco-edit
+	$(MAKE) --no-print-directory gds views REVISION=base-eco1
+	$(MAKE) --no-print-directory gds views REVISION=strip-eco1
 
 # ============================================================================
 # Routed layout

@@ -21,8 +21,10 @@ import klayout.db as kdb
 # the lookup error of the model (at most 0.8 ps on the views of both
 # revisions at commit 27ce44c). A pessimistic one only costs margin, and
 # there the same models asked link2_valid for up to 17.5 ps more hold than
-# the netlist, 33.0 ps on an earlier base layout. A wrong corner or a scaled
-# arc moves a figure by 100 ps or more.
+# the netlist, 33.0 ps on an earlier base layout, because the model writer's
+# timer shortens the early delay of a gate whose two inputs carry one signal
+# and this timer does not. A wrong corner or a scaled arc moves a figure by
+# 100 ps or more.
 OPTIMISTIC_NS = 0.015
 PESSIMISTIC_NS = 0.050
 
