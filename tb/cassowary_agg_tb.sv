@@ -147,6 +147,8 @@ module cassowary_agg_tb;
   int           pulses_since_reset[4];
   bit           check_flush_idle[2];
   int           tag_count;
+  longint       link_end_cycle[4];
+  longint       port_start_cycle[2];
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -168,6 +170,8 @@ module cassowary_agg_tb;
     release_watch = 0;
     check_flush_idle = '{0, 0};
     tag_count = 0;
+    link_end_cycle = '{0, 0, 0, 0};
+    port_start_cycle = '{0, 0};
     for (int l = 0; l < 4; l++) begin
       first_pulse[l] = -1;
       last_pulse[l] = -1;
@@ -236,6 +240,13 @@ module cassowary_agg_tb;
                                      $realtime, link_ready, port_a_valid, port_b_valid));
       end
     end
+
+    // Transfer times for the latency checks
+    for (int l = 0; l < 4; l++) begin
+      if (link_valid[l] && link_ready[l] && link_last[l]) link_end_cycle[l] = cycle;
+    end
+    if (port_a_valid && port_a_ready && port_a_start) port_start_cycle[0] = cycle;
+    if (port_b_valid && port_b_ready && port_b_start) port_start_cycle[1] = cycle;
 
     // Links
     for (int l = 0; l < 4; l++) begin
@@ -1291,6 +1302,70 @@ module cassowary_agg_tb;
     @(posedge clk_core);
     go_all();
     wait_quiet(40000);
+
+    port_b_latency();
+  endtask
+
+  // Cycles from the last beat of a packet on its link to its start beat on
+  // the port, with nothing else queued for that port
+  task automatic packet_latency(int link, int port, int wc, output longint latency);
+    longint previous;
+    int waited;
+    previous = port_start_cycle[port];
+    driver[link].send(long_for(link, 2'd0, 6'h2A, wc));
+    waited = 0;
+    while (port_start_cycle[port] == previous) begin
+      @(posedge clk_core);
+      if (++waited > 2000) begin
+        fail($sformatf("%t port %s: packet of link %0d not started after %0d cycles", $realtime,
+                       receiver[port].name(), link, waited));
+        latency = 0;
+        return;
+      end
+    end
+    latency = port_start_cycle[port] - link_end_cycle[link];
+    wait_core(2 * wc / 8 + 20);
+  endtask
+
+  // Port A reading other links' pages may hold each write of a port B packet
+  // for one cycle at its bank and its first read for one turn, so the
+  // latency to port B grows by two cycles at most. The packets end in every
+  // bank in turn.
+  task automatic port_b_latency();
+    longint quiet[8];
+    longint busy;
+
+    for (int l = 0; l < 4; l++) set_entry(l == 1 ? 0 : 1, l, 0, entry(0, 2'd0));
+    set_pace(0, 16'hFFFF);
+    set_pace(1, 16'hFFFF);
+    ports_ready(READY_ALWAYS, READY_ALWAYS);
+    foreach (quiet[i]) packet_latency(1, 1, 8 * (9 + i) - 6, quiet[i]);
+
+    // Three quotas stored for port A, then read while link 1 sends again
+    receiver[0].set_mode(READY_NEVER);
+    for (int l = 0; l < 4; l++) begin
+      if (l != 1) for (int i = 0; i < 2; i++) driver[l].send(long_for(l, 2'd0, 6'h2A, 4000));
+    end
+    wait_drivers_idle(20000);
+    wait_core(50);
+    receiver[0].set_mode(READY_ALWAYS);
+    wait_core(30);
+    foreach (quiet[i]) begin
+      packet_latency(1, 1, 8 * (9 + i) - 6, busy);
+      if (!receiver[0].busy()) begin
+        fail($sformatf("%t port A idle before the latency was measured", $realtime));
+      end
+      $display("%t conflicts: port B latency %0d cycles alone, %0d beside port A, WC %0d", $realtime,
+               quiet[i], busy, 8 * (9 + i) - 6);
+      if (busy > quiet[i] + 2) begin
+        fail($sformatf("%t port B: packet of WC %0d started %0d cycles after its last beat beside port A traffic, %0d alone",
+                       $realtime, 8 * (9 + i) - 6, busy, quiet[i]));
+      end
+    end
+    wait_quiet(40000);
+    restore_tables();
+    set_pace(0, PORT_PACE_RESET);
+    set_pace(1, PORT_PACE_RESET);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2169,10 +2244,8 @@ module cassowary_agg_tb;
   // Run selection
   // --------------------------------------------------------------------------
 
-  initial begin
-    #1;
-    start_block();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":   test_workload();
       "lanes":      test_lanes();
       "remap":      test_remap();
@@ -2189,8 +2262,54 @@ module cassowary_agg_tb;
       "flush":      test_flush();
       "alloc":      test_alloc();
       "discards":   test_discards();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:      fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Tests named together, as +test=short+ring_reset, run one after another
+  function automatic void split_tests(string names, ref string tests[$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        tests.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // Settings that a test may leave behind go back to their start values
+  // before the next test, and each test gets its own watchdog budget.
+  task automatic settle_between_tests();
+    wait_quiet(40000);
+    for (int l = 0; l < 4; l++) begin
+      driver[l].full_rate();
+      driver[l].paused = 1'b0;
+      driver[l].hold_new = 1'b0;
+      driver[l].eager = 1'b0;
+    end
+    ports_ready(READY_ALWAYS, READY_ALWAYS);
+    ring.mode = READY_ALWAYS;
+    ring.gap_percent = 0;
+    restore_tables();
+    for (int p = 0; p < 2; p++) begin
+      if (model.port_ctrl[p] != PORT_CTRL_RESET) set_lanes(p, PORT_CTRL_RESET);
+      if (model.port_pace[p] != PORT_PACE_RESET) set_pace(p, PORT_PACE_RESET);
+    end
+    if (model.irq_enable != 16'h0000) reg_write(ADDR_IRQ_ENABLE, 16'h0000);
+    cycle_limit = cycle + 150000;
+  endtask
+
+  initial begin
+    string tests[$];
+    #1;
+    start_block();
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (i > 0) settle_between_tests();
+      if (tests.size() > 1) $display("%t test %s from cycle %0d", $realtime, tests[i], cycle);
+      run_test(tests[i]);
+    end
     end_run();
   end
 
