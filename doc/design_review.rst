@@ -10,7 +10,9 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 plans, and the design's own hazards. A fault was recorded only when it could be shown with a failing
 case, and the plan was then fixed. Findings R1 to R14 come from that review. A second pass over the
 fixed plan found six more cases, S1 to S6, which were held for the plan and fixed in it. A reading of
-the routed and signed-off base revision (run R07) found L1 to L8, which changed the floorplan.
+the routed and signed-off base revision (run R07) found L1 to L8, which changed the floorplan. The plan
+of ECO 1 was reviewed in the same way before its work began and found E1 to E5, and a reading of
+release 1.0's record, README, pending list and mutants report found F1 and F2.
 
 Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
 by their plusargs. R10 to R14 and L1 to L3 are physical or timing findings. They are covered by the
@@ -217,4 +219,63 @@ by the testbench.
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | L8   | make signoff had not run as one    | minor    | Run from a clean clone for both    | run R19                      |
    |      | command from a clean checkout.     |          | revisions (R19).                   |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | E1   | ECO frozen table and targets. A    | serious  | The ECO levels keep ports, pins,   | frozen and goals checks of   |
+   |      | [frozen] table that keeps          |          | pin order, outline and clock tree, | both ECO levels, runs R22    |
+   |      | placement fails on every cell that |          | and hold placement by goals on     | and R23                      |
+   |      | the ECO removes, and one without   |          | cells added, removed, resized and  |                              |
+   |      | targets of its own passes an ECO   |          | moved and nets rerouted, derived   |                              |
+   |      | that rebuilds much of the layout.  |          | from the edit before their first   |                              |
+   |      |                                    |          | sign-off run (specification,       |                              |
+   |      |                                    |          | section 11.4).                     |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | E2   | Saturation tests against the       | moderate | One run saturates one counter of   | +test=saturation of the ECO  |
+   |      | bench's budget. A counter needs    |          | each kind at once (334,635 cycles, | bench, runs R23              |
+   |      | 65,535 events and a packet counter |          | 4.1 s), with short and ring_reset  |                              |
+   |      | a page for each, so one run per    |          | joined in one run; its watchdog    |                              |
+   |      | counter would pass the limit of    |          | comes from its own cycle count. A  |                              |
+   |      | twelve runs and 40 s.              |          | link stores at most one packet     |                              |
+   |      |                                    |          | every five cycles, not one every   |                              |
+   |      |                                    |          | two.                               |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | E3   | Floorplan check of an ECO          | moderate | An eco stage reads the routed ECO  | make check-floorplan-eco on  |
+   |      | revision. The released stage reads |          | layout, follows the scan paths and | both ECO revisions (R22,     |
+   |      | a placed database that the ECO     |          | the scan enable through buffers,   | R23); seen failing on a      |
+   |      | never builds, and would count the  |          | delay cells and inverters in their | layout with scan_in[3] cut   |
+   |      | clock tree and the repair cells as |          | polarity, and takes starting       | off                          |
+   |      | starting utilization.              |          | utilization from the released      |                              |
+   |      |                                    |          | floorplan plus the added cells.    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | E4   | Record before release. A release   | moderate | A record run of all four levels    | run R23                      |
+   |      | run compares every level with      |          | (R23) is committed before the      |                              |
+   |      | runs/signoff.csv, which held no    |          | release run.                       |                              |
+   |      | row for the ECO levels.            |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | E5   | Strip outline goal beside its      | minor    | The goal stands in                 | goals check of               |
+   |      | frozen table. The strip's file     |          | signoff/outline_strip.toml, which  | cassowary_agg-strip-eco1     |
+   |      | held both its die-area goal and    |          | both strip levels include.         |                              |
+   |      | its frozen table against the base, |          |                                    |                              |
+   |      | so the strip ECO level could not   |          |                                    |                              |
+   |      | take the goal without the wrong    |          |                                    |                              |
+   |      | frozen table.                      |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | F1   | Mutants 4 and 104 of the sign-off  | moderate | Mutant 104 (idle reads of bank 5)  | +test=conflicts, mutant 104  |
+   |      | draw survived with no test.        |          | delays port B by up to 4 cycles    | caught; mutant 4 listed as a |
+   |      |                                    |          | beside port A traffic; the         | survivor                     |
+   |      |                                    |          | conflicts run now checks that      |                              |
+   |      |                                    |          | delay. Mutant 4 needs a read to    |                              |
+   |      |                                    |          | wait past a flush: the shortest    |                              |
+   |      |                                    |          | flush is 27 cycles and the longest |                              |
+   |      |                                    |          | bank wait 9, so no port sequence   |                              |
+   |      |                                    |          | shows it (specification, section   |                              |
+   |      |                                    |          | 10.4).                             |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | F2   | Timing models ask up to 17.5 ps    | minor    | Cause found: the layout tool's     | make check-views,            |
+   |      | more hold at link2_valid than the  |          | timer, which writes the models,    | pessimistic within 50 ps     |
+   |      | routed netlist, cause unknown.     |          | shortens the early delay of a gate | (R22)                        |
+   |      |                                    |          | whose two inputs carry one signal, |                              |
+   |      |                                    |          | and the sign-off timer does not.   |                              |
+   |      |                                    |          | The models stay pessimistic;       |                              |
+   |      |                                    |          | stated in the integration notes,   |                              |
+   |      |                                    |          | section 7.                         |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+

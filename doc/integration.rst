@@ -228,7 +228,10 @@ and the block holds ``ring_out_valid`` and its data while ``ring_out_ready`` is 
 
 Each revision is handed off as the views of Table 7, made from its routed and filled layout by
 ``make views REVISION=base`` or ``REVISION=strip`` in ``build/REVISION/views/``. The views of release
-1.0 were built by run R20 from commit aeee5ac.
+1.0 were built by run R20 from commit aeee5ac. The ECO 1 revisions give the same files with
+``REVISION=base-eco1`` and ``REVISION=strip-eco1``, with the same pins, outline and port budgets as
+their released revisions. Their views were built and read back in run R23 from commit d9d5af6, and
+are not released yet.
 
 .. table:: Table 7. Hand-off views
 

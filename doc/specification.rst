@@ -899,9 +899,11 @@ Table 16 gives the twelve runs of the testbench.
    |                  | core resets for the initial quota.             | back to QUOTA when idle.                       |
    +------------------+------------------------------------------------+------------------------------------------------+
    | +test=conflicts  | Packets ending in the same cycle on all four   | No descriptor lost, order within each link,    |
-   |                  | links, reads and writes on one bank, both      | the shared page freed once with one credit.    |
-   |                  | ports reading one bank, both ports in step so  |                                                |
-   |                  | that they release one page in one cycle.       |                                                |
+   |                  | links, reads and writes on one bank, both      | the shared page freed once with one credit. A  |
+   |                  | ports reading one bank, both ports in step so  | port B packet starts at most two cycles later  |
+   |                  | that they release one page in one cycle. Port  | beside port A traffic than alone.              |
+   |                  | B packets ending in each bank in turn, alone   |                                                |
+   |                  | and while port A reads three quotas.           |                                                |
    +------------------+------------------------------------------------+------------------------------------------------+
    | +test=core_reset | Core reset alone, held for three ring cycles   | Ports silent in reset, reset values, error     |
    |                  | or more, in mid-traffic with one link at zero  | responses as specified, the quota sent again,  |
@@ -932,7 +934,20 @@ Table 16 gives the twelve runs of the testbench.
    |                  | use and reused, links held at their quota.     | conserved.                                     |
    +------------------+------------------------------------------------+------------------------------------------------+
 
-10.4 Other checks
+10.4 Mutants that no port sequence reaches
+------------------------------------------
+
+Three mutants of the sign-off draw survive the testbench. Two change nothing at the ports: mutant 97
+drops the reset of the page reader counts, which every page use writes before it is read, and mutant
+106 holds a bit of an ingress index at 0 where the index has already saturated. Mutant 4 drops the
+discard of a read that is still waiting for its bank when a flush ends. It can show only if a read
+waits longer than the flush lasts. The shortest flush that the ring can make is 55 cycles with two
+back-to-back register writes (12 ring cycles from request to request), and 27 cycles with a ring
+reset between them. A read waits for its bank at most 9 cycles: up to 4 cycles for urgent writes, one
+turn to the other port and up to 4 more for writes, and the testbench's runs saw at most 5. No port
+sequence can therefore show mutant 4, and it stays listed as a survivor.
+
+10.5 Other checks
 -----------------
 
 CI runs the sign-off command's lock, design and testbench checks, the flow through global placement
@@ -998,8 +1013,8 @@ changed RTL by the sign-off command's equiv and rtl checks and by the project's 
 11.3 Cells and nets touched
 ---------------------------
 
-Table 17 gives the size of the edit, from the netlist edit (``build/eco1/edit/summary.txt``) and the
-layout edit's report (``eco.rpt`` of each ECO revision, run R22).
+Table 17 gives the size of the edit, from the netlist edit (``build/eco1/edit/summary.txt``), the
+layout edit's report (``eco.rpt`` of each ECO revision) and the frozen check of run R23.
 
 .. table:: Table 17. Size of the edit
 
@@ -1010,9 +1025,12 @@ layout edit's report (``eco.rpt`` of each ECO revision, run R22).
    New cells of the netlist edit                           1,335       1,335
    Released gates that the netlist edit no longer needs    1,052       1,052
    Released cells removed from the layout                  1,050       1,055
-   New cells removed again by timing repair                18          17
-   Cells added by timing repair                            70          67
-   Nets rerouted by the edit                               1,847       1,845
+   New cells removed again by timing repair                18          16
+   Cells added by timing repair                            69          67
+   Nets rerouted by the edit (ECO script)                  1,846       1,846
+   Cells added (frozen check)                              1,386       1,386
+   Cells removed (frozen check)                            1,050       1,055
+   Nets rerouted (frozen check, with the router's)         3,166       3,162
    ======================================================  ==========  ==========
 
 The new cells are 402 two-input NAND gates, 175 OAI21, 111 NOR2, 110 NAND2B, 106 AOI21 and 431 other
@@ -1040,3 +1058,58 @@ derived from the netlist edit before the first sign-off run of an ECO level.
 The frozen check also keeps the ports, pin shapes, pin order, outline and clock tree of each
 revision as released. Placement is not kept by that check, because it would count the removed cells,
 and is held by the goal on moved cells instead.
+
+11.5 Tests of the change
+------------------------
+
+No counter can be preset, so a counter reaches 0xFFFF only after 65,535 events. A packet counter
+needs a page for each packet, and a link stores at most one packet every five cycles, because its
+ingress holds one spare page and asks for the next only once it has used it (2,000 stored packets
+took 9,981 cycles). ``LINK_L_PACKETS`` therefore takes at least 327,675 cycles to saturate. The
+ECO's bench patch adds one run, ``+test=saturation``, that saturates one counter of each kind at
+once, and joins ``+test=short`` and ``+test=ring_reset`` in one run, so that the bench keeps twelve
+runs and every released test still runs. Link 0 alternates packets that are stored with packets that
+are dropped, and link 1 sends a packet to be dropped every cycle. The run takes ``LINK_0_PACKETS``,
+``LINK_0_CORRECTED``, ``LINK_0_HEADER_ERRORS``, ``LINK_0_DISCARDS``, ``LINK_1_HEADER_ERRORS``,
+``LINK_1_DISCARDS``, ``PORT_A_PACKETS`` and ``PORT_A_REMAP_ERRORS`` to 0xFFFF, the last with
+refusals on all four links in the cycle that takes it from 0xFFFD past 0xFFFF. It then checks that
+every saturated counter stays at 0xFFFF under further events and that ``ID`` reads 0xCA5B. It clears
+``LINK_1_HEADER_ERRORS`` at 0xFFFF while an event arrives every cycle and checks the value read later
+against the events counted from the write's ring access on. From the pins this bounds the restart
+value (it read 226 against at least 178) but cannot single out the event of the write's own cycle.
+The run takes 334,635 cycles and 4.1 s on the RTL, and its watchdog allows 368,000 cycles from its
+start, 10 % more. The twelve runs of the ECO bench take about 10.6 s on the RTL together, and the
+saturation run took 46 s at gate level on the ECO's synthesized netlist. Against the released RTL the
+run fails, because the counters wrap and ``ID`` reads 0xCA5A.
+
+The other twelve counters (``LINK_1_PACKETS``, ``LINK_1_CORRECTED``, the counters of links 2 and 3,
+and port B's two) use the same saturating adder on other events and are not run to 0xFFFF. Their
+saturation rests on the equivalence proofs of the ECO netlists against the changed RTL (section 11.2),
+and their counting on the released runs, which the ECO bench keeps.
+
+11.6 Timing before and after
+----------------------------
+
+Table 18 gives the worst slack of each mode and corner of the released revisions and of their ECO
+revisions, all from the sign-off command in run R23.
+
+.. table:: Table 18. Slack before and after ECO 1 (ns)
+
+   ======================  ===============  ===============  ===============  ===============
+   Check                   Base             Base ECO 1       Strip            Strip ECO 1
+   ======================  ===============  ===============  ===============  ===============
+   Setup func slow         +0.968           +0.917           +0.805           +0.695
+   Setup func typ          +2.382           +2.380           +2.354           +2.352
+   Setup func fast         +3.130           +3.129           +3.123           +3.121
+   Setup shift slow        +2.070           +0.917           +1.494           +0.695
+   Setup shift typ         +4.622           +3.988           +4.253           +3.885
+   Setup shift fast        +6.076           +5.718           +5.823           +5.635
+   Hold slow               +0.322           +0.325           +0.235           +0.235
+   Hold typ                +0.166           +0.168           +0.134           +0.134
+   Hold fast               +0.084           +0.086           +0.080           +0.080
+   ======================  ===============  ===============  ===============  ===============
+
+Hold is the same in both modes. The ECO's slowest paths are the ring crossings from
+``u_ring_node.addr`` through the clear decode into the saturating adders. The crossing's bound of one
+core period holds them in shift mode too, where the release's worst path was a scan path of the
+40 ns period, so shift setup at the slow corner falls to the functional figure.

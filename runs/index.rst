@@ -11,8 +11,9 @@ the worst hold slack at the fast corner, all in ns. Before the clock tree the
 clocks are ideal, so hold is not yet repaired and is shown only for reference.
 Overflow is global-route overflow in tracks and DRC the router's violation
 count. Area is the standard-cell area entering global placement, or after
-repair where stated. R05's figures come from the layout tool's extraction, R06, R07, R19 and R20's from
-the sign-off command's (R07's DRC count is in its record).
+repair where stated. R05's figures come from the layout tool's extraction, R06, R07 and R19 to R23's
+from the sign-off command's (R07's DRC count is in its record). The ECO runs give the base ECO's
+figure above the strip ECO's, and their overflow is that of the incremental global route.
 Table 1 lists the runs in order.
 
 .. table:: Table 1. Runs
@@ -57,6 +58,12 @@ Table 1 lists the runs in order.
    R20  aeee5ac     release      64, base    +0.968  0.00    +0.084    0       0          891,856 after repair
    R20  aeee5ac     release      64, strip   +0.805  0.00    +0.080    2       0          889,455 after repair
    R21  aeee5ac     record       64, both    as R20  0.00    as R20    0, 2    0          as R20
+   R22  e84cc05     ECO 1,       64, both    +0.909  0.00    +0.086    1, 2    0          895,160; 892,630 after the ECO
+        a946654     partial      ECO         +0.577          +0.080
+                    sign-off
+   R23  d9d5af6     record       64, all     as R20  0.00    as R20    0, 2    0          as R20 and R22
+                                 four        +0.917          +0.086    1, 2
+                                             +0.695          +0.080
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -80,7 +87,11 @@ together.
 * ``r19_both_revisions.rst``: make signoff from a clean clone, SIGNOFF PASS for both revisions.
 * ``r20_release.rst``: release 1.0, make signoff under the release bars, SIGNOFF PASS for both
   revisions, and R21, the record run on the same build.
+* ``r22_eco1_layout.rst``: ECO 1's netlist edit and the first ECO layouts, the unrepaired new logic,
+  a moved cell in the strip, and the partial sign-off of both ECO levels.
+* ``r23_eco1_record.rst``: the record run of all four levels, SIGNOFF PASS for each, and the ECO
+  figures against release 1.0.
 
-``signoff.csv`` holds the main figures of both revisions, written by the sign-off command's
-``--record`` in R21 on the release build of R20. They equal those recorded earlier from the layouts
-of R18, which R19 and R20 rebuilt exactly.
+``signoff.csv`` holds the main figures of all four levels, written by the sign-off command's
+``--record`` in R23. The released levels' figures equal those that R21 recorded on the release build
+of R20, and those recorded earlier from the layouts of R18, which R19 and R20 rebuilt exactly.

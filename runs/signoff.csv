@@ -16,6 +16,23 @@ cassowary_agg-base,setup_slack_ns,0.968408
 cassowary_agg-base,synth_cells,41132
 cassowary_agg-base,timed_endpoints,41032
 cassowary_agg-base,wire_length_um,3.44732e+06
+cassowary_agg-base-eco1,bench_cycles,35085
+cassowary_agg-base-eco1,bench_link_words_per_kcycle,800
+cassowary_agg-base-eco1,bench_port_a_words_per_kcycle,800
+cassowary_agg-base-eco1,bench_port_b_words_per_kcycle,800
+cassowary_agg-base-eco1,cell_area_um2,895138
+cassowary_agg-base-eco1,core_area_um2,3.07876e+06
+cassowary_agg-base-eco1,die_area_um2,3.15746e+06
+cassowary_agg-base-eco1,excepted_endpoints,12516
+cassowary_agg-base-eco1,exceptions,18
+cassowary_agg-base-eco1,hold_slack_ns,0.086274
+cassowary_agg-base-eco1,max_delays_ns,48.695
+cassowary_agg-base-eco1,period_ns,8.695
+cassowary_agg-base-eco1,power_mw,49.1557
+cassowary_agg-base-eco1,setup_slack_ns,0.916866
+cassowary_agg-base-eco1,synth_cells,41250
+cassowary_agg-base-eco1,timed_endpoints,41032
+cassowary_agg-base-eco1,wire_length_um,3.5298e+06
 cassowary_agg-strip,bench_cycles,35085
 cassowary_agg-strip,bench_link_words_per_kcycle,800
 cassowary_agg-strip,bench_port_a_words_per_kcycle,800
@@ -33,3 +50,20 @@ cassowary_agg-strip,setup_slack_ns,0.804666
 cassowary_agg-strip,synth_cells,41132
 cassowary_agg-strip,timed_endpoints,41032
 cassowary_agg-strip,wire_length_um,3.53844e+06
+cassowary_agg-strip-eco1,bench_cycles,35085
+cassowary_agg-strip-eco1,bench_link_words_per_kcycle,800
+cassowary_agg-strip-eco1,bench_port_a_words_per_kcycle,800
+cassowary_agg-strip-eco1,bench_port_b_words_per_kcycle,800
+cassowary_agg-strip-eco1,cell_area_um2,892710
+cassowary_agg-strip-eco1,core_area_um2,2.86124e+06
+cassowary_agg-strip-eco1,die_area_um2,2.93796e+06
+cassowary_agg-strip-eco1,excepted_endpoints,12516
+cassowary_agg-strip-eco1,exceptions,18
+cassowary_agg-strip-eco1,hold_slack_ns,0.080468
+cassowary_agg-strip-eco1,max_delays_ns,48.695
+cassowary_agg-strip-eco1,period_ns,8.695
+cassowary_agg-strip-eco1,power_mw,48.8757
+cassowary_agg-strip-eco1,setup_slack_ns,0.695235
+cassowary_agg-strip-eco1,synth_cells,41250
+cassowary_agg-strip-eco1,timed_endpoints,41032
+cassowary_agg-strip-eco1,wire_length_um,3.62258e+06

@@ -8,55 +8,67 @@ schedulers read every packet that their remap tables enabled, regenerate its
 header and send it on their own CSI-2 port at 1, 2 or 4 lanes, paced to the
 lane rate. A register ring node on its own 25 MHz clock holds the tables,
 port settings and counters. The block is implemented flat in IHP SG13G2 at
-115 MHz, with ten SRAM macros, full scan and clock gating, in two revisions:
+115 MHz, with ten SRAM macros, full scan and clock gating, in two outlines:
 the base outline and the strip revision, 98.28 um shorter at the north edge
-for the block above it.
+for the block above it. Release 1.0 holds both. ECO 1 makes the event
+counters saturate and sets the stepping identifier to 0xCA5B, as an edit of
+each released routed layout, which gives the revisions `base-eco1` and
+`strip-eco1`.
 
 ![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
 
-The picture shows both routed revisions side by side, the base on the left,
-as run R19 drew them (R20 rebuilt the same layouts byte for byte). It shows
-the bank columns at the west and east core edges with the bank ports in
-their channels, the descriptor queues under them, the spine between, and the
-bottom band facing the PHY row. The global-route congestion maps are
+The picture shows both routed revisions of release 1.0 side by side, the
+base on the left, as run R19 drew them (R20 rebuilt the same layouts byte
+for byte). It shows the bank columns at the west and east core edges with
+the bank ports in their channels, the descriptor queues under them, the
+spine between, and the bottom band facing the PHY row. The global-route
+congestion maps are
 [doc/images/base_congestion.png](doc/images/base_congestion.png) and
-[doc/images/strip_congestion.png](doc/images/strip_congestion.png).
+[doc/images/strip_congestion.png](doc/images/strip_congestion.png). The
+cells that ECO 1 added to the base are drawn in
+[runs/images/r23_base_eco1_region.png](runs/images/r23_base_eco1_region.png).
 
 ## Targets and results
 
 The table gives each target against the measured figure of each revision.
-Every figure comes from run R20, the release run: one
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit aeee5ac
-with an empty build folder ([runs/r20_release.rst](runs/r20_release.rst)).
-Both revisions are signed off.
+The released revisions' figures equal those of run R20, the release run of
+release 1.0 ([runs/r20_release.rst](runs/r20_release.rst)), and come here
+from run R23, which recorded all four levels on commit d9d5af6
+([runs/r23_eco1_record.rst](runs/r23_eco1_record.rst)). The ECO revisions'
+figures come from R23 too. All four levels gave SIGNOFF PASS in R23. The
+ECO revisions are not released yet: their release run has not been made.
 
-| Target | Required | Base | Strip |
-|---|---|---|---|
-| Link throughput | 800 words per 1000 cycles | 800 | 800 |
-| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 |
-| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist |
-| Starting utilization | 48% base, 55% strip | 48.25% | 55.40% |
-| Die area (um2) | at most 3,160,000, strip's own goal 2,938,000 | 3,157,459 | 2,937,956 |
-| Setup at 115 MHz, func, slow / typ / fast (ns) | slack >= 0 | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) |
-| Router violations, antenna violations | none | 0, 0 | 0, 0 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) |
-| Power on the workload | reported | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) |
-| Equivalence, netlist against RTL | proved | proved | proved |
-| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 | same bench |
-| Strip against base | same ports, logic and pin order | n/a | frozen check passes |
-| Three-edge pin comparison | south, west and east pins equal, north order kept | n/a | 355 pins, 0 differences |
-| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items |
-| Sign-off under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 |
+|---|---|---|---|---|---|
+| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 |
+| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
+| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit |
+| Starting utilization | 48% base, 55% strip | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) |
+| Die area (um2) | at most 3,160,000, strip's own goal 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 |
+| Setup at 115 MHz, func, slow / typ / fast (ns) | slack >= 0 | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route | 2 tracks in the incremental route |
+| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) |
+| Power on the workload | reported | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) |
+| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL |
+| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 |
+| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release | n/a | kept | kept | kept |
+| Three-edge pin comparison | south, west and east pins equal, north order kept | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 |
+| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The DRC of a release leaves out the kit's extra rules above 10,000 cells.
-Run R21, which wrote the record on the same build, ran them too and found
-no marker in either revision.
+The record runs R21 and R23 ran them too and found no marker on any level.
+An ECO revision keeps its released floorplan, so its starting utilization is
+reported as the released floorplan's plus the area of the cells that the
+ECO added (the floorplan check's eco stage), and is not a target of its
+own.
 
 ## Release 1.0
 
@@ -68,51 +80,76 @@ gave, under its release bars:
 
 The project's own checks in the same run (pin comparison, views read back,
 scan shift, four-state reset check and floorplan check) gave 9 passed and
-0 failed.
-One item stays listed in [signoff/pending](signoff/pending), as a row of
-the project's own that the verdicts do not read: the strip's global route
-ends 2 tracks over the adjusted capacity before detailed routing (one
-horizontal edge in the band under the east queue, one vertical edge beside
-a supply via stack), and detailed routing then ends with no violation.
-Supply via clearances, no cells above the columns, a Metal3 reserve and
-kept logic were tried for it (R14 to R18).
+0 failed. Its figures are in [runs/r20_release.rst](runs/r20_release.rst).
+The RTL of release 1.0 is frozen at commit bcc6267, and `make` still
+rebuilds both released revisions with the routed DEFs of R20.
+
+## ECO 1
+
+ECO 1 makes all twenty event counters saturate at 0xFFFF and sets `ID` to
+0xCA5B, as an edit of each released routed database (specification,
+section 11). Its RTL and bench changes are the patches in `eco/`, applied to
+a copy of the sources in the build folder, and `make` rebuilds the released
+revisions unchanged. The netlist edit adds 1,335 synthesized cells, and the
+layout edit removes 1,050 (base) and 1,055 (strip) released cells, moves
+none, and reroutes about 3,160 nets. Run R23 wrote the record of all four
+levels:
+
+    SIGNOFF PASS cassowary_agg-base-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cassowary_agg-strip-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release 1.1 will be one `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of the record's commit. That run has not been made yet, so
+the ECO revisions are signed off under the normal bars but not released.
 
 ## State
 
-The RTL is frozen at commit bcc6267. Both revisions place the same
-synthesized netlist, and the strip keeps the base's scan chain order.
-
-Closed are the specification ([doc/specification.rst](doc/specification.rst)),
-the interface ([doc/interface.rst](doc/interface.rst)), the integration notes
+Closed are the specification ([doc/specification.rst](doc/specification.rst),
+with ECO 1 in section 11), the interface ([doc/interface.rst](doc/interface.rst),
+with both revisions' counters and `ID`), the integration notes
 ([doc/integration.rst](doc/integration.rst)) and the review table
-([doc/design_review.rst](doc/design_review.rst)). So are the RTL at
-PAGES = 64 with its testbench of twelve runs, the reference model and the
-page ownership models, the constraints of modes `func` and `shift`, and the
-flow from synthesis to GDS and hand-off views for both revisions. Both
-revisions are signed off, and the three-edge pin comparison, the scan shift
-simulation, the four-state reset check, the floorplan check and the views'
-read-back pass.
+([doc/design_review.rst](doc/design_review.rst), with E1 to E5 of the ECO's
+plan and F1 and F2 of the release's reading). So are the RTL at PAGES = 64
+with its testbench of twelve runs, the reference model and the page
+ownership models, the constraints of modes `func` and `shift`, the flow from
+synthesis to GDS and hand-off views for both outlines, and the ECO scripts
+(`eco/`, `flow/eco.tcl`, `scripts/eco_netlist.py`) with the ECO's RTL and
+bench patches.
 
 The following stay open or are known weaknesses:
 
-- The strip's global route ends 2 tracks over before detailed routing
-  (Release 1.0 above).
+- Release 1.1: the release run of all four levels from a clean checkout
+  has not been made.
+- The strip's global route ends 2 tracks over the adjusted capacity before
+  detailed routing (one horizontal edge in the band under the east queue,
+  one vertical edge beside a supply via stack), and detailed routing then
+  ends with no violation ([signoff/pending](signoff/pending)). Supply via
+  clearances, no cells above the columns, a Metal3 reserve and kept logic
+  were tried for it (R14 to R18). The ECO's incremental global route ends
+  1 (base) and 2 (strip) tracks over, every edge with free raw tracks, and
+  detailed routing again ends clean.
 - The units are placed without regions. Holding them at the foot of the
   die was tried in five runs and left (R09 to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
   floorplan check's notes in R20).
 - The timing models ask up to 17.5 ps more hold at `link2_valid` than the
   routed netlist does, within the read-back's 50 ps tolerance for
-  pessimism, and the cause was not found. They cannot carry the reset pins'
-  bound, which the chip must set itself (integration notes, section 7).
-- Four mutants of the sign-off draw survive. Mutants 97 and 106 change
-  nothing that a port can see (the reset value of the reader counts, which
-  every page use overwrites, and an index bit that is already 0 where the
-  index saturates). Mutant 104 adds idle reads of bank 5, which cost port
-  reads arbitration turns but change no data. Mutant 4 drops the discard of
-  a read that waits for its bank past a flush, and only a flush shorter
-  than that wait would show it. No run of the testbench makes either of the
-  last two visible yet.
+  pessimism. The layout tool's timer, which writes them, shortens the early
+  delay of a gate whose two inputs carry one signal, and the sign-off timer
+  does not (integration notes, section 7). The models cannot carry the
+  reset pins' bound, which the chip must set itself.
+- Three mutants of the sign-off draw survive on all four levels. Mutants 97
+  and 106 change nothing that a port can see. Mutant 4 drops the discard of
+  a read that waits for its bank past a flush, and no port sequence shows
+  it: the shortest flush is 27 cycles and the longest bank wait 9
+  (specification, section 10.4).
+- The saturation run takes eight of the twenty counters to 0xFFFF. The
+  other twelve rest on the equivalence proofs. It bounds the value at which
+  a cleared counter restarts but cannot single out the event of the
+  clearing write's own cycle (specification, section 11.5).
+- The ECO equivalence step was seen failing on a netlist with one counter
+  bit left wrapping as INCONCLUSIVE (exit 2), not as a found difference
+  (run R22).
 - The layout holds no fill shapes, and the kit's density rules were not
   run on the block (the sign-off command's DRC notes say so). The chip's
   fill step must fill the block with the rest of the die (integration
@@ -135,22 +172,25 @@ targets:
 
 | Target | What it does |
 |---|---|
-| `make` | both revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
-| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip` for the strip) |
-| `make signoff` | both revisions from synthesis to GDS, the sign-off command on each, the three-edge pin comparison, the views read back, the scan shift simulation of each, the four-state check and the floorplan check of each |
+| `make` | all four revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
+| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1` or `strip-eco1` for the others) |
+| `make signoff` | all four revisions to GDS, the sign-off command on each, the three-edge pin comparisons, the views read back, the scan shift simulation and floorplan check of each, the four-state check of both RTL versions and the ECO netlists' equivalence |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars |
-| `make signoff SIGNOFF_FLAGS=--record` | the same, with each revision's figures written to `runs/signoff.csv` |
-| `make layouts` | both revisions to GDS with pictures and feed points |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, with each level's figures written to `runs/signoff.csv` |
+| `make layouts` | all four revisions to GDS with pictures, and the released ones' feed points |
+| `make eco-source`, `make eco-synth`, `make eco-edit` | the patched copy of the sources, its synthesis and the netlist edit of ECO 1, proven on the synthesized netlists |
 | `make bench` | the testbench's twelve runs on the RTL under the sign-off command |
 | `make model` | the two Murphi models of the page ownership protocol (needs the Debian package rumur) |
-| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip` for the strip |
-| `make check-floorplan`, `make check-pins` | the floorplan and scan check on the placed design, the three-edge pin comparison of the routed revisions |
-| `make equivalence` | the placed netlist against the RTL |
+| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1` or `strip-eco1` for the others |
+| `make check-floorplan`, `make check-floorplan-eco`, `make check-pins` | the floorplan and scan check on the placed design or the routed ECO layout, the three-edge pin comparison of the routed revisions (`PIN_PAIR="base-eco1 strip-eco1"` for the ECO pair) |
+| `make equivalence`, `make equivalence-eco` | the placed netlist against the RTL, the routed ECO netlist against the patched RTL |
 | `make scan-shift`, `make xcheck` | the scan shift simulation of the routed netlist and the four-state reset check of the RTL |
 
-The sign-off command runs on one revision at a time:
-`signoff run signoff/cassowary_agg.toml` for the base and
-`signoff run signoff/cassowary_agg.toml -D variant=strip` for the strip.
+The sign-off command runs on one level at a time:
+`signoff run signoff/cassowary_agg.toml` for the base,
+`signoff run signoff/cassowary_agg.toml -D variant=strip` for the strip, and
+`signoff run signoff/cassowary_agg_eco1.toml` with or without
+`-D variant=strip` for the ECO revisions.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, KLayout, Verilator and the synthesis, layout,
@@ -163,13 +203,14 @@ The folders hold the following.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file, listed in `rtl/files.f` |
+| `rtl/` | the RTL of release 1.0, one module per file, listed in `rtl/files.f` |
+| `eco/` | the ECO's RTL and bench patches and its make include |
 | `model/` | the SystemVerilog reference model and the Murphi models |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | the constraints of modes `func` and `shift` |
-| `flow/` | the layout flow's settings and hooks |
-| `tools/` | the tool layer: synthesis script, make include, layout tool settings, tool notes |
-| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points |
-| `signoff/` | the sign-off configuration of both revisions, the locked limits and the pending list |
+| `flow/` | the layout flow's settings and hooks, and the ECO's layout script and settings |
+| `tools/` | the tool layer: synthesis script, make include, layout tool settings, ECO equivalence rounds, tool notes |
+| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit |
+| `signoff/` | the sign-off configuration of all four levels, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and records |
