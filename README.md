@@ -36,7 +36,7 @@ release 1.0 ([runs/r20_release.rst](runs/r20_release.rst)), and come here
 from run R23, which recorded all four levels on commit d9d5af6
 ([runs/r23_eco1_record.rst](runs/r23_eco1_record.rst)). The ECO revisions'
 figures come from R23 too. All four levels gave SIGNOFF PASS in R23. The
-ECO revisions are not released yet: their release run has not been made.
+ECO revisions are not released yet, because their release run has not been made.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 |
 |---|---|---|---|---|---|
@@ -49,7 +49,7 @@ ECO revisions are not released yet: their release run has not been made.
 | Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 |
 | Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 |
 | Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route | 2 tracks in the incremental route |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) |
 | Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) |
@@ -127,7 +127,7 @@ The following stay open or are known weaknesses:
   clearances, no cells above the columns, a Metal3 reserve and kept logic
   were tried for it (R14 to R18). The ECO's incremental global route ends
   1 (base) and 2 (strip) tracks over, every edge with free raw tracks, and
-  detailed routing again ends clean.
+  detailed routing again ends clean (listed in the same file).
 - The units are placed without regions. Holding them at the foot of the
   die was tried in five runs and left (R09 to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
