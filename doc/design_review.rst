@@ -246,10 +246,10 @@ by the testbench.
    |      | starting utilization.              |          | utilization from the released      |                              |
    |      |                                    |          | floorplan plus the added cells.    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | E4   | Record before release. A release   | moderate | A record run of all four levels    | run R23                      |
-   |      | run compares every level with      |          | (R23) is committed before the      |                              |
-   |      | runs/signoff.csv, which held no    |          | release run.                       |                              |
-   |      | row for the ECO levels.            |          |                                    |                              |
+   | E4   | Record before release. A release   | moderate | A record run of all four levels    | run R23; the release run R24 |
+   |      | run compares every level with      |          | (R23) is committed before the      | compared all four levels     |
+   |      | runs/signoff.csv, which held no    |          | release run.                       | with it (19 of 19 figures    |
+   |      | row for the ECO levels.            |          |                                    | each)                        |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | E5   | Strip outline goal beside its      | minor    | The goal stands in                 | goals check of               |
    |      | frozen table. The strip's file     |          | signoff/outline_strip.toml, which  | cassowary_agg-strip-eco1     |

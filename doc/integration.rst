@@ -230,8 +230,12 @@ Each revision is handed off as the views of Table 7, made from its routed and fi
 ``make views REVISION=base`` or ``REVISION=strip`` in ``build/REVISION/views/``. The views of release
 1.0 were built by run R20 from commit aeee5ac. The ECO 1 revisions give the same files with
 ``REVISION=base-eco1`` and ``REVISION=strip-eco1``, with the same pins, outline and port budgets as
-their released revisions. Their views were built and read back in run R23 from commit d9d5af6, and
-are not released yet.
+their released revisions. Release 1.1 holds the views of all four revisions, built by run R24 from
+commit 069b928 and read back there with 91 of 91 items on each; the ECO revisions' views were first
+built and read back in run R23 from commit d9d5af6. A chip that takes the ECO 1 stepping uses the
+views of ``base-eco1`` or ``strip-eco1`` in place of its released revision's: the pins, outline, port
+budgets and scan chains are unchanged, and the timing moves by the figures of Table 1 of the R23
+record (port skew 0.078 against 0.075 ns in the base, 0.115 against 0.112 ns in the strip).
 
 .. table:: Table 7. Hand-off views
 

@@ -11,7 +11,7 @@ the worst hold slack at the fast corner, all in ns. Before the clock tree the
 clocks are ideal, so hold is not yet repaired and is shown only for reference.
 Overflow is global-route overflow in tracks and DRC the router's violation
 count. Area is the standard-cell area entering global placement, or after
-repair where stated. R05's figures come from the layout tool's extraction, R06, R07 and R19 to R23's
+repair where stated. R05's figures come from the layout tool's extraction, R06, R07 and R19 to R24's
 from the sign-off command's (R07's DRC count is in its record). The ECO runs give the base ECO's
 figure above the strip ECO's, and their overflow is that of the incremental global route.
 Table 1 lists the runs in order.
@@ -64,6 +64,8 @@ Table 1 lists the runs in order.
    R23  d9d5af6     record       64, all     as R20  0.00    as R20    0, 2    0          as R20 and R22
                                  four        +0.917          +0.086    1, 2
                                              +0.695          +0.080
+   R24  069b928     release      64, all     as R23  0.00    as R23    0, 2    0          as R23
+                                 four                                  1, 2
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -91,6 +93,8 @@ together.
   a moved cell in the strip, and the partial sign-off of both ECO levels.
 * ``r23_eco1_record.rst``: the record run of all four levels, SIGNOFF PASS for each, and the ECO
   figures against release 1.0.
+* ``r24_release.rst``: release 1.1, make signoff under the release bars from a clean clone of the
+  record's commit, SIGNOFF PASS for all four levels and own checks 19 of 19.
 
 ``signoff.csv`` holds the main figures of all four levels, written by the sign-off command's
 ``--record`` in R23. The released levels' figures equal those that R21 recorded on the release build

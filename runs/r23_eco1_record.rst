@@ -113,5 +113,5 @@ floorplan.
 5 Not run
 =========
 
-The release run of the four levels (release 1.1) has not been run. The kit's density rules were not
+The release run of the four levels (release 1.1) was not part of this run; R24 is that run. The kit's density rules were not
 run, as in release 1.0.

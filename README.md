@@ -13,7 +13,7 @@ the base outline and the strip revision, 98.28 um shorter at the north edge
 for the block above it. Release 1.0 holds both. ECO 1 makes the event
 counters saturate and sets the stepping identifier to 0xCA5B, as an edit of
 each released routed layout, which gives the revisions `base-eco1` and
-`strip-eco1`.
+`strip-eco1`. Release 1.1 holds all four revisions.
 
 ![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
 
@@ -30,13 +30,17 @@ cells that ECO 1 added to the base are drawn in
 
 ## Targets and results
 
-The table gives each target against the measured figure of each revision.
-The released revisions' figures equal those of run R20, the release run of
-release 1.0 ([runs/r20_release.rst](runs/r20_release.rst)), and come here
-from run R23, which recorded all four levels on commit d9d5af6
-([runs/r23_eco1_record.rst](runs/r23_eco1_record.rst)). The ECO revisions'
-figures come from R23 too. All four levels gave SIGNOFF PASS in R23. The
-ECO revisions are not released yet, because their release run has not been made.
+The table gives each target against the measured figure of each revision,
+from run R24, the release run of release 1.1 on commit 069b928
+([runs/r24_release.rst](runs/r24_release.rst)), where all four levels gave
+SIGNOFF PASS under the release bars. Its figures equal those that run R23
+recorded on commit d9d5af6
+([runs/r23_eco1_record.rst](runs/r23_eco1_record.rst)), which also gives the
+ECO figures before and after, and the released revisions' figures equal
+those of run R20, the release run of release 1.0
+([runs/r20_release.rst](runs/r20_release.rst)). The global-route overflow
+and the starting utilization of the ECO revisions come from the ECO
+script's log and the floorplan check, equal in R23 and R24.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 |
 |---|---|---|---|---|---|
@@ -63,8 +67,9 @@ ECO revisions are not released yet, because their release run has not been made.
 | Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The DRC of a release leaves out the kit's extra rules above 10,000 cells.
-The record runs R21 and R23 ran them too and found no marker on any level.
+The DRC of a release leaves out the kit's extra rules above 10,000 cells, so
+R20 and R24 ran the kit's 590 main rules. The record runs R21 and R23 ran
+the extra rules too (862 rules in all) and found no marker on any level.
 An ECO revision keeps its released floorplan, so its starting utilization is
 reported as the released floorplan's plus the area of the cells that the
 ECO added (the floorplan check's eco stage), and is not a target of its
@@ -82,7 +87,7 @@ The project's own checks in the same run (pin comparison, views read back,
 scan shift, four-state reset check and floorplan check) gave 9 passed and
 0 failed. Its figures are in [runs/r20_release.rst](runs/r20_release.rst).
 The RTL of release 1.0 is frozen at commit bcc6267, and `make` still
-rebuilds both released revisions with the routed DEFs of R20.
+rebuilds both released revisions with the routed DEFs of R20 (R24 below).
 
 ## ECO 1
 
@@ -93,14 +98,29 @@ a copy of the sources in the build folder, and `make` rebuilds the released
 revisions unchanged. The netlist edit adds 1,335 synthesized cells, and the
 layout edit removes 1,050 (base) and 1,055 (strip) released cells, moves
 none, and reroutes about 3,160 nets. Run R23 wrote the record of all four
-levels:
+levels, and run R24 released them (below).
 
-    SIGNOFF PASS cassowary_agg-base-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS cassowary_agg-strip-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+## Release 1.1
 
-Release 1.1 will be one `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of the record's commit. That run has not been made yet, so
-the ECO revisions are signed off under the normal bars but not released.
+Release 1.1 is the build of commit 069b928 by run R24: one
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty
+build folder, beside the locked limits, which took 82 minutes. The sign-off
+command gave, under its release bars:
+
+    SIGNOFF PASS cassowary_agg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-base-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks in the same run (both pin comparisons, views read
+back, scan shift and floorplan check of each revision, the four-state check
+of both RTL versions and the ECO netlists' equivalence) gave 19 passed and
+0 failed. The released revisions' routed DEFs have the SHA-256 sums of R22
+and R23 (`f112c51b...` base, `7e9ee934...` strip), and every figure of the
+four levels equals R23's record. R20's DEF files were not kept, so the
+released layouts were compared with R20 through the recorded figures, not
+byte for byte. The figures and sums are in
+[runs/r24_release.rst](runs/r24_release.rst).
 
 ## State
 
@@ -114,12 +134,11 @@ with its testbench of twelve runs, the reference model and the page
 ownership models, the constraints of modes `func` and `shift`, the flow from
 synthesis to GDS and hand-off views for both outlines, and the ECO scripts
 (`eco/`, `flow/eco.tcl`, `scripts/eco_netlist.py`) with the ECO's RTL and
-bench patches.
+bench patches. Release 1.0 (run R20, commit aeee5ac) and release 1.1 (run
+R24, commit 069b928) are made.
 
 The following stay open or are known weaknesses:
 
-- Release 1.1: the release run of all four levels from a clean checkout
-  has not been made.
 - The strip's global route ends 2 tracks over the adjusted capacity before
   detailed routing (one horizontal edge in the band under the east queue,
   one vertical edge beside a supply via stack), and detailed routing then
