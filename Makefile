@@ -5,13 +5,15 @@
 
 all: all-views
 
+.DELETE_ON_ERROR:
+
 include flow.mk
 include model/model.mk
 include scripts/scan.mk
 
 SIGNOFF_CONFIG = signoff/cassowary_agg.toml
 
-.PHONY: test bench function signoff feed-points check-pins layouts
+.PHONY: test bench function function-135 signoff feed-points check-pins check-pin-table layouts
 
 # ============================================================================
 # Continuous integration
@@ -24,7 +26,11 @@ test:
 	    "function=$(MAKE) --no-print-directory function" \
 	    "placement=$(MAKE) --no-print-directory place check-floorplan timing" \
 	    "early=$(MAKE) --no-print-directory early-signoff" \
-	    "equivalence=$(MAKE) --no-print-directory equivalence"
+	    "equivalence=$(MAKE) --no-print-directory equivalence" \
+	    "function-135=$(MAKE) --no-print-directory function-135" \
+	    "placement-135=$(MAKE) --no-print-directory place check-floorplan timing REVISION=135-strip" \
+	    "early-135=$(MAKE) --no-print-directory early-signoff REVISION=135-strip" \
+	    "equivalence-135=$(MAKE) --no-print-directory equivalence REVISION=135-strip"
 
 # ============================================================================
 # Function
@@ -35,13 +41,18 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# The speed grade's sources are a patched copy, made first.
+function-135: $(GRADE_SOURCE)/design.json
+	signoff run signoff/$(DESIGN)_135.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-135
+
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both released revisions and both ECO 1 revisions to GDS, the sign-off
-# command on each, and the project's own checks: three-edge pin comparison,
-# hand-off views read back, scan shift, four-state reset check, floorplan
-# with starting utilization, and the ECO netlists' equivalence.
+# Both released revisions, both ECO 1 revisions and the speed grade to GDS,
+# the sign-off command on each, and the project's own checks: three-edge pin
+# comparison, the grade's pin table against strip-eco1's, hand-off views read
+# back, scan shift, four-state reset check, floorplan with starting
+# utilization, and the ECO netlists' equivalence.
 FEED_POINTS   = signoff/feed_points_$(REVISION).toml
 LAYOUT_DEF_OF = build/$(1)/results/ihp-sg13g2/$(DESIGN)/$(1)/6_final.def
 
@@ -53,25 +64,39 @@ PIN_PAIR ?= base strip
 check-pins:
 	python3 scripts/compare_pins.py $(call LAYOUT_DEF_OF,$(word 1,$(PIN_PAIR))) $(call LAYOUT_DEF_OF,$(word 2,$(PIN_PAIR)))
 
+# The speed grade's pins against those of strip-eco1, which it replaces: the
+# pin tables of both revisions' views are equal.
+check-pin-table:
+	cmp build/strip-eco1/views/$(DESIGN)_pins.txt build/135-strip/views/$(DESIGN)_pins.txt
+	@echo "pin tables of strip-eco1 and 135-strip equal, $$(($$(wc -l < build/135-strip/views/$(DESIGN)_pins.txt) - 1)) pins"
+
 layouts:
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=base
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=strip
 	$(MAKE) --no-print-directory eco-edit
 	$(MAKE) --no-print-directory gds pictures REVISION=base-eco1
 	$(MAKE) --no-print-directory gds pictures REVISION=strip-eco1
+	$(MAKE) --no-print-directory gds pictures REVISION=135-strip
 
-# The four levels are signed off side by side, each in its own folder and on
+# The five levels are signed off side by side, each in its own folder and on
 # three cores. A release is run with SIGNOFF_FLAGS=--release. The sign-off
 # command refuses --record in a release, so the record is written by a run of
-# its own with SIGNOFF_FLAGS=--record.
+# its own with SIGNOFF_FLAGS=--record. GRADE_FLAGS gives the speed grade other
+# flags than the released levels.
 SIGNOFF_FLAGS  ?=
+GRADE_FLAGS    ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES  ?= 3
-SIGNOFF_LEVELS  = base strip base-eco1 strip-eco1
+SIGNOFF_LEVELS  = base strip base-eco1 strip-eco1 135-strip
 SIGNOFF_ALL = status=0; pids=""; \
               for level in $(SIGNOFF_LEVELS); do \
-                  case $$level in *-eco1) config=signoff/cassowary_agg_eco1.toml ;; *) config=$(SIGNOFF_CONFIG) ;; esac; \
-                  signoff run $$config -D variant=$${level%%-*} -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-                      --out build/signoff/cassowary_agg-$$level > build/signoff/$$level.log 2>&1 & \
+                  case $$level in \
+                      135-*) config=signoff/cassowary_agg_135.toml; name=cassowary_agg_$$level; flags="$(GRADE_FLAGS)" ;; \
+                      *-eco1) config=signoff/cassowary_agg_eco1.toml; name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
+                      *) config=$(SIGNOFF_CONFIG); name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
+                  esac; \
+                  variant=$${level#135-}; variant=$${variant%%-*}; \
+                  signoff run $$config -D variant=$$variant -j $(SIGNOFF_CORES) $$flags \
+                      --out build/signoff/$$name > build/signoff/$$level.log 2>&1 & \
                   pids="$$pids $$!"; \
               done; \
               for pid in $$pids; do wait $$pid || status=1; done; \
@@ -94,6 +119,11 @@ signoff: layouts
 	    "scan-shift-strip-eco1=$(MAKE) --no-print-directory scan-shift REVISION=strip-eco1" \
 	    "xcheck=$(MAKE) --no-print-directory xcheck" \
 	    "xcheck-eco1=$(MAKE) --no-print-directory xcheck XCHECK_FILE_LIST=build/eco1/source/rtl/files.f XCHECK_DIR=build/xcheck/eco1" \
+	    "xcheck-135=$(MAKE) --no-print-directory xcheck XCHECK_FILE_LIST=build/135/source/rtl/files.f XCHECK_DIR=build/xcheck/135" \
+	    "pin-table-135=$(MAKE) --no-print-directory check-pin-table" \
+	    "views-135-strip=$(MAKE) --no-print-directory views check-views REVISION=135-strip" \
+	    "scan-shift-135-strip=$(MAKE) --no-print-directory scan-shift REVISION=135-strip" \
+	    "floorplan-135-strip=$(MAKE) --no-print-directory check-floorplan REVISION=135-strip" \
 	    "floorplan-base=$(MAKE) --no-print-directory check-floorplan REVISION=base" \
 	    "floorplan-strip=$(MAKE) --no-print-directory check-floorplan REVISION=strip" \
 	    "floorplan-base-eco1=$(MAKE) --no-print-directory check-floorplan-eco REVISION=base-eco1" \

@@ -18,14 +18,29 @@ BUILD_DIR     = $(FLOW_ROOT)/build/$(REVISION)
 ECO_REVISIONS     = base-eco1 strip-eco1
 RELEASED_REVISION = $(REVISION:%-eco1=%)
 
+# The speed grade's revision (135-strip) is laid out from RTL, with its own
+# sources, constraints and netlist (grade/grade.mk).
+GRADE_REVISIONS = 135-strip
+GRADE_DIR       = $(FLOW_ROOT)/build/135
+
 RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
 RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RTL_FILE_LIST)))
 FUNC_SDC      = $(FLOW_ROOT)/constraints/$(DESIGN)_func.sdc
-
+SHIFT_SDC     = $(FLOW_ROOT)/constraints/$(DESIGN)_shift.sdc
 SYNTH_DIR     = $(FLOW_ROOT)/build/base/synth
-NETLIST       = $(SYNTH_DIR)/$(DESIGN).v
+LAYOUT_CONFIG = $(FLOW_ROOT)/flow/$(if $(filter $(REVISION),$(ECO_REVISIONS)),eco1_config.mk,config.mk)
 
-LAYOUT_CONFIG   = $(FLOW_ROOT)/flow/$(if $(filter $(REVISION),$(ECO_REVISIONS)),eco1_config.mk,config.mk)
+ifneq ($(filter $(REVISION),$(GRADE_REVISIONS)),)
+RTL_FILE_LIST = $(GRADE_DIR)/source/rtl/files.f
+RTL_FILES     = $(GRADE_DIR)/stamps/source.sha
+FUNC_SDC      = $(GRADE_DIR)/constraints/$(DESIGN)_func.sdc
+SHIFT_SDC     = $(GRADE_DIR)/constraints/$(DESIGN)_shift.sdc
+SYNTH_DIR     = $(GRADE_DIR)/synth
+LAYOUT_CONFIG = $(FLOW_ROOT)/flow/config_135.mk
+endif
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
 LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
 LAYOUT_OBJECTS  = $(BUILD_DIR)/objects/ihp-sg13g2/$(DESIGN)/$(REVISION)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
@@ -208,8 +223,13 @@ timing-final: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
 	    grep -A1 "^corner\|^wns\|^tns" $(BUILD_DIR)/reports/timing_final_$$corner.rpt; \
 	done
 
+# Each revision's sign-off configuration and variant.
+SIGNOFF_CONFIG_OF  = signoff/$(DESIGN)$(if $(filter $(1),$(GRADE_REVISIONS)),_135,$(if $(filter $(1),$(ECO_REVISIONS)),_eco1)).toml
+SIGNOFF_VARIANT_OF = $(patsubst %-eco1,%,$(patsubst 135-%,%,$(1)))
+
 early-signoff: $(LAYOUT_DIR)/3_place.odb
-	signoff run $(FLOW_ROOT)/signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/3_place.def --out $(FLOW_ROOT)/build/signoff/early
+	cd $(FLOW_ROOT) && signoff run $(call SIGNOFF_CONFIG_OF,$(REVISION)) -D variant=$(call SIGNOFF_VARIANT_OF,$(REVISION)) \
+	    --early $(LAYOUT_DIR)/3_place.def --out build/signoff/early-$(REVISION)
 
 # The placed netlist against the RTL.
 EQUIV_NETLIST = $(LAYOUT_DIR)/3_place.v
@@ -233,6 +253,7 @@ equivalence: $(LAYOUT_DIR)/3_place.odb
 include $(FLOW_ROOT)/flow/views.mk
 
 # ============================================================================
-# ECO revisions
+# ECO revisions and the speed grade
 # ============================================================================
 include $(FLOW_ROOT)/eco/eco.mk
+include $(FLOW_ROOT)/grade/grade.mk

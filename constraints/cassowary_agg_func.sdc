@@ -5,11 +5,16 @@
 
 source /opt/signoff/sdc.tcl
 
+# A speed grade sets its core clock period in a file read ahead of this one.
+if {![info exists ::core_period]} {
+    set ::core_period 8.695
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
-create_clock -name clk_ring -period 40.0  [get_ports clk_ring]
+create_clock -name clk_core -period $::core_period [get_ports clk_core]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -78,9 +83,9 @@ set_output_delay {*}$ring_edge 0.0 [get_ports {scan_out[7]}]
 
 # The scan ports carry chain data only while scan_en is high, which this mode
 # holds off, so they get one core period as a bound in place of a budget.
-set_max_delay 8.695 -from [get_ports {scan_in[*]}]
+set_max_delay $::core_period -from [get_ports {scan_in[*]}]
 # The scan outputs carry chain data only in shift mode as well.
-set_max_delay 8.695 -to [get_ports {scan_out[*]}]
+set_max_delay $::core_period -to [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Resets
@@ -90,7 +95,7 @@ set_input_delay {*}$ring_edge 0.0 [get_ports rst_ring_n]
 
 # Both resets assert asynchronously and are released through reset_sync, so
 # the pins get one core period as a bound in place of a budget.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
@@ -101,9 +106,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # sync_2ff, with address and data held in registers while it runs. One core
 # period bounds the held data, so it settles before the synchronized request
 # is seen in the core.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The same bound for read data and status held for the synchronized acknowledge.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The clocks are asynchronous, so no hold relation exists across them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold relation exists across them.

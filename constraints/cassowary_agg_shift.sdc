@@ -5,6 +5,11 @@
 
 source /opt/signoff/sdc.tcl
 
+# A speed grade sets its core clock period in a file read ahead of this one.
+if {![info exists ::core_period]} {
+    set ::core_period 8.695
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -94,9 +99,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # ============================================================================
 # No chain mixes the clocks. What still crosses is the held handshake data of
 # the ring node and the register file, bounded as in functional mode.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The same bound for read data and status held for the synchronized acknowledge.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The tester clocks are independent, so no hold relation exists across them.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The tester clocks are independent, so no hold relation exists across them.

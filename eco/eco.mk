@@ -27,13 +27,19 @@ ECO_STAMP_DIR = $(ECO_DIR)/stamps
 $(ECO_STAMP_DIR)/source.sha: $(ECO_SOURCES) FORCE
 	$(call stamp_inputs)
 
+# Arguments: the copy's folder, its patches in order, and the copy's folder
+# from the project's root.
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(FLOW_ROOT)/model $(FLOW_ROOT)/design.json $(1)/
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -e 's,^\(-f \)\?\(rtl\|tb\|model\)/,\1$(3)/\2/,' $(1)/rtl/files.f $(1)/tb/files.f
+	sed -i -e 's,"\(rtl\|tb\|model\)/,"$(3)/\1/,g' $(1)/design.json
+endef
+
 $(ECO_SOURCE)/design.json: $(ECO_STAMP_DIR)/source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(FLOW_ROOT)/model $(FLOW_ROOT)/design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	sed -i -e 's,^\(-f \)\?\(rtl\|tb\|model\)/,\1build/eco1/source/\2/,' $(ECO_SOURCE)/rtl/files.f $(ECO_SOURCE)/tb/files.f
-	sed -i -e 's,"\(rtl\|tb\|model\)/,"build/eco1/source/\1/,g' $(ECO_SOURCE)/design.json
+	$(call patched_sources,$(ECO_SOURCE),$(ECO_PATCHES),build/eco1/source)
 
 eco-source: $(ECO_SOURCE)/design.json
 

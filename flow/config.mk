@@ -110,6 +110,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC              = $(SDC_FILE)
 # The SRAM inputs ask for long hold times at the slow corner.
 export HOLD_SLACK_MARGIN      = 0.1
+# Every SRAM clock pin trails its registers (post_cts.tcl, global_route.tcl).
+export SRAM_CLOCK_RULE        = trail
 
 # ============================================================================
 # Global route

@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 set parasitics  -global_routing
-set clock_trail 0.08
+set clock_trail [expr {$::env(SRAM_CLOCK_RULE) eq "trail" ? 0.08 : ""}]
 source [file join [file dirname [info script]] sram_clock.tcl]
 
 set hold_reserve 0.08

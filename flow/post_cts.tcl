@@ -41,9 +41,10 @@ estimate_parasitics -placement
 # ============================================================================
 # Routing moved the SRAM clock pins by up to 0.09 ns against their registers,
 # so each pin is set to trail them by 0.05 ns here and judged again on global
-# routes.
+# routes. The speed grade keeps the lead that its tree gives the SRAM clocks
+# and only reports it.
 set parasitics  -placement
-set clock_trail 0.05
+set clock_trail [expr {$::env(SRAM_CLOCK_RULE) eq "trail" ? 0.05 : ""}]
 source [file join [file dirname [info script]] sram_clock.tcl]
 
 # ============================================================================

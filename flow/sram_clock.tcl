@@ -5,7 +5,8 @@
 
 # The caller sources netlist_procs.tcl and sets parasitics, the option of
 # estimate_parasitics, and clock_trail, the least lag in ns of an SRAM clock
-# pin behind its registers.
+# pin behind its registers. An empty clock_trail leaves every pin as the tree
+# built it and reports its lead.
 
 global block
 
@@ -45,6 +46,11 @@ for {set round 0} {$round < 4} {incr round} {
             set times [lmap register $registers { late_arrival [$register findITerm CLK] }]
             set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set lead  [expr {$mean - [late_arrival $clock]}]
+            if {$clock_trail eq ""} {
+                utl::info FLW 987 [format "%s/%s leads its %d registers by %.3f ns" \
+                                       [$inst getName] $clock_pin [llength $registers] $lead]
+                continue
+            }
             if {$round == 0 && $lead > -$clock_trail} {
                 utl::info FLW 982 [format "%s/%s leads its %d registers by %.3f ns" \
                                        [$inst getName] $clock_pin [llength $registers] $lead]

@@ -45,6 +45,7 @@ all-views:
 	$(MAKE) --no-print-directory eco-edit
 	$(MAKE) --no-print-directory gds views REVISION=base-eco1
 	$(MAKE) --no-print-directory gds views REVISION=strip-eco1
+	$(MAKE) --no-print-directory gds views REVISION=135-strip
 
 # ============================================================================
 # Routed layout
@@ -124,7 +125,7 @@ $(VIEW_NAME).lef: $(VIEW_NAME)_slow_1p08V_125C.lib
 # against the routed tree at all three corners, so the file stands without
 # the sign-off command's sdc.tcl. The driving cell is named without its
 # library, so that the file serves every corner.
-VIEW_MODE_SDC = $(FLOW_ROOT)/constraints/$(DESIGN)_$(1).sdc
+VIEW_MODE_SDC = $(if $(filter $(1),func),$(FUNC_SDC),$(SHIFT_SDC))
 
 $(VIEW_NAME)_func.sdc:  $(call VIEW_MODE_SDC,func)
 $(VIEW_NAME)_shift.sdc: $(call VIEW_MODE_SDC,shift)

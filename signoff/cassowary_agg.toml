@@ -2,7 +2,7 @@
 # cassowary_agg.toml
 # Sign-off configuration of the base and strip revisions
 # ----------------------------------------------------------------------------
-include = ["signoff/cassowary_agg.limits.toml", "signoff/cassowary_agg_common.toml",
+include = ["signoff/cassowary_agg.limits.toml", "signoff/cassowary_agg_common.toml", "signoff/modes.toml",
            "signoff/revision_$variant.toml", "signoff/outline_$variant.toml",
            "signoff/feed_points_$variant.toml"]
 name = "cassowary_agg-$variant"

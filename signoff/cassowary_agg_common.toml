@@ -4,17 +4,6 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
-# Modes
-# ============================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/cassowary_agg_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cassowary_agg_shift.sdc"]
-
-# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

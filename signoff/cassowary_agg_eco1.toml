@@ -2,7 +2,7 @@
 # cassowary_agg_eco1.toml
 # Sign-off configuration of the ECO 1 revisions
 # ----------------------------------------------------------------------------
-include = ["signoff/cassowary_agg.limits.toml", "signoff/cassowary_agg_common.toml",
+include = ["signoff/cassowary_agg.limits.toml", "signoff/cassowary_agg_common.toml", "signoff/modes.toml",
            "signoff/outline_$variant.toml", "signoff/feed_points_$variant.toml"]
 name = "cassowary_agg-$variant-eco1"
 design = "build/eco1/source/design.json"

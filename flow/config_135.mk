@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# config_135.mk
+# Layout settings of the 135 MHz speed grade
+# ----------------------------------------------------------------------------
+
+# The grade's revision 135-strip places its own netlist in the strip outline.
+# It keeps every setting of the release that no report of the grade calls to
+# change, and the changes stand below.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ============================================================================
+# Netlist and constraints
+# ============================================================================
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/135/synth/$(DESIGN_NAME).v
+export SDC_FILE            = $(PROJECT_DIR)/build/135/constraints/$(DESIGN_NAME)_func.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The strip's outline and its starting utilization.
+FLOORPLAN_CORE_HEIGHT_135-strip = $(FLOORPLAN_CORE_HEIGHT_strip)
+FLOORPLAN_UTILIZATION_135-strip = $(FLOORPLAN_UTILIZATION_strip)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# A bank read leaves 0.34 ns for wire, setup and skew at the slow corner, less
+# than the read data register's setup alone. The tree clocks the SRAMs ahead
+# of their registers, and the SRAM clock script keeps that lead and reports
+# it (specification, section 12).
+export SRAM_CLOCK_RULE = lead
+
+# ============================================================================
+# Global route
+# ============================================================================
+# 5 % of the grade's clk_core period.
+export ROUTE_SLACK_LIMIT = -0.37
