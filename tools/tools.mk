@@ -42,8 +42,10 @@ LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
 
 # The tree builder spends clock skew on setup unless it is bounded. Unbounded,
 # it built 0.61 ns of skew and clocked the SRAMs up to 0.58 ns ahead of their
-# registers, so the tree keeps all skew within 0.15 ns.
-LAYOUT_CTS_ARGS  = -max_skew 0.15
+# registers, so the released trees keep all skew within 0.15 ns. The speed
+# grade's bank reads need their SRAMs clocked ahead, so its tree may spend up
+# to 0.6 ns of skew on the data paths.
+LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),-max_skew 0.6 -useful_skew 0.6,-max_skew 0.15)
 
 # Settings of the layout tool's own, which the floorplan hook reads once and
 # the design keeps through every later stage.
