@@ -23,8 +23,11 @@ RELEASED_REVISION = $(REVISION:%-eco1=%)
 GRADE_REVISIONS = 135-strip
 GRADE_DIR       = $(FLOW_ROOT)/build/135
 
-RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
-RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RTL_FILE_LIST)))
+RELEASE_RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
+RELEASE_RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RELEASE_RTL_FILE_LIST)))
+
+RTL_FILE_LIST = $(RELEASE_RTL_FILE_LIST)
+RTL_FILES     = $(RELEASE_RTL_FILES)
 FUNC_SDC      = $(FLOW_ROOT)/constraints/$(DESIGN)_func.sdc
 SHIFT_SDC     = $(FLOW_ROOT)/constraints/$(DESIGN)_shift.sdc
 SYNTH_DIR     = $(FLOW_ROOT)/build/base/synth

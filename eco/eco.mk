@@ -12,7 +12,7 @@ ECO_DIR     = $(FLOW_ROOT)/build/eco1
 ECO_SOURCE  = $(ECO_DIR)/source
 ECO_SYNTH   = $(ECO_DIR)/synth
 ECO_EDIT    = $(ECO_DIR)/edit
-ECO_SOURCES = $(RTL_FILE_LIST) $(RTL_FILES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/model/agg_model.sv \
+ECO_SOURCES = $(RELEASE_RTL_FILE_LIST) $(RELEASE_RTL_FILES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/model/agg_model.sv \
               $(wildcard $(FLOW_ROOT)/tb/*) $(ECO_PATCHES)
 
 .PHONY: eco-source eco-synth eco-edit
