@@ -110,6 +110,18 @@ ECO_DIFF_RUN = $(TOOLS_DIR)/eco_diff.sh
 EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
             status=$$?; grep "Verdict" run.log; exit $$status
 
+# The same run on a netlist with a planted fault, which passes only on a
+# proven difference: exit 1 with the verdict NOT-EQUIVALENT. Equivalent (0),
+# no answer (2) and every refusal or crash (3 to 5) fail it. The run shows
+# the output where the designs differ and the cells that the checker
+# suspects.
+EQUIV_RUN_DIFFERENCE = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+            status=$$?; grep -e "Found difference for" -e "diagnosis: points" -e "diagnosis: suspect" -e "Verdict" run.log; \
+            if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT (exit 1)" run.log; then \
+                echo "no proven difference: the checker ended with exit $$status, a proven difference is exit 1"; \
+                exit 1; \
+            fi
+
 # ============================================================================
 # Simulation checks
 # ============================================================================
