@@ -1010,6 +1010,16 @@ equal to the changed synthesized netlist (step 1). Each routed ECO netlist is th
 changed RTL by the sign-off command's equiv and rtl checks and by the project's own equivalence step
 (``make equivalence-eco``).
 
+The project's equivalence step has been seen failing in both ways that it can. In run R22 a
+synthesized ECO netlist with bit 15 of ``LINK_0_PACKETS`` left wrapping ended without a proof (exit
+status 2), and the step failed, which shows that an undecided proof does not pass. In run R25 the
+routed netlist of each ECO revision was given one planted fault: the last gate of the saturation logic
+of bit 0 of ``PORT_A_PACKETS`` was changed from NAND2 to NOR2, which keeps every register and makes
+the first packet counted read 0. The checker proved the netlist different from the changed RTL (exit
+status 1) and named the differing output, register input and gate, so the step also finds and names a
+real difference. ``make equivalence-eco-fault`` repeats that run and passes only on a proven
+difference.
+
 11.3 Cells and nets touched
 ---------------------------
 

@@ -161,3 +161,31 @@ equivalence-eco: EQUIV_NETLIST = $(ECO_EQUIV_NETLIST)
 equivalence-eco: EQUIV_DIR     = $(BUILD_DIR)/equivalence
 equivalence-eco: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/$(DESIGN).v
 	$(EQUIV_STEPS)
+
+# The same step on a routed ECO netlist with one planted fault, which must
+# end in a proven difference: it shows that the step finds and names a real
+# difference, where a netlist that leaves a counter bit wrapping ends without
+# a proof (run R22). The fault changes the last gate of bit 0 of
+# PORT_A_PACKETS from NAND2 to NOR2 with the same pins, so that the bit takes
+# (saturated AND sum) in place of (saturated OR sum). Every register and its
+# name stay, and a packet sent from 0 reads 0 in place of 1.
+ECO_FAULT_DIR  = $(BUILD_DIR)/equivalence_fault
+ECO_FAULT_CELL = eco1_cell_1021
+ECO_FAULT_FROM = sg13g2_nand2_1
+ECO_FAULT_TO   = sg13g2_nor2_1
+
+.PHONY: equivalence-eco-fault
+
+equivalence-eco-fault: RTL_FILE_LIST = $(ECO_SOURCE)/rtl/files.f
+equivalence-eco-fault: SYNTH_DIR     = $(ECO_SYNTH)
+equivalence-eco-fault: EQUIV_NETLIST = $(ECO_FAULT_DIR)/faulty.v
+equivalence-eco-fault: EQUIV_DIR     = $(ECO_FAULT_DIR)/check
+equivalence-eco-fault: EQUIV_RUN     = $(EQUIV_RUN_DIFFERENCE)
+equivalence-eco-fault: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH)/$(DESIGN).v
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)
+	perl -pe '$$n += s/^(\s*)\Q$(ECO_FAULT_FROM)\E(\s+\Q$(ECO_FAULT_CELL)\E\s)/$$1$(ECO_FAULT_TO)$$2/; END { exit($$n != 1) }' \
+	    $(ECO_EQUIV_NETLIST) > $(EQUIV_NETLIST) \
+	    || { echo "$(ECO_FAULT_CELL) is not one $(ECO_FAULT_FROM) in $(ECO_EQUIV_NETLIST)"; exit 1; }
+	diff $(ECO_EQUIV_NETLIST) $(EQUIV_NETLIST); [ $$? -eq 1 ]
+	$(EQUIV_STEPS)

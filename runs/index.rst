@@ -66,6 +66,9 @@ Table 1 lists the runs in order.
                                              +0.695          +0.080
    R24  069b928     release      64, all     as R23  0.00    as R23    0, 2    0          as R23
                                  four                                  1, 2
+   R25  c285030+    ECO 1        64, both    n/a     n/a     n/a       n/a     n/a        no layout: the ECO equivalence
+                    equivalence  ECO                                                      step on a planted fault
+                    fault
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -95,6 +98,8 @@ together.
   figures against release 1.0.
 * ``r24_release.rst``: release 1.1, make signoff under the release bars from a clean clone of the
   record's commit, SIGNOFF PASS for all four levels and own checks 19 of 19.
+* ``r25_eco_equivalence_fault.rst``: the ECO equivalence step on routed ECO netlists with a planted
+  fault, a proven difference where R22 had seen only an undecided proof.
 
 ``signoff.csv`` holds the main figures of all four levels, written by the sign-off command's
 ``--record`` in R23. The released levels' figures equal those that R21 recorded on the release build
