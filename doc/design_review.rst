@@ -12,7 +12,8 @@ case, and the plan was then fixed. Findings R1 to R14 come from that review. A s
 fixed plan found six more cases, S1 to S6, which were held for the plan and fixed in it. A reading of
 the routed and signed-off base revision (run R07) found L1 to L8, which changed the floorplan. The plan
 of ECO 1 was reviewed in the same way before its work began and found E1 to E5, and a reading of
-release 1.0's record, README, pending list and mutants report found F1 and F2.
+release 1.0's record, README, pending list and mutants report found F1 and F2. The plan of the 135 MHz
+grade was reviewed in the same way before its work began and found G1 to G5.
 
 Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
 by their plusargs. R10 to R14 and L1 to L3 are physical or timing findings. They are covered by the
@@ -118,11 +119,16 @@ by the testbench.
    |      |                                    |          | area, 48.0% for the base and 55.2% |                              |
    |      |                                    |          | for the strip.                     |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | R13  | SRAM input hold. Data input hold   | minor    | The SRAMs are not clocked early,   | hold slack before detailed   |
-   |      | is 0.9 to 1.2 ns at the slow       |          | and hold delay is placed at the    | routing in the routed runs   |
-   |      | corner rather than 0.85 ns, and    |          | grant register outputs in the      | in runs/, sign-off hold      |
-   |      | clocking the SRAMs early would add |          | spine.                             | slack at the fast and slow   |
-   |      | to it on all 600 inputs.           |          |                                    | corners                      |
+   | R13  | SRAM input hold. Data input hold   | minor    | Hold delay is placed at the grant  | hold slack before detailed   |
+   |      | is 0.9 to 1.2 ns at the slow       |          | register outputs in the spine. The | routing in the routed runs   |
+   |      | corner rather than 0.85 ns, on all |          | released revisions clock each SRAM | in runs/, sign-off hold      |
+   |      | 600 inputs. The finding also held  |          | 0.05 to 0.08 ns after its          | slack at the fast and slow   |
+   |      | that clocking the SRAMs early      |          | registers, which adds that much to | corners                      |
+   |      | would add to it, which is wrong    |          | the hold and is kept as they were  |                              |
+   |      | (G5).                              |          | signed off. An earlier SRAM clock  |                              |
+   |      |                                    |          | gives the inputs more hold slack,  |                              |
+   |      |                                    |          | and the 135 MHz grade uses that    |                              |
+   |      |                                    |          | lead (G5).                         |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | R14  | West pins in the strip. A rule     | minor    | The west group has fixed           | pin sides and west pins      |
    |      | tied to the lower half of the west |          | coordinates within the band's      | within the band in           |
@@ -278,4 +284,52 @@ by the testbench.
    |      |                                    |          | The models stay pessimistic;       |                              |
    |      |                                    |          | stated in the integration notes,   |                              |
    |      |                                    |          | section 7.                         |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | G1   | Way to a listed miss. The plan     | serious  | A target that three different,     | the grade's sign-off runs    |
+   |      | named no way past a target that    |          | well-founded attempts miss stays   | and pending list             |
+   |      | the layout misses. The global      |          | listed with its best figure. The   |                              |
+   |      | route stops at its slack gate, so  |          | best placed database is then       |                              |
+   |      | neither views nor a release could  |          | routed with the grade's route gate |                              |
+   |      | follow without easing the target.  |          | set to that figure and the reason, |                              |
+   |      |                                    |          | so the views and the release go    |                              |
+   |      |                                    |          | on. No target is eased.            |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | G2   | Lane rate behind the bench's       | moderate | The figures are stated for         | +test=workload on the        |
+   |      | figures. The plan read 800 words   |          | 1.76 Gb/s lanes. At 1.5 Gb/s       | sources of the grade,        |
+   |      | per 1,000 cycles at 135 MHz as the |          | (increment 0xB1C7) the grade       | throughput goals at its      |
+   |      | rate of 1.5 Gb/s lanes. The bench  |          | carries only the release's data    | sign-off                     |
+   |      | keeps the reset increment 0xD0B2,  |          | rate, with links at most one word  |                              |
+   |      | which paces 1.76 Gb/s lanes at     |          | per 5.87 cycles (specification,    |                              |
+   |      | 135 MHz, and a port at four        |          | section 12.2).                     |                              |
+   |      | 1.5 Gb/s lanes carries only 0.694  |          |                                    |                              |
+   |      | words a cycle.                     |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | G3   | Area headroom of the strip. The    | serious  | The headroom and the grade's       | floorplan check of           |
+   |      | strip entered placement about      |          | synthesized area are derived in    | 135-strip, synthesis of R26  |
+   |      | 8,800 um2 below the floorplan      |          | the specification, section 12.6.   |                              |
+   |      | check's bar of about 822,000 um2,  |          | The cell area entering placement   |                              |
+   |      | before ECO 1's 3,255 um2 and any   |          | is taken from the floorplan check  |                              |
+   |      | cells that the shorter period      |          | before any layout figure of the    |                              |
+   |      | adds, and the plan counted on room |          | grade is used.                     |                              |
+   |      | for timing work.                   |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | G4   | Read latency bound. A stage behind | serious  | No stage and no two-cycle read.    | testbench runs on the        |
+   |      | the banks or a two-cycle bank read |          | The bank read closes by the SRAM   | sources of the grade, runs   |
+   |      | would close the bank read at       |          | clock's lead and by placement, and | R26 and R27, sign-off of the |
+   |      | 135 MHz, but it adds an edge to    |          | the read pipeline keeps its six    | grade                        |
+   |      | the read pipeline (specification,  |          | edges (specification, sections     |                              |
+   |      | Table 6) and breaks the 6-cycle    |          | 12.1 and 12.4).                    |                              |
+   |      | read latency of the requirements   |          |                                    |                              |
+   |      | and the prefetch FIFO's sizing     |          |                                    |                              |
+   |      | from it.                           |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | G5   | Cost of an earlier SRAM clock. R13 | moderate | R13 and Table 15 corrected. The    | runs R26 and R27, hold slack |
+   |      | and the specification's Table 15   |          | grade's clock tree may spend up to | at sign-off of the grade     |
+   |      | held that clocking the SRAMs early |          | 0.6 ns of skew on data paths, and  |                              |
+   |      | adds to the hold at their inputs.  |          | the SRAM clock script only reports |                              |
+   |      | An earlier SRAM clock gives those  |          | each pin's lead. R27 gave leads of |                              |
+   |      | inputs more hold slack and costs   |          | 0.20 to 0.47 ns and 371 SRAM hold  |                              |
+   |      | setup on the grant register to     |          | delay cells, against 1,101 in R26. |                              |
+   |      | SRAM paths instead, which had 4.3  |          |                                    |                              |
+   |      | to 5.7 ns to spare (R26).          |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+

@@ -137,6 +137,13 @@ register ring at 25 MHz. The two clocks are asynchronous, and the block makes it
 resets are asynchronous, active low, and are released inside the block through two-flop
 synchronizers of their own domains.
 
+The 135 MHz speed grade (revision ``135-strip``, Cassowary-AGG Specification, section 12) takes the
+place of ``strip-eco1`` pin for pin, with ``clk_core`` at 135 MHz (7.407 ns). Its pacing increment for
+a lane rate r is 65536 x r / (16 bits x 135 MHz). The reset value 0xD0B2 paces 1.5 Gb/s lanes at
+115 MHz and 1.76 Gb/s lanes at 135 MHz. A chip that keeps 1.5 Gb/s lanes with the grade must write
+45,511 (0xB1C7) to ``PORT_A_PACE`` and ``PORT_B_PACE``, and the ports then carry the data rate of
+the 115 MHz revisions.
+
 Each clock pin drives the block's own tree. Table 5 gives the mean clock arrival at the registers
 behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R20). The chip
 must balance its tree to each clock pin against this insertion delay, because the port budgets of

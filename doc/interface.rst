@@ -373,6 +373,10 @@ it holds a slot, and taking the beat uses the slot. The lane rate is therefore
 16 bits x 115 MHz x ``PORT_X_PACE`` / 65536 on each lane, and the reset value 53,426 (0xD0B2) gives
 1.5 Gb/s.
 
+In the 135 MHz speed grade (Cassowary-AGG Specification, section 12) the lane rate is
+16 bits x 135 MHz x ``PORT_X_PACE`` / 65536. The reset value then gives 1.76 Gb/s, and lanes of
+1.5 Gb/s need 45,511 (0xB1C7).
+
 In any n consecutive cycles in which ``port_X_ready`` is high, and was high in the two cycles before,
 a port transfers at most n x ``PORT_X_PACE`` / 65536 + 2 beats. After ``port_X_ready`` has been low,
 the beat at the pins, the beat in the skid buffer and the beat of the held slot can leave in

@@ -746,8 +746,10 @@ extracted parasitics and 5% OCV. Table 15 gives the budgets.
    +--------------------------------------+----------------+------------------------------------------------------------+
    | Hold at SRAM inputs                  | 0.85 to 1.2 ns | address to data at the slow corner, met by delay at the    |
    |                                      |                | grant register outputs in the spine, never in the channel  |
-   |                                      |                | mouths. The SRAMs are not clocked early, which would add   |
-   |                                      |                | to it.                                                     |
+   |                                      |                | mouths. The released revisions keep each SRAM clock 0.05   |
+   |                                      |                | to 0.08 ns behind its registers, which adds that much to   |
+   |                                      |                | the hold and costs delay cells. An early SRAM clock would  |
+   |                                      |                | reduce the hold by its lead (section 12.4).                |
    +--------------------------------------+----------------+------------------------------------------------------------+
    | Placed slack before routing          | 0.43 ns        | within 5% of the period at the slow corner, with scan,     |
    |                                      |                | clock gates, OCV and uncertainty                           |
@@ -1123,3 +1125,323 @@ Hold is the same in both modes. The ECO's slowest paths are the ring crossings f
 ``u_ring_node.addr`` through the clear decode into the saturating adders. The crossing's bound of one
 core period holds them in shift mode too, where the release's worst path was a scan path of the
 40 ns period, so shift setup at the slow corner falls to the functional figure.
+
+12 135 MHz speed grade
+======================
+
+12.1 The grade
+--------------
+
+The 135 MHz speed grade is the revision ``135-strip``. It implements the function of ECO 1 (saturating
+counters, ``ID`` 0xCA5B) anew from RTL in the strip outline, with ``clk_core`` at 135 MHz (7.407 ns),
+and takes the place of release 1.1's ``strip-eco1`` pin for pin. Its ports, pins, pin order and
+outline are frozen against the routed layout of ``strip-eco1``. Placement, clock tree and routing are
+made for the grade.
+
+The sources are a copy of the release's RTL, testbench and reference model in ``build/135/source``.
+The build applies the ECO 1 patches to the copy and then the timing patches of the grade from
+``grade/``, whose make include is ``grade/grade.mk``. The constraints are the files of modes
+``func`` and ``shift`` of the release, read after ``constraints/cassowary_agg_135.sdc``, which sets
+the core period to 7.407 ns. These files take the period and their bounds of one core period from
+that setting and use 8.695 ns when it is absent, so the released revisions keep their constraints.
+
+The grade runs the locked testbench of release 1.1 unchanged. The testbench counts cycles and never
+changes the pacing increment from its reset value 0xD0B2, so at 135 MHz its figures stand for faster
+lanes than at 115 MHz (section 12.2).
+
+The read pipeline of Table 6 keeps its six edges. The bank read is closed by clock skew and placement
+(section 12.4), not by an added stage or a two-cycle read, so no latency bound of this document or of
+the interface specification moves.
+
+The sign-off level is ``cassowary_agg_135-strip``, configured in ``signoff/cassowary_agg_135.toml``
+with the locked limits of ``signoff/cassowary_agg_135.limits.toml``. These are the limits of the
+release with ``clk_core`` at 7.407 ns in mode ``func`` and the strip's die-area goal, as Table 19
+gives.
+
+.. table:: Table 19. Limits of the grade
+
+   ==================================================  ==================================================
+   Limit                                               Value
+   ==================================================  ==================================================
+   ``clk_core`` in mode ``func``                       7.407 ns (135 MHz)
+   ``clk_ring`` in mode ``func``, both clocks in       40 ns
+   mode ``shift``
+   Clock uncertainty                                   0.26 ns for setup, 0.05 ns for hold
+   Link inputs and link outputs                        3.9 ns and 3.5 ns of external delay
+   Port outputs and port ready inputs                  4.3 ns and 3.9 ns of external delay
+   Ring ports                                          16 ns of external delay
+   Link and port throughput                            at least 800 words per 1,000 cycles each
+   Die area                                            at most 2,938,000 um2
+   Static IR drop                                      within 3% per rail
+   Layers                                              signals up to Metal5, grid on Metal5 and TopMetal1
+   ==================================================  ==================================================
+
+12.2 Rates
+----------
+
+A lane carries at most 16 bits a cycle, which is 2.16 Gb/s at 135 MHz. The pacing increment for a
+lane rate r is
+
+   increment = 65536 x r / (16 bits x 135 MHz) = 65536 x r / 2.16 Gb/s.
+
+The reset value 0xD0B2 (53,426) makes a slot in 0.8152 of the cycles at any clock. That is 1.5 Gb/s
+lanes at 115 MHz and 1.76 Gb/s lanes at 135 MHz. For 1.5 Gb/s lanes at 135 MHz the increment is
+45,511 (0xB1C7), and a port at four lanes then carries 0.694 words a cycle. This is the data rate of
+the release, and it serves the four links only up to one word per 5.87 cycles each, which is the
+release's one word per five cycles at 115 MHz.
+
+At one word per five cycles a link at 135 MHz delivers 1.728 Gb/s. A port that sends the packets of
+all four links must therefore run its four lanes at 1.728 Gb/s or more, and with the reset increment
+they run at 1.76 Gb/s, the margin of 1.9% of section 4.2. The testbench's 800 words per 1,000 cycles
+on every link and port stand for lanes paced at 1.76 Gb/s, not at 1.5 Gb/s. Table 20 derives each
+figure.
+
+.. table:: Table 20. Rates at 135 MHz
+
+   =============================================  ====================================  ==================
+   Figure                                         Derivation                            Value
+   =============================================  ====================================  ==================
+   Lane capacity                                  16 bits x 135 MHz                     2.16 Gb/s
+   Share of cycles with a slot at 0xD0B2          53,426 / 65536                        0.8152
+   Lane rate at 0xD0B2, 115 MHz                   0.8152 x 16 bits x 115 MHz            1.5 Gb/s
+   Lane rate at 0xD0B2, 135 MHz                   0.8152 x 2.16 Gb/s                    1.76 Gb/s
+   Increment for 1.5 Gb/s lanes at 135 MHz        65536 x 1.5 / 2.16                    45,511 (0xB1C7)
+   Port at four 1.5 Gb/s lanes, 135 MHz           45,511 / 65536                        0.694 words a cycle
+   Link rate of the release at 135 MHz            5 x 135 / 115                         one word per 5.87
+                                                                                        cycles
+   Load of four such links on a port              4 / 5.87 = 0.681 against 0.694        margin 1.9%
+   Link at one word per five cycles, 135 MHz      64 bits x 135 MHz / 5                 1.728 Gb/s
+   Lane rate needed for four such links           4 x 1.728 Gb/s / 4 lanes              1.728 Gb/s
+   Port at four lanes at 0xD0B2, 135 MHz          0.8152 against 0.8 words a cycle      margin 1.9%
+   =============================================  ====================================  ==================
+
+12.3 Timing budget
+------------------
+
+Setup is closed at the slow corner and hold at the slow and fast corners, with extracted parasitics
+and 5% OCV, as in section 9. Table 21 gives the budgets at 7.407 ns, each derived as in Table 15.
+
+.. table:: Table 21. Timing budget at 135 MHz
+
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Path or item                         | Budget         | Derivation                                                 |
+   +======================================+================+============================================================+
+   | clk_core period                      | 7.407 ns       | 135 MHz, with an uncertainty of 0.26 ns for setup and      |
+   |                                      |                | 0.05 ns for hold                                           |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Link and ready inputs to the first   | 3.25 ns        | 7.407 - 3.9 - 0.26                                         |
+   | register                             |                |                                                            |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Port outputs from the last register  | 2.85 ns        | 7.407 - 4.3 - 0.26                                         |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | linkN_ready and linkN_credit from    | 3.65 ns        | 7.407 - 3.5 - 0.26                                         |
+   | the last register                    |                |                                                            |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Ring ports                           | 23.7 ns        | 40 - 16 - 0.26, as in the release                          |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Bank read to the bank read data      | 0.34 ns        | 7.407 - 0.26 - 6.48 x 1.05, for wire, setup and skew at    |
+   | register                             |                | the register. The released layouts use 0.6 to 0.7 ns       |
+   |                                      |                | there, and the scan flip-flop's setup alone is about       |
+   |                                      |                | 0.36 ns, so the SRAM clock leads the register (section     |
+   |                                      |                | 12.4).                                                     |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Descriptor queue read                | 1.49 ns        | 7.407 - 0.26 - 5.39 x 1.05 (5.66)                          |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Grant register to SRAM pins          | one cycle      | address, enables and write data cross the spine and the    |
+   |                                      |                | channel, up to about 1.5 mm, less the lead of the SRAM     |
+   |                                      |                | clock                                                      |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Hold at SRAM inputs                  | 0.85 to 1.2 ns | address to data at the slow corner, less the lead of the   |
+   |                                      |                | SRAM clock, met by delay at the grant register outputs in  |
+   |                                      |                | the spine, never in the channel mouths                     |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Clock crossings and reset pins       | 7.407 ns       | one core period, kept as in the release. R26 met it at     |
+   |                                      |                | global route, with +0.555 ns on the crossing from          |
+   |                                      |                | u_ring_node.addr into u_register_file.link_count.          |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Placed slack before routing          | 0.37 ns        | within 5% of the period (0.05 x 7.407) at the slow corner, |
+   |                                      |                | with scan, clock gates, OCV and uncertainty                |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+   | Mode shift                           | 40 ns          | both clocks, with 16 ns of external delay on every port,   |
+   |                                      |                | as in the release                                          |
+   +--------------------------------------+----------------+------------------------------------------------------------+
+
+The exceptions of section 9 are kept unchanged, and their bounds of one core period follow the period.
+The port budgets keep the chip's external delays, so each port path on the block's side loses the
+whole 1.288 ns of the cut.
+
+12.4 Bank and queue reads
+-------------------------
+
+With balanced clocks, a bank read at 7.407 ns leaves 0.34 ns between the SRAM's data and the setup
+of the read data register. The released layouts use 0.6 to 0.7 ns for the wire, setup and skew
+there, and the setup of the scan flip-flop alone is about 0.36 ns, so no placement closes the read
+with balanced clocks. A descriptor queue read leaves 1.49 ns for its wire and the logic in front of
+``next_desc``. Table 22 gives the figures of the kit's Liberty files at the slow corner (1.08 V,
+125 C) that set these budgets.
+
+.. table:: Table 22. SRAM and register timing at the slow corner
+
+   ===============================================  =====================  ==========================
+   Arc or check                                     Range in the tables    Used
+   ===============================================  =====================  ==========================
+   Bank access, A_CLK to A_DOUT (512 x 64)          6.31 to 6.73 ns        about 6.48 ns
+   Queue access, B_CLK to B_DOUT (256 x 32)         5.15 to 5.57 ns        about 5.39 ns
+   SRAM address, data and bit mask setup            -1.27 to -0.07 ns
+   SRAM enable setup (WEN, REN, MEN)                -0.61 to 0.97 ns
+   SRAM address, data and bit mask hold             0.17 to 1.38 ns        0.85 to 1.2 ns (Table 15)
+   SRAM enable hold                                 -0.17 to 0.94 ns
+   Read data register setup (sg13g2_sdfrbpq_1, D)   -0.05 to 0.78 ns       about 0.36 ns
+   ===============================================  =====================  ==========================
+
+The grade closes both reads with clock skew, and each SRAM clock pin leads the registers on its
+pins. An SRAM clock that is earlier by a lead L has three effects:
+
+* The read data leaves the SRAM L earlier, so the bank read and the queue read gain L.
+* The SRAM captures its inputs L earlier while the grant registers still change at their own edge,
+  so the inputs gain L of hold slack and need fewer delay cells.
+* The path from the grant registers to the SRAM inputs loses L of setup. That path takes one cycle
+  over up to 1.5 mm of spine and channel into pins whose setup is small or negative, and it had
+  4.3 to 5.7 ns to spare at global route in run R26.
+
+A later clock at the read data registers would gain the same time for the bank read, but it would
+take it from the read crossbar stage behind them (into ``u_bank_arbiter.rd_data_a`` and
+``rd_data_b``), which had 2.0 to 2.4 ns to spare in R26, and it would not help the hold at the SRAM
+inputs.
+
+The rule of the release that every SRAM clock trails its registers by 0.05 to 0.08 ns would take
+that much of the 0.34 ns and undo the lead. The grade drops the rule. Its clock tree may spend up to
+0.6 ns of skew on data paths, and the SRAM clock script only reports the lead of each pin and adds no
+buffer. Table 23 compares the tree of the release (run R26) with that of the grade (run R27) on
+the same netlist, both at global route.
+
+.. table:: Table 23. Clock trees of runs R26 and R27 at global route
+
+   ============================================  ================================  ================================
+   Figure                                        R26, tree of the release          R27, tree of the grade
+   ============================================  ================================  ================================
+   SRAM clock against the registers on its pins  trails by 0.05 to 0.08 ns, with   leads by 0.20 to 0.45 ns (banks)
+                                                 buffers                           and 0.43 to 0.47 ns (queues)
+   Clock skew                                    all within 0.15 ns                up to 0.6 ns allowed on data
+                                                                                   paths
+   Setup at the slow corner (ns)                 -0.266                            +0.160
+   Setup TNS (ns)                                -80.4                             0
+   Failing endpoints                             all 512 bank read data            none
+                                                 registers, and the queue read
+                                                 into ``u_scheduler_a.next_desc``
+                                                 (-0.03 ns)
+   SRAM hold delay cells, after the tree and     464 and 637                       85 and 286
+   at global route
+   Global-route overflow                         7 tracks                          1 track
+   Spread of the port registers' clock arrival   0.145 ns                          0.092 ns
+   ============================================  ================================  ================================
+
+R27 also met hold at global route, with +0.100 ns. Both runs end their figures at global route. Run
+R28 routed the grade with the tree of R27 and signed it off (section 12.8).
+
+12.5 Paths below the cut
+------------------------
+
+The cut from 8.695 to 7.407 ns takes 1.288 ns from every path bounded by the core period. In the
+sign-off timing of ``strip-eco1`` in run R24 (mode ``func``, slow corner), 688 endpoints had less
+than 1.288 ns of setup slack and would fail at 7.407 ns in that layout. Table 24 groups them by class
+with the cause and the fix of the grade. No recovery path and no path of ``clk_ring`` alone was below
+the cut.
+
+.. table:: Table 24. Path classes of strip-eco1 below 1.288 ns of setup slack, run R24, slow corner (ns)
+
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Class                              | Worst   | Count | Cause                            | Fix in the grade             |
+   +====================================+=========+=======+==================================+==============================+
+   | Ring crossings from                | +0.695  | 136   | ECO 1's saturating adders,       | Synthesis of the whole grade |
+   | u_ring_node.addr into the counters |         |       | placed as an edit of the routed  | at 7.407 ns, +0.555 ns in    |
+   | of u_register_file (packets, remap |         |       | database with the released       | R26 against the bound of one |
+   | errors, link counts)               |         |       | neighbours locked. Its cells     | core period.                 |
+   |                                    |         |       | eco1_cell_* drive wires of about |                              |
+   |                                    |         |       | 150 fF with slews up to 1.1 ns   |                              |
+   |                                    |         |       | in the R24 report.               |                              |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Descriptor enqueue,                | +0.788  | 6     | The valid crosses from ingress 0 | Synthesis and placement at   |
+   | u_ingress_0.desc_valid_b into      |         |       | to the enqueue arbiter of        | 7.407 ns, +0.83 ns in R26.   |
+   | u_scheduler_b.write_data           |         |       | scheduler B through buffers that |                              |
+   |                                    |         |       | drive 159 to 172 fF with slews   |                              |
+   |                                    |         |       | near 1 ns (R24 report).          |                              |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Counters from the core side of the | +0.798  | 112   | ECO 1's clear decode and         | As the first row, +0.62 ns   |
+   | handshake, u_register_file.ack     |         |       | saturating adders, as above.     | in R26 from                  |
+   | (99) and                           |         |       | Most endpoints are also in the   | u_register_file.core_ready   |
+   | u_register_file.core_ready (13)    |         |       | first row, 139 counter bits in   | into the packet counters.    |
+   |                                    |         |       | all.                             |                              |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Bank reads, u_bank_K.u_macro       | +0.937  | 512   | SRAM access of about 6.48 ns at  | SRAM clock lead (section     |
+   | A_DOUT into                        |         |       | the slow corner, which leaves    | 12.4), +0.160 ns over all    |
+   | u_bank_arbiter.g_bank[*].read_data |         |       | 0.34 ns at 7.407 ns.             | paths at global route in     |
+   |                                    |         |       |                                  | R27.                         |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Link inputs, linkN_valid into      | +1.008  | 11    | The input budget falls from 4.5  | Placement without regions    |
+   | u_ingress_N.link_index             |         |       | to 3.25 ns, and the valid        | while the budget is met,     |
+   |                                    |         |       | enables the carry chain of the   | with +0.039 ns at global     |
+   |                                    |         |       | link index.                      | route in R26. Watched at     |
+   |                                    |         |       |                                  | sign-off (section 12.7).     |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Port ready input, port_b_ready     | +1.049  | 3     | The input budget falls to        | Synthesis and placement at   |
+   | into u_scheduler_b.u_lanes         |         |       | 3.25 ns, and port_b_ready        | 7.407 ns.                    |
+   |                                    |         |       | reaches the lane registers       |                              |
+   |                                    |         |       | through a chain of eight         |                              |
+   |                                    |         |       | buffers.                         |                              |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+   | Scheduler logic (prefetch read     | +1.113  | 17    | Logic of the release timed at    | Synthesis and placement at   |
+   | pointers into the lane data, port  |         |       | 8.695 ns, with chains of repair  | 7.407 ns.                    |
+   | settings into the page and         |         |       | buffers.                         |                              |
+   | prefetch registers, a page head    |         |       |                                  |                              |
+   | and a header count)                |         |       |                                  |                              |
+   +------------------------------------+---------+-------+----------------------------------+------------------------------+
+
+In the first placement of the grade (R26, ideal clocks, slow corner) only the bank read data
+registers were below zero, at -0.05 ns, and no other class of Table 24 was. The descriptor queue
+reads had +1.494 ns in R24 and are not in the table, but after the clock tree of the release R26 put
+``u_scheduler_a.next_desc`` at -0.03 ns (section 12.4).
+
+12.6 Area headroom
+------------------
+
+The strip's core less its macros leaves 1,467,889 um2 for standard cells. The floorplan check passes
+a starting utilization within one point of the strip's goal of 55%, so the netlist entering
+placement may hold at most 56% of that area, about 822,000 um2 of cells. The strip entered with
+813,220 um2 (run R19), about 8,800 um2 below that bar, and the edit of ECO 1 adds a net 3,255 um2 to
+the layout of ``strip-eco1`` (run R24), the area of its cells less that of the released cells it
+removes. Table 25 gives the derivation and the synthesized areas that run R26 compared.
+
+.. table:: Table 25. Area headroom of the strip outline
+
+   ===============================================  ===================================  ==================
+   Figure                                           Derivation                           Value (um2)
+   ===============================================  ===================================  ==================
+   Free core area                                   strip core less the ten macros       1,467,889
+   Bar of the floorplan check (56%)                 0.56 x 1,467,889                     822,018
+   Strip entering placement (R19, 55.40%)           floorplan check                      813,220
+   Headroom of the strip                            822,018 - 813,220                    8,798
+   Strip with the net cells of ECO 1 (55.62%)       813,220 + 3,255                      816,475
+   Released netlist at 8.695 ns, 41,142 cells       2,075,370 - 1,393,352                682,018
+   Grade's netlist at 7.407 ns, 42,132 cells (R26)  2,083,761 - 1,393,352                690,409
+   Growth at synthesis, 990 cells                   690,409 - 682,018                    8,391
+   Estimate of the grade entering placement         813,220 + 8,391                      821,611 (55.97%)
+   ===============================================  ===================================  ==================
+
+The synthesized areas include the ten macros (1,393,352 um2), which the table subtracts. They count
+the netlist before the scan swap and with the synthesis buffers, so they are not what the floorplan
+check measures, and the estimate assumes that those steps change both netlists by the same area. It
+leaves about 400 um2 below the bar, so timing patches and synthesis settings of the grade that add
+cells have almost no area left. The cell area entering placement is what the floorplan check
+measures, and the next run record gives it.
+
+12.7 Link input stages
+----------------------
+
+The input stages of ingress 1 and 2 stand at a median of 593 to 733 um from their link pins in the
+released layouts (floorplan check of run R20), pulled towards the spine as Table 13 shows. The
+4.5 ns of the release from a link input to its first register allowed that distance, and the
+3.25 ns of the grade may not. The grade keeps the placement without regions while the placed and
+routed link input paths meet their budget. In R26 the path from
+``link2_valid`` into ``u_ingress_2.link_index`` had +0.039 ns at global route. The floorplan check
+reports how far each pin stage stands from its pins, and the sign-off of the grade checks the budget.

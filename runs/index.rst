@@ -69,6 +69,13 @@ Table 1 lists the runs in order.
    R25  c285030+    ECO 1        64, both    n/a     n/a     n/a       n/a     n/a        no layout: the ECO equivalence
                     equivalence  ECO                                                      step on a planted fault
                     fault
+   R26  e0734df+    global       64, 135     -0.266  -80.36  +0.100    7       n/a        820,800, 55.92%
+                    route        MHz grade
+   R27  e0734df+    global       64, 135     +0.160  0.00    +0.100    1       n/a        as R26
+                    route        MHz grade
+   R29  c285030     global       64, 135     +0.054  0.00    +0.027    1 to 2  n/a        as R26; three attempts, see
+                    route        MHz grade   to                                           record
+                                             +0.160
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -100,6 +107,10 @@ together.
   record's commit, SIGNOFF PASS for all four levels and own checks 19 of 19.
 * ``r25_eco_equivalence_fault.rst``: the ECO equivalence step on routed ECO netlists with a planted
   fault, a proven difference where R22 had seen only an undecided proof.
+* ``r26_grade_first_layout.rst``: the 135 MHz grade at the release's settings, to global route, and
+  the path classes that the shorter period leaves failing.
+* ``r27_grade_sram_clock_lead.rst``: the grade's tree clocks the SRAMs ahead of their registers.
+* ``r29_grade_overflow.rst``: three attempts at the grade's global-route overflow, none kept.
 
 ``signoff.csv`` holds the main figures of all four levels, written by the sign-off command's
 ``--record`` in R23. The released levels' figures equal those that R21 recorded on the release build
