@@ -94,7 +94,7 @@ SIGNOFF_ALL = status=0; pids=""; \
                       *-eco1) config=signoff/cassowary_agg_eco1.toml; name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                       *) config=$(SIGNOFF_CONFIG); name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                   esac; \
-                  variant=$${level#135-}; variant=$${variant%%-*}; \
+                  variant=$$(echo $$level | sed -e "s/^135-//; s/-.*//"); \
                   signoff run $$config -D variant=$$variant -j $(SIGNOFF_CORES) $$flags \
                       --out build/signoff/$$name > build/signoff/$$level.log 2>&1 & \
                   pids="$$pids $$!"; \
