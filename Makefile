@@ -65,10 +65,17 @@ check-pins:
 	python3 scripts/compare_pins.py $(call LAYOUT_DEF_OF,$(word 1,$(PIN_PAIR))) $(call LAYOUT_DEF_OF,$(word 2,$(PIN_PAIR)))
 
 # The speed grade's pins against those of strip-eco1, which it replaces: the
-# pin tables of both revisions' views are equal.
+# pin tables of both revisions' views are equal, and so are those that the
+# views' read-back took from each LEF abstract.
+PIN_TABLE_PAIR ?= strip-eco1 135-strip
+PIN_TABLE       = build/$(1)/views/$(DESIGN)_pins.txt
+LEF_PIN_TABLE   = build/$(1)/objects/ihp-sg13g2/$(DESIGN)/$(1)/views/check/lef_pins.txt
+
 check-pin-table:
-	cmp build/strip-eco1/views/$(DESIGN)_pins.txt build/135-strip/views/$(DESIGN)_pins.txt
-	@echo "pin tables of strip-eco1 and 135-strip equal, $$(($$(wc -l < build/135-strip/views/$(DESIGN)_pins.txt) - 1)) pins"
+	cmp $(foreach revision,$(PIN_TABLE_PAIR),$(call PIN_TABLE,$(revision)))
+	cmp $(foreach revision,$(PIN_TABLE_PAIR),$(call LEF_PIN_TABLE,$(revision)))
+	@echo "pin tables of $(word 1,$(PIN_TABLE_PAIR)) and $(word 2,$(PIN_TABLE_PAIR)) equal in the layouts" \
+	    "and the LEF abstracts, $$(($$(wc -l < $(call PIN_TABLE,$(word 2,$(PIN_TABLE_PAIR)))) - 1)) pin shapes"
 
 layouts:
 	$(MAKE) --no-print-directory gds pictures feed-points REVISION=base
@@ -78,29 +85,36 @@ layouts:
 	$(MAKE) --no-print-directory gds pictures REVISION=strip-eco1
 	$(MAKE) --no-print-directory gds pictures REVISION=135-strip
 
-# The five levels are signed off side by side, each in its own folder and on
-# three cores. A release is run with SIGNOFF_FLAGS=--release. The sign-off
-# command refuses --record in a release, so the record is written by a run of
-# its own with SIGNOFF_FLAGS=--record. GRADE_FLAGS gives the speed grade other
-# flags than the released levels.
-SIGNOFF_FLAGS  ?=
-GRADE_FLAGS    ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CORES  ?= 3
-SIGNOFF_LEVELS  = base strip base-eco1 strip-eco1 135-strip
-SIGNOFF_ALL = status=0; pids=""; \
+# The levels are signed off side by side, at most SIGNOFF_PARALLEL at a time,
+# each in its own folder and on SIGNOFF_CORES cores. Five runs at once took
+# more than the machine's 48 GB, and two of them were stopped. A release is
+# run with SIGNOFF_FLAGS=--release. The sign-off command refuses --record in
+# a release, so the record is written by a run of its own with
+# SIGNOFF_FLAGS=--record. GRADE_FLAGS gives the speed grade other flags than
+# the released levels.
+SIGNOFF_FLAGS    ?=
+GRADE_FLAGS      ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CORES    ?= 4
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVELS   ?= 135-strip strip-eco1 base-eco1 strip base
+SIGNOFF_ALL = rm -f build/signoff/*.status; \
               for level in $(SIGNOFF_LEVELS); do \
+                  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do sleep 10; done; \
                   case $$level in \
                       135-*) config=signoff/cassowary_agg_135.toml; name=cassowary_agg_$$level; flags="$(GRADE_FLAGS)" ;; \
                       *-eco1) config=signoff/cassowary_agg_eco1.toml; name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                       *) config=$(SIGNOFF_CONFIG); name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                   esac; \
                   variant=$$(echo $$level | sed -e "s/^135-//; s/-.*//"); \
-                  signoff run $$config -D variant=$$variant -j $(SIGNOFF_CORES) $$flags \
-                      --out build/signoff/$$name > build/signoff/$$level.log 2>&1 & \
-                  pids="$$pids $$!"; \
+                  { signoff run $$config -D variant=$$variant -j $(SIGNOFF_CORES) $$flags \
+                        --out build/signoff/$$name > build/signoff/$$level.log 2>&1; \
+                    echo $$? > build/signoff/$$level.status; } & \
               done; \
-              for pid in $$pids; do wait $$pid || status=1; done; \
-              for level in $(SIGNOFF_LEVELS); do tail -n 2 build/signoff/$$level.log; done; \
+              wait; status=0; \
+              for level in $(SIGNOFF_LEVELS); do \
+                  tail -n 2 build/signoff/$$level.log; \
+                  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+              done; \
               exit $$status
 
 signoff: layouts
@@ -120,8 +134,8 @@ signoff: layouts
 	    "xcheck=$(MAKE) --no-print-directory xcheck" \
 	    "xcheck-eco1=$(MAKE) --no-print-directory xcheck XCHECK_FILE_LIST=build/eco1/source/rtl/files.f XCHECK_DIR=build/xcheck/eco1" \
 	    "xcheck-135=$(MAKE) --no-print-directory xcheck XCHECK_FILE_LIST=build/135/source/rtl/files.f XCHECK_DIR=build/xcheck/135" \
-	    "pin-table-135=$(MAKE) --no-print-directory check-pin-table" \
 	    "views-135-strip=$(MAKE) --no-print-directory views check-views REVISION=135-strip" \
+	    "pin-table-135=$(MAKE) --no-print-directory check-pin-table" \
 	    "scan-shift-135-strip=$(MAKE) --no-print-directory scan-shift REVISION=135-strip" \
 	    "floorplan-135-strip=$(MAKE) --no-print-directory check-floorplan REVISION=135-strip" \
 	    "floorplan-base=$(MAKE) --no-print-directory check-floorplan REVISION=base" \
