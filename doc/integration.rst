@@ -11,23 +11,27 @@ corners of the kit. The port budgets of the interface specification (section 2) 
 block's pins, counted from the mean clock arrival at the registers behind them. The block has two
 revisions of one netlist: the base outline and the strip revision, which is shorter by a full-width
 strip at its north edge. South, west and east pins keep their coordinates between the revisions,
-and north pins keep their order.
+and north pins keep their order. The 135 MHz speed grade (``135-strip``) is a layout of its own in
+the strip outline, with the pins, pin order and outline of ``strip-eco1``, so it replaces that
+revision without a change to the chip's floorplan or routing.
 
-Table 1 gives the outline and the figures measured at sign-off of each revision (run R20).
+Table 1 gives the outline and the figures measured at sign-off of each revision (run R20 for the base
+and the strip, run R30 for the grade).
 
 .. table:: Table 1. Revisions
 
-   ==============================  =========================  =========================
-   Figure                          Base                       Strip
-   ==============================  =========================  =========================
-   Die (um)                        2,233.44 x 1,413.72        2,233.44 x 1,315.44
-   Die area (um2)                  3,157,459                  2,937,956
-   Core (um)                       2,213.28 x 1,391.04        2,213.28 x 1,292.76
-   Setup slack, func slow (ns)     +0.968                     +0.805
-   Hold slack, func fast (ns)      +0.084                     +0.080
-   Static IR drop                  3.31 mV (0.28%)            3.04 mV (0.25%)
-   Power on the workload           49.1 mW                    48.8 mW
-   ==============================  =========================  =========================
+   ==============================  =========================  =========================  =========================
+   Figure                          Base                       Strip                      135 MHz grade
+   ==============================  =========================  =========================  =========================
+   Die (um)                        2,233.44 x 1,413.72        2,233.44 x 1,315.44        2,233.44 x 1,315.44
+   Die area (um2)                  3,157,459                  2,937,956                  2,937,956
+   Core (um)                       2,213.28 x 1,391.04        2,213.28 x 1,292.76        2,213.28 x 1,292.76
+   ``clk_core``                    115 MHz                    115 MHz                    135 MHz
+   Setup slack, func slow (ns)     +0.968                     +0.805                     +0.056
+   Hold slack, func fast (ns)      +0.084                     +0.080                     +0.087
+   Static IR drop                  3.31 mV (0.28%)            3.04 mV (0.25%)            4.17 mV (0.35%)
+   Power on the workload           49.1 mW                    48.8 mW                    56.1 mW
+   ==============================  =========================  =========================  =========================
 
 The die's south-west corner is at the origin in both revisions, and the core sits 10.08 um in from
 the west and east edges and 11.34 um from the south and north edges.
@@ -42,7 +46,7 @@ Every wide interface leaves through the south edge, in the PHY row's order from 
 link 1, port A, port B, link 2 and link 3, each group above its own unit. The clocks, resets, scan and
 test pins stand on the west edge at fixed coordinates inside the bottom band. The ring pins and
 ``ring_irq`` stand at the centre of the north edge. The east edge has no pins. Table 2 gives the
-count on each edge, which is the same in both revisions.
+count on each edge, which is the same in every revision.
 
 .. table:: Table 2. Pins on each edge
 
@@ -51,7 +55,8 @@ count on each edge, which is the same in both revisions.
    =====  ====  =========  ===================================================================
    South  296   Metal4     same rectangle
    West   22    Metal3     same rectangle
-   North  37    Metal4     same order and x, on an edge 98.28 um lower in the strip
+   North  37    Metal4     same order and x, on an edge 98.28 um lower in the strip and the
+                           grade
    East   0
    =====  ====  =========  ===================================================================
 
@@ -68,22 +73,24 @@ within the budget at the slow corner, including the chip's clock skew against th
 The block takes the rest of the period on its side, less 0.26 ns of setup uncertainty. Inputs may
 change from 0 ns after that arrival, and outputs hold their values until 0 ns after it, so the
 chip's paths need no hold margin of their own at the block's pins. Table 3 gives the budgets of
-mode ``func``. The sign-off command checks the block's side of every port at each corner, and every
-port register of ``clk_core`` within 0.5 ns of its mean arrival.
+mode ``func``, with the block's side at 115 MHz and in the 135 MHz grade, whose chip's side is the
+same. The sign-off command checks the block's side of every port at each corner, and every port
+register of ``clk_core`` within 0.5 ns of its mean arrival.
 
 .. table:: Table 3. Port budgets in mode ``func``
 
-   ========================================================================  ============  =========  ==========
-   Ports                                                                     Clock         Chip (ns)  Block (ns)
-   ========================================================================  ============  =========  ==========
-   ``linkN_valid``, ``linkN_data``, ``linkN_last``                           ``clk_core``  3.9        4.535
-   ``linkN_ready``, ``linkN_credit``                                         ``clk_core``  3.5        4.935
-   ``port_X_ready``                                                          ``clk_core``  3.9        4.535
-   ``port_X_valid``, ``port_X_data``, ``port_X_strobe``,                     ``clk_core``  4.3        4.135
+   ========================================================================  ============  =========  ==========  ==========
+   Ports                                                                     Clock         Chip (ns)  Block (ns)  Block at
+                                                                                                                  135 MHz
+   ========================================================================  ============  =========  ==========  ==========
+   ``linkN_valid``, ``linkN_data``, ``linkN_last``                           ``clk_core``  3.9        4.535       3.247
+   ``linkN_ready``, ``linkN_credit``                                         ``clk_core``  3.5        4.935       3.647
+   ``port_X_ready``                                                          ``clk_core``  3.9        4.535       3.247
+   ``port_X_valid``, ``port_X_data``, ``port_X_strobe``,                     ``clk_core``  4.3        4.135       2.847
    ``port_X_start``, ``port_X_end``
-   ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``                   ``clk_ring``  16         23.74
-   ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``, ``ring_irq``    ``clk_ring``  16         23.74
-   ========================================================================  ============  =========  ==========
+   ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``                   ``clk_ring``  16         23.74       23.74
+   ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``, ``ring_irq``    ``clk_ring``  16         23.74       23.74
+   ========================================================================  ============  =========  ==========  ==========
 
 The budgets assume an sg13g2_buf_4 driving every input and 20 fF on every output. In mode ``shift``
 the scan ports have budgets of their own (section 5).
@@ -95,39 +102,40 @@ Table 4 gives the same ports as the chip's timer sees them, counted from the clo
 clock pin with the tree's latency inside. An input must arrive no later than its latest arrival and
 must not change before its earliest change, and an output changes between its earliest and latest
 change. The figures come from the routed netlist with its SPEF at the slow and fast corners, as the
-read-back of the views measured them (run R20), and the timing models carry them.
+read-back of the views measured them (run R20 for the base and the strip, the layout of run R28 for
+the 135 MHz grade), and the timing models carry them.
 
 .. table:: Table 4. Port timing at the pins in mode ``func`` (ns from the clock edge at the clock pin)
 
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
-   | Ports                                            | Figure            | Base slow  | Base fast  | Strip slow | Strip fast |
-   +==================================================+===================+============+============+============+============+
-   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 6.843      | 7.797      | 6.860      | 7.816      |
-   |                                                  +-------------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.356      | 0.576      | 1.493      | 0.623      |
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
-   | ``linkN_ready``, ``linkN_credit``                | latest change     | 3.894      | 1.457      | 4.255      | 1.589      |
-   |                                                  +-------------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 2.269      | 0.929      | 2.323      | 0.953      |
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
-   | ``port_X_ready``                                 | latest arrival    | 6.952      | 7.899      | 6.818      | 7.851      |
-   |                                                  +-------------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.301      | 0.547      | 1.429      | 0.603      |
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
-   | ``port_X`` outputs                               | latest change     | 2.925      | 1.131      | 3.310      | 1.265      |
-   |                                                  +-------------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 2.203      | 0.878      | 2.310      | 0.921      |
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
-   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.444     | 38.949     | 37.729     | 39.024     |
-   | ``ring_out_ready``                               |                   |            |            |            |            |
-   |                                                  +-------------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 0.495      | 0.268      | 0.451      | 0.253      |
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
-   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 1.764      | 0.740      | 1.733      | 0.726      |
-   | ``ring_out_data``, ``ring_irq``                  |                   |            |            |            |            |
-   |                                                  +-------------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.452      | 0.619      | 1.406      | 0.601      |
-   +--------------------------------------------------+-------------------+------------+------------+------------+------------+
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
+   | Ports                                            | Figure            | Base slow  | Base fast  | Strip slow | Strip fast | Grade slow | Grade fast |
+   +==================================================+===================+============+============+============+============+============+============+
+   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 6.843      | 7.797      | 6.860      | 7.816      | 5.675      | 6.591      |
+   |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 1.356      | 0.576      | 1.493      | 0.623      | 1.219      | 0.548      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
+   | ``linkN_ready``, ``linkN_credit``                | latest change     | 3.894      | 1.457      | 4.255      | 1.589      | 3.609      | 1.379      |
+   |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 2.269      | 0.929      | 2.323      | 0.953      | 2.149      | 0.892      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
+   | ``port_X_ready``                                 | latest arrival    | 6.952      | 7.899      | 6.818      | 7.851      | 6.209      | 6.827      |
+   |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 1.301      | 0.547      | 1.429      | 0.603      | 1.181      | 0.529      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
+   | ``port_X`` outputs                               | latest change     | 2.925      | 1.131      | 3.310      | 1.265      | 3.139      | 1.228      |
+   |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 2.203      | 0.878      | 2.310      | 0.921      | 2.095      | 0.857      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
+   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.444     | 38.949     | 37.729     | 39.024     | 36.901     | 38.766     |
+   | ``ring_out_ready``                               |                   |            |            |            |            |            |            |
+   |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 0.495      | 0.268      | 0.451      | 0.253      | 0.211      | 0.159      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
+   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 1.764      | 0.740      | 1.733      | 0.726      | 2.505      | 0.962      |
+   | ``ring_out_data``, ``ring_irq``                  |                   |            |            |            |            |            |            |
+   |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
+   |                                                  | earliest change   | 1.452      | 0.619      | 1.406      | 0.601      | 1.392      | 0.585      |
+   +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
 
 3 Clocks and resets
 ===================
@@ -145,25 +153,26 @@ a lane rate r is 65536 x r / (16 bits x 135 MHz). The reset value 0xD0B2 paces 1
 the 115 MHz revisions.
 
 Each clock pin drives the block's own tree. Table 5 gives the mean clock arrival at the registers
-behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R20). The chip
+behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R20, and run
+R30 for the grade). The chip
 must balance its tree to each clock pin against this insertion delay, because the port budgets of
 section 2.2 count from that arrival.
 
 .. table:: Table 5. Clock insertion delay (ns)
 
-   ============  ==================  ==================  ==================
-   Clock         Corner              Base                Strip
-   ============  ==================  ==================  ==================
-   ``clk_core``  slow_1p08V_125C     1.849               1.948
-   ``clk_core``  typ_1p20V_25C       1.187               1.233
-   ``clk_core``  fast_1p32V_m40C     0.804               0.825
-   ``clk_ring``  slow_1p08V_125C     1.108               1.082
-   ``clk_ring``  typ_1p20V_25C       0.729               0.718
-   ``clk_ring``  fast_1p32V_m40C     0.513               0.511
-   ============  ==================  ==================  ==================
+   ============  ==================  ==================  ==================  ==================
+   Clock         Corner              Base                Strip               135 MHz grade
+   ============  ==================  ==================  ==================  ==================
+   ``clk_core``  slow_1p08V_125C     1.849               1.948               1.758
+   ``clk_core``  typ_1p20V_25C       1.187               1.233               1.129
+   ``clk_core``  fast_1p32V_m40C     0.804               0.825               0.772
+   ``clk_ring``  slow_1p08V_125C     1.108               1.082               1.036
+   ``clk_ring``  typ_1p20V_25C       0.729               0.718               0.671
+   ``clk_ring``  fast_1p32V_m40C     0.513               0.511               0.460
+   ============  ==================  ==================  ==================  ==================
 
 The skew among the port registers of ``clk_core`` was at most 0.075 ns in the base and 0.112 ns in
-the strip (slow corner, R20).
+the strip (slow corner, R20), and 0.095 ns in the grade (R30).
 
 The link decoders share ``rst_core_n`` with the block. A decoder must clear its credit count on
 ``rst_core_n`` and must be out of reset within 16 ``clk_core`` cycles after the block's reset is
@@ -243,6 +252,10 @@ built and read back in run R23 from commit d9d5af6. A chip that takes the ECO 1 
 views of ``base-eco1`` or ``strip-eco1`` in place of its released revision's: the pins, outline, port
 budgets and scan chains are unchanged, and the timing moves by the figures of Table 1 of the R23
 record (port skew 0.078 against 0.075 ns in the base, 0.115 against 0.112 ns in the strip).
+The 135 MHz grade gives the same files with ``REVISION=135-strip``. Its LEF abstract and pin file
+equal those of ``strip-eco1``, which ``make check-pin-table`` compares, but its timing models,
+SPEF, netlists and constraints are its own, at 7.407 ns, and its scan chains were stitched anew, so
+a chip that takes the grade uses all of its views and its own test patterns.
 
 .. table:: Table 7. Hand-off views
 

@@ -1432,8 +1432,9 @@ The synthesized areas include the ten macros (1,393,352 um2), which the table su
 the netlist before the scan swap and with the synthesis buffers, so they are not what the floorplan
 check measures, and the estimate assumes that those steps change both netlists by the same area. It
 leaves about 400 um2 below the bar, so timing patches and synthesis settings of the grade that add
-cells have almost no area left. The cell area entering placement is what the floorplan check
-measures, and the next run record gives it.
+cells have almost no area left. The floorplan check of R26 measured 820,800 um2 entering placement,
+a starting utilization of 55.92%, which passes within one point of 55% with 1,218 um2 to spare. The
+grade needed no timing patch (section 12.8), so that figure stands for its layout.
 
 12.7 Link input stages
 ----------------------
@@ -1445,3 +1446,60 @@ released layouts (floorplan check of run R20), pulled towards the spine as Table
 routed link input paths meet their budget. In R26 the path from
 ``link2_valid`` into ``u_ingress_2.link_index`` had +0.039 ns at global route. The floorplan check
 reports how far each pin stage stands from its pins, and the sign-off of the grade checks the budget.
+In the grade's layout (run R28) the input stages of ingress 0 to 3 stand at a median of 161, 361, 439
+and 161 um from the middle of their pins, and the link input paths met the budget at sign-off with
++0.056 ns, from ``link3_valid`` into ``u_ingress_3.link_index``. They are the grade's slowest paths.
+
+12.8 Changes and results
+------------------------
+
+No path report of the grade called for an RTL change. Synthesized as a whole at 7.407 ns, every class
+of Table 24 but the SRAM reads met its budget at the first placement (R26), and the SRAM reads close
+by the clock lead of section 12.4. The grade's RTL is therefore the release's RTL with the ECO 1
+patches alone, and ``grade/`` holds no timing patch. A patch there (``grade135_*.patch``) would be
+applied after ECO 1's to the copy in ``build/135/source``.
+
+Table 26 lists the settings in which the grade differs from the strip revision, each with the report
+that called for it.
+
+.. table:: Table 26. Settings of the grade
+
+   ==========================================  ==========================================  ==================================
+   Setting                                     Grade                                       Called for by
+   ==========================================  ==========================================  ==================================
+   Core period in both modes' constraints      7.407 ns, with the bounds of one core       the grade's limits
+                                               period that follow it
+   Clock tree skew                             up to 0.6 ns, spent on data paths           R26: all 512 bank read data
+                                                                                           registers at -0.266 ns
+   SRAM clock rule                             each SRAM clock keeps its lead, reported    R26: the trail buffers took about
+                                               only                                        0.2 ns from the bank reads
+   Setup gate before detailed routing          -0.37 ns (5% of 7.407 ns)                   the grade's period
+   ==========================================  ==========================================  ==================================
+
+Table 27 gives the sign-off figures of the grade's layout (run R28, signed off in full by the
+record run R30).
+
+.. table:: Table 27. Sign-off figures of the grade
+
+   =========================================  ==============================================
+   Figure                                     135-strip
+   =========================================  ==============================================
+   Setup, func, slow / typical / fast (ns)    +0.056 / +1.263 / +1.967
+   Setup, shift, slow / typical / fast (ns)   +0.680 / +3.241 / +4.736
+   Hold, both modes, slow / typical / fast    +0.265 / +0.153 / +0.087
+   (ns)
+   Slowest paths                              link inputs (+0.056 ns), bank reads (+0.081 ns)
+   SRAM clock lead over its registers         0.19 to 0.45 ns (banks), 0.44 ns (queues)
+   Starting utilization                       55.92% (820,800 um2)
+   Port skew (ns)                             0.095
+   Router and antenna violations, DRC, LVS    none, no marker of 862 rules, clean
+   Static IR drop                             4.17 mV (0.35%)
+   Power on the workload                      56.1 mW, of it the clock 12.4 mW
+   Global-route overflow                      1 track in the stage's route, 3 after the
+                                              repairs' incremental routes
+   =========================================  ==============================================
+
+The global-route overflow misses the target of none. Three attempts (R29) did not remove it, and the
+miss is listed with its figure and cause. The edges lie on Metal3 at the top of the bottom band under
+descriptor queue A's inner corner, each with free raw tracks, and detailed routing ends with no
+violation.

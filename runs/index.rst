@@ -73,9 +73,15 @@ Table 1 lists the runs in order.
                     route        MHz grade
    R27  e0734df+    global       64, 135     +0.160  0.00    +0.100    1       n/a        as R26
                     route        MHz grade
+   R28  c285030     sign-off,    64, 135     +0.056  0.00    +0.087    1       0          884,061 after repair
+                    stopped in   MHz grade
+                    DRC
    R29  c285030     global       64, 135     +0.054  0.00    +0.027    1 to 2  n/a        as R26; three attempts, see
                     route        MHz grade   to                                           record
                                              +0.160
+   R30  617498f     record       64, all     as R24  0.00    as R24    0, 2    0          as R24; the grade as R28
+                                 five        +0.056          +0.087    1, 2
+                                                                       1
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -110,8 +116,11 @@ together.
 * ``r26_grade_first_layout.rst``: the 135 MHz grade at the release's settings, to global route, and
   the path classes that the shorter period leaves failing.
 * ``r27_grade_sram_clock_lead.rst``: the grade's tree clocks the SRAMs ahead of their registers.
+* ``r28_grade_route.rst``: the grade routed with the tree of R27 and signed off, to its DRC.
 * ``r29_grade_overflow.rst``: three attempts at the grade's global-route overflow, none kept.
+* ``r30_grade_record.rst``: the record run of all five levels, SIGNOFF PASS for each, and the
+  grade's figures.
 
-``signoff.csv`` holds the main figures of all four levels, written by the sign-off command's
-``--record`` in R23. The released levels' figures equal those that R21 recorded on the release build
+``signoff.csv`` holds the main figures of all five levels, written by the sign-off command's
+``--record`` in R23 and again in R30, which added the grade's. The released levels' figures equal those that R21 recorded on the release build
 of R20, and those recorded earlier from the layouts of R18, which R19 and R20 rebuilt exactly.

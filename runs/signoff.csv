@@ -67,3 +67,20 @@ cassowary_agg-strip-eco1,setup_slack_ns,0.695235
 cassowary_agg-strip-eco1,synth_cells,41250
 cassowary_agg-strip-eco1,timed_endpoints,41032
 cassowary_agg-strip-eco1,wire_length_um,3.62258e+06
+cassowary_agg_135-strip,bench_cycles,35705
+cassowary_agg_135-strip,bench_link_words_per_kcycle,800
+cassowary_agg_135-strip,bench_port_a_words_per_kcycle,800
+cassowary_agg_135-strip,bench_port_b_words_per_kcycle,800
+cassowary_agg_135-strip,cell_area_um2,884061
+cassowary_agg_135-strip,core_area_um2,2.86124e+06
+cassowary_agg_135-strip,die_area_um2,2.93796e+06
+cassowary_agg_135-strip,excepted_endpoints,12516
+cassowary_agg_135-strip,exceptions,18
+cassowary_agg_135-strip,hold_slack_ns,0.087062
+cassowary_agg_135-strip,max_delays_ns,47.407
+cassowary_agg_135-strip,period_ns,7.407
+cassowary_agg_135-strip,power_mw,56.125
+cassowary_agg_135-strip,setup_slack_ns,0.055944
+cassowary_agg_135-strip,synth_cells,42122
+cassowary_agg_135-strip,timed_endpoints,41032
+cassowary_agg_135-strip,wire_length_um,3.57446e+06

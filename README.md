@@ -13,7 +13,10 @@ the base outline and the strip revision, 98.28 um shorter at the north edge
 for the block above it. Release 1.0 holds both. ECO 1 makes the event
 counters saturate and sets the stepping identifier to 0xCA5B, as an edit of
 each released routed layout, which gives the revisions `base-eco1` and
-`strip-eco1`. Release 1.1 holds all four revisions.
+`strip-eco1`. Release 1.1 holds all four revisions. The 135 MHz speed grade,
+revision `135-strip`, is laid out anew from RTL with ECO 1's function in the
+strip outline and takes the place of `strip-eco1` pin for pin, for the
+chip's faster link PHY. Release 1.2 adds it to the four.
 
 ![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
 
@@ -27,6 +30,11 @@ congestion maps are
 [doc/images/strip_congestion.png](doc/images/strip_congestion.png). The
 cells that ECO 1 added to the base are drawn in
 [runs/images/r23_base_eco1_region.png](runs/images/r23_base_eco1_region.png).
+The routed speed grade is drawn in
+[doc/images/grade_135_routed.png](doc/images/grade_135_routed.png), with its
+congestion map in
+[doc/images/grade_135_congestion.png](doc/images/grade_135_congestion.png)
+(run R28).
 
 ## Targets and results
 
@@ -40,32 +48,36 @@ ECO figures before and after, and the released revisions' figures equal
 those of run R20, the release run of release 1.0
 ([runs/r20_release.rst](runs/r20_release.rst)). The global-route overflow
 and the starting utilization of the ECO revisions come from the ECO
-script's log and the floorplan check, equal in R23 and R24.
+script's log and the floorplan check, equal in R23 and R24. The speed
+grade's column comes from run R30, the record run of all five levels
+([runs/r30_grade_record.rst](runs/r30_grade_record.rst)), on the layout of
+run R28, with its overflow from R28's global route and its starting
+utilization from the floorplan check.
 
-| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 |
-|---|---|---|---|---|---|
-| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 |
-| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
-| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit |
-| Starting utilization | 48% base, 55% strip | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) |
-| Die area (um2) | at most 3,160,000, strip's own goal 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 |
-| Setup at 115 MHz, func, slow / typ / fast (ns) | slack >= 0 | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) |
-| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) |
-| Power on the workload | reported | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) |
-| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL |
-| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench |
-| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 |
-| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release | n/a | kept | kept | kept |
-| Three-edge pin comparison | south, west and east pins equal, north order kept | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 |
-| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade |
+|---|---|---|---|---|---|---|
+| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) |
+| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
+| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized |
+| Starting utilization | 48% base, 55% strip and grade | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% |
+| Die area (um2) | at most 3,160,000, strip's own goal and the grade's 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 |
+| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) |
+| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) |
+| Power on the workload | reported | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) |
+| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL |
+| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a |
+| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1 | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept |
+| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) |
+| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The DRC of a release leaves out the kit's extra rules above 10,000 cells, so
 R20 and R24 ran the kit's 590 main rules. The record runs R21 and R23 ran
@@ -122,6 +134,39 @@ released layouts were compared with R20 through the recorded figures, not
 byte for byte. The figures and sums are in
 [runs/r24_release.rst](runs/r24_release.rst).
 
+## 135 MHz speed grade
+
+The speed grade `135-strip` runs `clk_core` at 135 MHz (7.407 ns) for the
+chip's faster link PHY, with the ring clock and scan shift as before
+(specification, section 12). It is a full layout from RTL in the strip
+outline, with ECO 1's function and register map, and its ports, pins, pin
+order and outline equal those of `strip-eco1`, which it replaces. Its
+sources are the release's RTL with the ECO 1 patches, copied to the build
+folder by `grade/grade.mk`. No path report called for an RTL change, so the
+grade has no timing patch, and the read pipeline keeps its six edges. Its
+constraints are the release's, read after `constraints/cassowary_agg_135.sdc`,
+which sets the period.
+
+At 7.407 ns a bank read leaves 0.34 ns for wire, setup and skew at the read
+data register, less than the register's setup alone. The grade's clock tree
+may therefore spend up to 0.6 ns of skew on data paths, and it clocks the
+SRAMs 0.19 to 0.47 ns ahead of their registers, which also cuts the SRAM
+hold delay cells from 1,101 to 371 (runs R26 and R27). The released
+revisions keep their SRAM clocks behind their registers. The bench's
+800 words per 1,000 cycles on every link and port stand for lanes paced at
+1.76 Gb/s at 135 MHz, since the bench keeps the reset pacing increment;
+1.5 Gb/s lanes take the increment 0xB1C7 and then carry the release's data
+rate. The grade's global-route overflow misses its target (below).
+
+## Release 1.2
+
+Release 1.2 adds the 135 MHz speed grade to the four revisions of release
+1.1. Run R30 wrote the record of all five levels with
+`make signoff SIGNOFF_FLAGS=--record` ([runs/r30_grade_record.rst](runs/r30_grade_record.rst)),
+and the release run of its commit is the next step. Until that run has
+given SIGNOFF PASS under the release bars, the grade is signed off by R30's
+record run alone and release 1.2 is not made.
+
 ## State
 
 Closed are the specification ([doc/specification.rst](doc/specification.rst),
@@ -135,7 +180,10 @@ ownership models, the constraints of modes `func` and `shift`, the flow from
 synthesis to GDS and hand-off views for both outlines, and the ECO scripts
 (`eco/`, `flow/eco.tcl`, `scripts/eco_netlist.py`) with the ECO's RTL and
 bench patches. Release 1.0 (run R20, commit aeee5ac) and release 1.1 (run
-R24, commit 069b928) are made.
+R24, commit 069b928) are made. The 135 MHz speed grade is closed too: its
+specification (section 12, with review rows G1 to G5), its sources,
+constraints, layout settings and sign-off level, and its layout, signed off
+in run R30.
 
 The following stay open or are known weaknesses:
 
@@ -147,17 +195,25 @@ The following stay open or are known weaknesses:
   were tried for it (R14 to R18). The ECO's incremental global route ends
   1 (base) and 2 (strip) tracks over, every edge with free raw tracks, and
   detailed routing again ends clean (listed in the same file).
+- The speed grade's global route ends 1 track over the adjusted capacity
+  in the stage's own route and 3 after the repairs' incremental routes, all
+  on Metal3 under descriptor queue A's inner corner, each edge with free
+  raw tracks, and detailed routing ends with no violation (listed in the
+  same file). More congestion rounds, a full route after the repairs and
+  supply vias cleared at the queue corners were tried (R29).
 - The units are placed without regions. Holding them at the foot of the
   die was tried in five runs and left (R09 to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
-  floorplan check's notes in R20).
+  floorplan check's notes in R20), and at 361 and 439 um in the speed grade,
+  whose link input paths are its slowest (+0.056 ns at the slow corner,
+  R28).
 - The timing models ask up to 17.5 ps more hold at `link2_valid` than the
   routed netlist does, within the read-back's 50 ps tolerance for
   pessimism. The layout tool's timer, which writes them, shortens the early
   delay of a gate whose two inputs carry one signal, and the sign-off timer
   does not (integration notes, section 7). The models cannot carry the
   reset pins' bound, which the chip must set itself.
-- Three mutants of the sign-off draw survive on all four levels. Mutants 97
+- Three mutants of the sign-off draw survive on all five levels. Mutants 97
   and 106 change nothing that a port can see. Mutant 4 drops the discard of
   a read that waits for its bank past a flush, and no port sequence shows
   it: the shortest flush is 27 cycles and the longest bank wait 9
@@ -166,9 +222,11 @@ The following stay open or are known weaknesses:
   other twelve rest on the equivalence proofs. It bounds the value at which
   a cleared counter restarts but cannot single out the event of the
   clearing write's own cycle (specification, section 11.5).
-- The ECO equivalence step was seen failing on a netlist with one counter
-  bit left wrapping as INCONCLUSIVE (exit 2), not as a found difference
-  (run R22).
+- The testbench counts cycles and keeps the reset pacing increment, so the
+  speed grade's throughput figures stand for lanes paced at 1.76 Gb/s. At
+  1.5 Gb/s lanes (increment 0xB1C7) the grade carries only the release's
+  data rate (specification, section 12.2), and no run of the bench sets
+  that increment.
 - The layout holds no fill shapes, and the kit's density rules were not
   run on the block (the sign-off command's DRC notes say so). The chip's
   fill step must fill the block with the rest of the die (integration
@@ -186,30 +244,35 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks on the RTL (lock, design,
 bench, coverage, mutants), synthesis and the flow through placement with its
 own checks and the floorplan check, the early sign-off of the placed
-constraints, and the equivalence of the placed netlist with the RTL. Other
-targets:
+constraints, and the equivalence of the placed netlist with the RTL, for the
+base revision and then for the speed grade. It leaves out the other
+revisions, which share the base's RTL and constraints or edit its layout,
+and everything after placement. It took about 15 minutes on a clean clone
+with an empty home folder. Other targets:
 
 | Target | What it does |
-|---|---|
-| `make` | all four revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
-| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1` or `strip-eco1` for the others) |
-| `make signoff` | all four revisions to GDS, the sign-off command on each, the three-edge pin comparisons, the views read back, the scan shift simulation and floorplan check of each, the four-state check of both RTL versions and the ECO netlists' equivalence |
-| `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars |
+|---|---|---|
+| `make` | all five revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
+| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1`, `strip-eco1` or `135-strip` for the others) |
+| `make signoff` | all five revisions to GDS, the sign-off command on each, the three-edge pin comparisons, the grade's pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the three RTL versions and the ECO netlists' equivalence |
+| `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars (`GRADE_FLAGS` gives the grade other flags) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with each level's figures written to `runs/signoff.csv` |
-| `make layouts` | all four revisions to GDS with pictures, and the released ones' feed points |
+| `make layouts` | all five revisions to GDS with pictures, and the released ones' feed points |
 | `make eco-source`, `make eco-synth`, `make eco-edit` | the patched copy of the sources, its synthesis and the netlist edit of ECO 1, proven on the synthesized netlists |
+| `make grade-source`, `make function-135` | the speed grade's patched copy of the sources, and the sign-off command's function checks on it |
 | `make bench` | the testbench's twelve runs on the RTL under the sign-off command |
 | `make model` | the two Murphi models of the page ownership protocol (needs the Debian package rumur) |
-| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1` or `strip-eco1` for the others |
-| `make check-floorplan`, `make check-floorplan-eco`, `make check-pins` | the floorplan and scan check on the placed design or the routed ECO layout, the three-edge pin comparison of the routed revisions (`PIN_PAIR="base-eco1 strip-eco1"` for the ECO pair) |
-| `make equivalence`, `make equivalence-eco` | the placed netlist against the RTL, the routed ECO netlist against the patched RTL |
+| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1`, `strip-eco1` or `135-strip` for the others |
+| `make check-floorplan`, `make check-floorplan-eco`, `make check-pins`, `make check-pin-table` | the floorplan and scan check on the placed design or the routed ECO layout, the three-edge pin comparison of the routed revisions (`PIN_PAIR="base-eco1 strip-eco1"` for the ECO pair), the grade's pin tables of layout and LEF against strip-eco1's |
+| `make equivalence`, `make equivalence-eco`, `make equivalence-eco-fault` | the placed netlist against the RTL, the routed ECO netlist against the patched RTL, and the same step on an ECO netlist with one planted fault, which passes only on a proven difference |
 | `make scan-shift`, `make xcheck` | the scan shift simulation of the routed netlist and the four-state reset check of the RTL |
 
 The sign-off command runs on one level at a time:
 `signoff run signoff/cassowary_agg.toml` for the base,
 `signoff run signoff/cassowary_agg.toml -D variant=strip` for the strip, and
 `signoff run signoff/cassowary_agg_eco1.toml` with or without
-`-D variant=strip` for the ECO revisions.
+`-D variant=strip` for the ECO revisions, and
+`signoff run signoff/cassowary_agg_135.toml` for the speed grade.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, KLayout, Verilator and the synthesis, layout,
@@ -221,15 +284,16 @@ names with their versions and steps. Build results go to `build/`.
 The folders hold the following.
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, listed in `rtl/files.f` |
 | `eco/` | the ECO's RTL and bench patches and its make include |
+| `grade/` | the speed grade's make include, which builds its patched copy of the sources and its constraints |
 | `model/` | the SystemVerilog reference model and the Murphi models |
 | `tb/` | the self-checking top-level testbench |
-| `constraints/` | the constraints of modes `func` and `shift` |
-| `flow/` | the layout flow's settings and hooks, and the ECO's layout script and settings |
+| `constraints/` | the constraints of modes `func` and `shift`, and the speed grade's period |
+| `flow/` | the layout flow's settings and hooks, the ECO's layout script and settings, and the speed grade's settings |
 | `tools/` | the tool layer: synthesis script, make include, layout tool settings, ECO equivalence rounds, tool notes |
 | `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit |
-| `signoff/` | the sign-off configuration of all four levels, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration of all five levels, their modes, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and records |
