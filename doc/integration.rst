@@ -255,7 +255,9 @@ record (port skew 0.078 against 0.075 ns in the base, 0.115 against 0.112 ns in 
 The 135 MHz grade gives the same files with ``REVISION=135-strip``. Its LEF abstract and pin file
 equal those of ``strip-eco1``, which ``make check-pin-table`` compares, but its timing models,
 SPEF, netlists and constraints are its own, at 7.407 ns, and its scan chains were stitched anew, so
-a chip that takes the grade uses all of its views and its own test patterns.
+a chip that takes the grade uses all of its views and its own test patterns. Release 1.2 holds the
+views of all five revisions, built by run R31 from commit 67e4a67 and read back there with 91 of 91
+items on each.
 
 .. table:: Table 7. Hand-off views
 

@@ -82,6 +82,8 @@ Table 1 lists the runs in order.
    R30  617498f     record       64, all     as R24  0.00    as R24    0, 2    0          as R24; the grade as R28
                                  five        +0.056          +0.087    1, 2
                                                                        1
+   R31  67e4a67     release      64, all     as R30  0.00    as R30    as R30  0          as R30
+                                 five
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -120,6 +122,8 @@ together.
 * ``r29_grade_overflow.rst``: three attempts at the grade's global-route overflow, none kept.
 * ``r30_grade_record.rst``: the record run of all five levels, SIGNOFF PASS for each, and the
   grade's figures.
+* ``r31_release.rst``: release 1.2, make signoff under the release bars from a clean clone of the
+  record's commit, SIGNOFF PASS for all five levels and own checks 23 of 23.
 
 ``signoff.csv`` holds the main figures of all five levels, written by the sign-off command's
 ``--record`` in R23 and again in R30, which added the grade's. The released levels' figures equal those that R21 recorded on the release build

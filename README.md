@@ -38,8 +38,9 @@ congestion map in
 
 ## Targets and results
 
-The table gives each target against the measured figure of each revision,
-from run R24, the release run of release 1.1 on commit 069b928
+The table gives each target against the measured figure of each revision.
+The released revisions' columns come from run R24, the release run of
+release 1.1 on commit 069b928
 ([runs/r24_release.rst](runs/r24_release.rst)), where all four levels gave
 SIGNOFF PASS under the release bars. Its figures equal those that run R23
 recorded on commit d9d5af6
@@ -52,7 +53,9 @@ script's log and the floorplan check, equal in R23 and R24. The speed
 grade's column comes from run R30, the record run of all five levels
 ([runs/r30_grade_record.rst](runs/r30_grade_record.rst)), on the layout of
 run R28, with its overflow from R28's global route and its starting
-utilization from the floorplan check.
+utilization from the floorplan check. Run R31, the release run of release
+1.2, gave SIGNOFF PASS under the release bars on all five levels with
+figures within the record's bounds.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade |
 |---|---|---|---|---|---|---|
@@ -160,12 +163,25 @@ rate. The grade's global-route overflow misses its target (below).
 
 ## Release 1.2
 
-Release 1.2 adds the 135 MHz speed grade to the four revisions of release
-1.1. Run R30 wrote the record of all five levels with
-`make signoff SIGNOFF_FLAGS=--record` ([runs/r30_grade_record.rst](runs/r30_grade_record.rst)),
-and the release run of its commit is the next step. Until that run has
-given SIGNOFF PASS under the release bars, the grade is signed off by R30's
-record run alone and release 1.2 is not made.
+Release 1.2 is the build of commit 67e4a67, the record commit of run R30,
+by run R31: one `make signoff SIGNOFF_FLAGS=--release SIGNOFF_PARALLEL=5
+SIGNOFF_CORES=3` from a clean clone with an empty build folder, beside the
+locked limits, which took 92 minutes. All five levels ran under the same
+release bars, and the sign-off command gave:
+
+    SIGNOFF PASS cassowary_agg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-base-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg_135-strip: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks in the same run gave 23 passed and 0 failed. Each level's figures
+lie within the record check's bounds of `runs/signoff.csv` (19 of 19 each).
+The routed DEFs of the four released levels have the SHA-256 sums of R24,
+and the grade's that of R30's build (`2ae17f28...`). Run R30 wrote the
+record of all five levels ([runs/r30_grade_record.rst](runs/r30_grade_record.rst)),
+and the release is in [runs/r31_release.rst](runs/r31_release.rst). The
+grade's global-route overflow stays listed as missed (below).
 
 ## State
 
@@ -182,8 +198,9 @@ synthesis to GDS and hand-off views for both outlines, and the ECO scripts
 bench patches. Release 1.0 (run R20, commit aeee5ac) and release 1.1 (run
 R24, commit 069b928) are made. The 135 MHz speed grade is closed too: its
 specification (section 12, with review rows G1 to G5), its sources,
-constraints, layout settings and sign-off level, and its layout, signed off
-in run R30.
+constraints, layout settings and sign-off level, and its layout, recorded in
+run R30 and released with the other four in release 1.2 (run R31, commit
+67e4a67).
 
 The following stay open or are known weaknesses:
 
