@@ -45,7 +45,14 @@ LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
 # registers, so the released trees keep all skew within 0.15 ns. The speed
 # grade's bank reads need their SRAMs clocked ahead, so its tree may spend up
 # to 0.6 ns of skew on the data paths.
-LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),-max_skew 0.6 -useful_skew 0.6,-max_skew 0.15)
+# The low-power revision's clock gates stand in the clock path of about 7,000
+# registers. With the release's options its mean clk_core arrival came 0.3 ns
+# later than strip-eco1's, which it must keep within 0.1 ns, so its tree has
+# a strong root cell in place of the ramp of weaker ones.
+LAYOUT_CTS_ARGS_RELEASE = -max_skew 0.15
+LAYOUT_CTS_ARGS_GRADE   = -max_skew 0.6 -useful_skew 0.6
+LAYOUT_CTS_ARGS_LP      = -max_skew 0.15 -root_buf sg13g2_buf_16
+LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(LAYOUT_CTS_ARGS_GRADE),$(if $(filter $(REVISION),$(LP_REVISIONS)),$(LAYOUT_CTS_ARGS_LP),$(LAYOUT_CTS_ARGS_RELEASE)))
 
 # Settings of the layout tool's own, which the floorplan hook reads once and
 # the design keeps through every later stage.
@@ -97,8 +104,12 @@ EQUIV_JOB = printf '%s\n' \
     "hints: ['in/stages']" \
     "threads: 4" \
     "budget_wall_s: 1800" \
+    $(EQUIV_JOB_OPTIONS) \
     "report_json: 'report.json'" \
     "log_file: 'equivalence.log'" > $(EQUIV_DIR)/job.yaml
+
+# Lines that a comparison adds to the job, each quoted.
+EQUIV_JOB_OPTIONS ?=
 
 space := $(subst ,, )
 comma := ,
@@ -131,3 +142,10 @@ SIM_THREADS    ?= 4
 SCAN_SHIFT_SIM  = $(SIM_EXE) sim -nospecify -D FUNCTIONAL -I $(SCAN_DIR) \
                   -f $(SCAN_DIR)/files.f --top scan_shift_tb --threads $(SIM_THREADS)
 XCHECK_SIM      = $(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top xcheck_tb --threads $(SIM_THREADS)
+
+# The power analysis runs the bench's workload on the RTL with a monitor of
+# register changes bound into the bench. FUNCTIONAL leaves the timing checks
+# out of the SRAM models, as in the sign-off command's bench build.
+POWER_SIM_THREADS ?= 3
+POWER_MONITOR_SIM  = $(SIM_EXE) sim -D FUNCTIONAL -f $(POWER_DIR)/monitor/files.f --top cassowary_agg_tb \
+                     --threads $(POWER_SIM_THREADS) +test=workload +period_ns=8.695
