@@ -10,17 +10,19 @@ all: all-views
 include flow.mk
 include model/model.mk
 include scripts/scan.mk
+include scripts/power/power.mk
 
 SIGNOFF_CONFIG = signoff/cassowary_agg.toml
 
-.PHONY: test bench function function-135 signoff feed-points check-pins check-pin-table layouts
+.PHONY: test bench function function-135 function-lp bench-lp signoff signoff-levels feed-points check-pins check-pin-table layouts
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Function checks on the RTL (with coverage and mutants), the flow through placement with its own checks,
-# the early sign-off of the placed constraints and the equivalence of the
-# placed netlist with the RTL.
+# Function checks on the RTL (with coverage and mutants), the flow through
+# placement with its own checks, the early sign-off of the placed constraints
+# and the equivalence of the placed netlist with the RTL, for the base and
+# the low-power revision, and the function checks of the speed grade.
 test:
 	scripts/run_checks.sh \
 	    "function=$(MAKE) --no-print-directory function" \
@@ -28,9 +30,10 @@ test:
 	    "early=$(MAKE) --no-print-directory early-signoff" \
 	    "equivalence=$(MAKE) --no-print-directory equivalence" \
 	    "function-135=$(MAKE) --no-print-directory function-135" \
-	    "placement-135=$(MAKE) --no-print-directory place check-floorplan timing REVISION=135-strip" \
-	    "early-135=$(MAKE) --no-print-directory early-signoff REVISION=135-strip" \
-	    "equivalence-135=$(MAKE) --no-print-directory equivalence REVISION=135-strip"
+	    "function-lp=$(MAKE) --no-print-directory function-lp" \
+	    "placement-lp=$(MAKE) --no-print-directory place check-floorplan timing REVISION=lp-strip" \
+	    "early-lp=$(MAKE) --no-print-directory early-signoff REVISION=lp-strip" \
+	    "equivalence-lp=$(MAKE) --no-print-directory equivalence REVISION=lp-strip"
 
 # ============================================================================
 # Function
@@ -44,6 +47,13 @@ function:
 # The speed grade's sources are a patched copy, made first.
 function-135: $(GRADE_SOURCE)/design.json
 	signoff run signoff/$(DESIGN)_135.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-135
+
+# The low-power revision's sources are a patched copy, made first.
+function-lp: $(LP_SOURCE)/design.json
+	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-lp
+
+bench-lp: $(LP_SOURCE)/design.json
+	signoff run signoff/$(DESIGN)_lp.toml --only lock,design,bench --out build/signoff/bench-lp
 
 # ============================================================================
 # Sign-off
@@ -84,41 +94,56 @@ layouts:
 	$(MAKE) --no-print-directory gds pictures REVISION=base-eco1
 	$(MAKE) --no-print-directory gds pictures REVISION=strip-eco1
 	$(MAKE) --no-print-directory gds pictures REVISION=135-strip
+	$(MAKE) --no-print-directory gds pictures REVISION=lp-strip
 
 # The levels are signed off side by side, at most SIGNOFF_PARALLEL at a time,
-# each in its own folder and on SIGNOFF_CORES cores. Five runs at once took
-# more than the machine's 48 GB, and two of them were stopped. A release is
+# each in its own folder and on SIGNOFF_CORES cores, and the peak memory of
+# each level's run is written beside its log. A level with the kit's extra
+# DRC rules, which a record run runs, peaked at 16.1 GiB (135-strip) and
+# 13.1 to 14.5 GiB (the rest) in run R33, so two levels at a time fit the
+# machine's 48 GB without swap, and three would not. A release is
 # run with SIGNOFF_FLAGS=--release. The sign-off command refuses --record in
 # a release, so the record is written by a run of its own with
-# SIGNOFF_FLAGS=--record. GRADE_FLAGS gives the speed grade other flags than
-# the released levels.
+# SIGNOFF_FLAGS=--record. GRADE_FLAGS and LP_FLAGS give the speed grade and
+# the low-power revision other flags than the released levels.
 SIGNOFF_FLAGS    ?=
 GRADE_FLAGS      ?= $(SIGNOFF_FLAGS)
-SIGNOFF_CORES    ?= 4
-SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS   ?= 135-strip strip-eco1 base-eco1 strip base
-SIGNOFF_ALL = rm -f build/signoff/*.status; \
+LP_FLAGS         ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CORES    ?= 7
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LEVELS   ?= lp-strip 135-strip strip-eco1 base-eco1 strip base
+SIGNOFF_OUT      ?= build/signoff
+SIGNOFF_ALL = rm -f $(SIGNOFF_OUT)/*.status $(SIGNOFF_OUT)/*.memory; \
               for level in $(SIGNOFF_LEVELS); do \
                   while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do sleep 10; done; \
                   case $$level in \
                       135-*) config=signoff/cassowary_agg_135.toml; name=cassowary_agg_$$level; flags="$(GRADE_FLAGS)" ;; \
+                      lp-*) config=signoff/cassowary_agg_lp.toml; name=cassowary_agg_$$level; flags="$(LP_FLAGS)" ;; \
                       *-eco1) config=signoff/cassowary_agg_eco1.toml; name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                       *) config=$(SIGNOFF_CONFIG); name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                   esac; \
-                  variant=$$(echo $$level | sed -e "s/^135-//; s/-.*//"); \
-                  { signoff run $$config -D variant=$$variant -j $(SIGNOFF_CORES) $$flags \
-                        --out build/signoff/$$name > build/signoff/$$level.log 2>&1; \
-                    echo $$? > build/signoff/$$level.status; } & \
+                  variant=$$(echo $$level | sed -e "s/^135-//; s/^lp-//; s/-.*//"); \
+                  { python3 scripts/peak_memory.py $(SIGNOFF_OUT)/$$level.memory \
+                        signoff run $$config -D variant=$$variant -j $(SIGNOFF_CORES) $$flags \
+                        --out $(SIGNOFF_OUT)/$$name > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+                    echo $$? > $(SIGNOFF_OUT)/$$level.status; } & \
               done; \
               wait; status=0; \
               for level in $(SIGNOFF_LEVELS); do \
-                  tail -n 2 build/signoff/$$level.log; \
-                  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+                  tail -n 2 $(SIGNOFF_OUT)/$$level.log; \
+                  echo "$$level: $$(head -n 1 $(SIGNOFF_OUT)/$$level.memory 2>/dev/null || echo peak_mib unknown)"; \
+                  [ "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
               done; \
               exit $$status
 
+# The sign-off command alone on the levels, on layouts already built.
+signoff-levels: SHELL = /bin/bash
+signoff-levels:
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF_ALL)
+
 signoff: layouts
-	mkdir -p build/signoff
+	mkdir -p $(SIGNOFF_OUT)
 	scripts/run_checks.sh \
 	    'signoff=$(SIGNOFF_ALL)' \
 	    "pins=$(MAKE) --no-print-directory check-pins" \
@@ -138,6 +163,11 @@ signoff: layouts
 	    "pin-table-135=$(MAKE) --no-print-directory check-pin-table" \
 	    "scan-shift-135-strip=$(MAKE) --no-print-directory scan-shift REVISION=135-strip" \
 	    "floorplan-135-strip=$(MAKE) --no-print-directory check-floorplan REVISION=135-strip" \
+	    "xcheck-lp=$(MAKE) --no-print-directory xcheck XCHECK_FILE_LIST=build/lp/source/rtl/files.f XCHECK_DIR=build/xcheck/lp" \
+	    "views-lp-strip=$(MAKE) --no-print-directory views check-views REVISION=lp-strip" \
+	    "pin-table-lp=$(MAKE) --no-print-directory check-pin-table 'PIN_TABLE_PAIR=strip-eco1 lp-strip'" \
+	    "scan-shift-lp-strip=$(MAKE) --no-print-directory scan-shift REVISION=lp-strip" \
+	    "floorplan-lp-strip=$(MAKE) --no-print-directory check-floorplan REVISION=lp-strip" \
 	    "floorplan-base=$(MAKE) --no-print-directory check-floorplan REVISION=base" \
 	    "floorplan-strip=$(MAKE) --no-print-directory check-floorplan REVISION=strip" \
 	    "floorplan-base-eco1=$(MAKE) --no-print-directory check-floorplan-eco REVISION=base-eco1" \

@@ -23,6 +23,11 @@ RELEASED_REVISION = $(REVISION:%-eco1=%)
 GRADE_REVISIONS = 135-strip
 GRADE_DIR       = $(FLOW_ROOT)/build/135
 
+# The low-power revision (lp-strip) is laid out from RTL as well, with its
+# own sources and netlist and the release's constraints (lp/lp.mk).
+LP_REVISIONS = lp-strip
+LP_DIR       = $(FLOW_ROOT)/build/lp
+
 RELEASE_RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
 RELEASE_RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RELEASE_RTL_FILE_LIST)))
 
@@ -42,6 +47,13 @@ SYNTH_DIR     = $(GRADE_DIR)/synth
 LAYOUT_CONFIG = $(FLOW_ROOT)/flow/config_135.mk
 endif
 
+ifneq ($(filter $(REVISION),$(LP_REVISIONS)),)
+RTL_FILE_LIST = $(LP_DIR)/source/rtl/files.f
+RTL_FILES     = $(LP_DIR)/stamps/source.sha
+SYNTH_DIR     = $(LP_DIR)/synth
+LAYOUT_CONFIG = $(FLOW_ROOT)/flow/config_lp.mk
+endif
+
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
@@ -56,7 +68,7 @@ LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 EQUIV_DIR       = $(BUILD_DIR)/equivalence
 
 .PHONY: synth floorplan place cts grt route final gds pictures check-floorplan timing \
-        timing-final early-signoff equivalence views
+        timing-final early-signoff equivalence views power-layout power-window clock-arrival
 
 # ============================================================================
 # Stage stamps
@@ -227,8 +239,8 @@ timing-final: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
 	done
 
 # Each revision's sign-off configuration and variant.
-SIGNOFF_CONFIG_OF  = signoff/$(DESIGN)$(if $(filter $(1),$(GRADE_REVISIONS)),_135,$(if $(filter $(1),$(ECO_REVISIONS)),_eco1)).toml
-SIGNOFF_VARIANT_OF = $(patsubst %-eco1,%,$(patsubst 135-%,%,$(1)))
+SIGNOFF_CONFIG_OF  = signoff/$(DESIGN)$(if $(filter $(1),$(GRADE_REVISIONS)),_135,$(if $(filter $(1),$(LP_REVISIONS)),_lp,$(if $(filter $(1),$(ECO_REVISIONS)),_eco1))).toml
+SIGNOFF_VARIANT_OF = $(patsubst %-eco1,%,$(patsubst lp-%,%,$(patsubst 135-%,%,$(1))))
 
 early-signoff: $(LAYOUT_DIR)/3_place.odb
 	cd $(FLOW_ROOT) && signoff run $(call SIGNOFF_CONFIG_OF,$(REVISION)) -D variant=$(call SIGNOFF_VARIANT_OF,$(REVISION)) \
@@ -256,7 +268,56 @@ equivalence: $(LAYOUT_DIR)/3_place.odb
 include $(FLOW_ROOT)/flow/views.mk
 
 # ============================================================================
-# ECO revisions and the speed grade
+# ECO revisions, the speed grade and the low-power revision
 # ============================================================================
 include $(FLOW_ROOT)/eco/eco.mk
 include $(FLOW_ROOT)/grade/grade.mk
+include $(FLOW_ROOT)/lp/lp.mk
+
+# ============================================================================
+# Power of a layout stage
+# ============================================================================
+# Power of a stage on the layout tool's timer at the typical corner, with the
+# tool's default activity or with an activity file (POWER_ACTIVITY).
+POWER_STAGE       ?= 6_final
+POWER_ACTIVITY    ?=
+POWER_PARASITICS_3_place = placement
+POWER_PARASITICS_4_cts   = placement
+POWER_PARASITICS_5_1_grt = global_routing
+
+power-layout: $(LAYOUT_DIR)/$(POWER_STAGE).odb $(VIEW_SETTINGS)
+	mkdir -p $(BUILD_DIR)/reports
+	FLOW_SETTINGS=$(VIEW_SETTINGS) POWER_DB=$(LAYOUT_DIR)/$(POWER_STAGE).odb \
+	    POWER_SDC=$(LAYOUT_DIR)/$(POWER_STAGE).sdc POWER_TYPICAL_SDC=$(BUILD_DIR)/reports/power_$(POWER_STAGE)$(POWER_TAG).sdc \
+	    POWER_SPEF=$(if $(filter 6_final,$(POWER_STAGE)),$(LAYOUT_DIR)/6_final.spef) \
+	    POWER_PARASITICS=$(POWER_PARASITICS_$(POWER_STAGE)) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/flow/report_power.tcl > $(BUILD_DIR)/reports/power_$(POWER_STAGE)$(POWER_TAG).rpt 2>&1
+	grep -A12 "^activity" $(BUILD_DIR)/reports/power_$(POWER_STAGE)$(POWER_TAG).rpt
+
+# The sign-off command's power check over the workload's sustained-traffic
+# window, with the level's own settings otherwise (signoff/power_window.toml).
+POWER_WINDOW_CORES ?= 3
+
+power-window:
+	cd $(FLOW_ROOT) && signoff run signoff/power_window.toml \
+	    -D config=$(basename $(notdir $(call SIGNOFF_CONFIG_OF,$(REVISION)))) \
+	    -D variant=$(call SIGNOFF_VARIANT_OF,$(REVISION)) --only power -j $(POWER_WINDOW_CORES) \
+	    --out build/analysis/window-$(REVISION)
+
+# ============================================================================
+# Clock arrival of a layout stage
+# ============================================================================
+# The mean arrival of each clock at its registers, at the slow and fast
+# corners on the layout tool's timer, from the tree's stage on.
+ARRIVAL_STAGE ?= 5_1_grt
+
+clock-arrival: $(LAYOUT_DIR)/$(ARRIVAL_STAGE).odb $(SETTINGS)
+	for corner in slow fast; do \
+	    FLOW_SETTINGS=$(SETTINGS) ARRIVAL_CORNER=$$corner ARRIVAL_DB=$(LAYOUT_DIR)/$(ARRIVAL_STAGE).odb \
+	    ARRIVAL_SDC=$(LAYOUT_DIR)/$(ARRIVAL_STAGE).sdc ARRIVAL_CORNER_SDC=$(BUILD_DIR)/reports/arrival_$(ARRIVAL_STAGE)_$$corner.sdc \
+	    ARRIVAL_SPEF=$(if $(filter 6_final,$(ARRIVAL_STAGE)),$(LAYOUT_DIR)/6_final.spef) \
+	    ARRIVAL_PARASITICS=$(if $(filter 5_1_grt,$(ARRIVAL_STAGE)),global_routing,placement) \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/flow/report_clock_arrival.tcl > $(BUILD_DIR)/reports/arrival_$(ARRIVAL_STAGE)_$$corner.rpt 2>&1 \
+	        || { tail -n 5 $(BUILD_DIR)/reports/arrival_$(ARRIVAL_STAGE)_$$corner.rpt; exit 1; }; \
+	    grep "^arrival" $(BUILD_DIR)/reports/arrival_$(ARRIVAL_STAGE)_$$corner.rpt; \
+	done

@@ -29,6 +29,18 @@ foreach port {clk_core clk_ring} {
 }
 
 # ============================================================================
+# Root delay
+# ============================================================================
+# A revision that replaces another in the chip keeps its mean clock arrival.
+# Where the tree comes out early, a cell at the port delays every sink of the
+# clock alike (CLOCK_ROOT_DELAY, a list of clock and cell).
+if {[info exists ::env(CLOCK_ROOT_DELAY)] && $::env(CLOCK_ROOT_DELAY) ne ""} {
+    lassign $::env(CLOCK_ROOT_DELAY) port cell
+    insert_buffer -net $port -buffer_cell $cell -buffer_name ${port}_delay -net_name ${port}_delay_net
+    utl::info FLW 994 "$port: $cell at the port ahead of the tree"
+}
+
+# ============================================================================
 # Port budgets against the tree
 # ============================================================================
 set ::clock_tree_built 1

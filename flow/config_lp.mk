@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# config_lp.mk
+# Layout settings of the low-power revision
+# ----------------------------------------------------------------------------
+
+# The low-power revision lp-strip places its own netlist in the strip
+# outline at 115 MHz. It keeps every setting of the release that no power or
+# timing report of the revision calls to change, and the changes stand
+# below.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ============================================================================
+# Netlist
+# ============================================================================
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/lp/synth/$(DESIGN_NAME).v
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The strip's outline and its starting utilization.
+FLOORPLAN_CORE_HEIGHT_lp-strip = $(FLOORPLAN_CORE_HEIGHT_strip)
+FLOORPLAN_UTILIZATION_lp-strip = $(FLOORPLAN_UTILIZATION_strip)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The release clocks each SRAM behind its registers, and hold repair then
+# put about 1,100 delay cells on the SRAM inputs. The revision keeps the
+# tree's own SRAM clock arrival, which leads the registers, and the SRAM
+# clock script only reports it (specification, section 13).
+export SRAM_CLOCK_RULE = lead
+
+# The tree of the low-power revision reaches its registers about 0.1 ns
+# before strip-eco1's at the slow corner, and a buffer at the clock port
+# brings it to strip-eco1's arrival (specification, section 13.5).
+export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_16
