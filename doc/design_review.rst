@@ -13,7 +13,8 @@ fixed plan found six more cases, S1 to S6, which were held for the plan and fixe
 the routed and signed-off base revision (run R07) found L1 to L8, which changed the floorplan. The plan
 of ECO 1 was reviewed in the same way before its work began and found E1 to E5, and a reading of
 release 1.0's record, README, pending list and mutants report found F1 and F2. The plan of the 135 MHz
-grade was reviewed in the same way before its work began and found G1 to G5.
+grade was reviewed in the same way before its work began and found G1 to G5, and the plan of the
+low-power revision found H1 to H6.
 
 Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
 by their plusargs. R10 to R14 and L1 to L3 are physical or timing findings. They are covered by the
@@ -332,4 +333,64 @@ by the testbench.
    |      | setup on the grant register to     |          | delay cells, against 1,101 in R26. |                              |
    |      | SRAM paths instead, which had 4.3  |          |                                    |                              |
    |      | to 5.7 ns to spare (R26).          |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | H1   | Reset in a gated group's enable. A | serious  | Every new gate of a group with a   | the testbench's runs on the  |
+   |      | clock gate whose enable is only    |          | reset is open during reset (enable | revision's RTL, four-state   |
+   |      | its group's load condition is shut |          | is the load condition or rst_n     | check of the revision's RTL  |
+   |      | during reset. A register with a    |          | low), as the release's gates are.  |                              |
+   |      | reset value (free_map resets to    |          | Groups without a reset gate on     |                              |
+   |      | all ones) then sees no clock edge  |          | their load condition alone         |                              |
+   |      | in a two-state simulation that     |          | (specification, section 13.3).     |                              |
+   |      | starts in reset, keeps its         |          |                                    |                              |
+   |      | power-up value, and every bench    |          |                                    |                              |
+   |      | run stalls.                        |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | H2   | Idle cycles in the power figure.   | moderate | The power over the workload's      | runs R32 and the revision's  |
+   |      | The workload's power averages the  |          | eight measured line periods        | power window run             |
+   |      | whole bench run, of which about    |          | (42,580 to 209,891 ns) is reported |                              |
+   |      | 18% is reset, drain and slow ring  |          | for strip-eco1 and the revision    |                              |
+   |      | reads, where gated registers stand |          | from one analysis configuration,   |                              |
+   |      | still. A change that saves power   |          | and the revision must be 10% below |                              |
+   |      | only there could meet 44.0 mW      |          | strip-eco1 there as well           |                              |
+   |      | while the block under traffic      |          | (specification, section 13.2).     |                              |
+   |      | saves little.                      |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | H3   | Clock insertion delay of a         | serious  | Goals on the mean clk_core arrival | the sign-off goals on the    |
+   |      | drop-in. The chip balances its     |          | in mode func within 0.10 ns of     | clock arrival of the         |
+   |      | tree against the clk_core arrival  |          | strip-eco1's at each corner, in    | revision                     |
+   |      | of strip-eco1 (mean 1.948, 1.233   |          | the locked limits. The revision's  |                              |
+   |      | and 0.825 ns). New clock gates and |          | tree is read against them after    |                              |
+   |      | a tree built for power move it,    |          | the tree is built and at global    |                              |
+   |      | and a drop-in that moves it breaks |          | route.                             |                              |
+   |      | the chip's hold or setup at the    |          |                                    |                              |
+   |      | block's ports.                     |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | H4   | Sign-off memory with the extra DRC | serious  | Each level's peak memory is        | run R33, the record run and  |
+   |      | rules. Release 1.2 ran five levels |          | measured by the sign-off loop of   | the release run with the     |
+   |      | at once with a swap file that no   |          | the make target                    | defaults                     |
+   |      | committed file makes. A new        |          | (scripts/peak_memory.py), and its  |                              |
+   |      | machine has 48 GB and no swap, and |          | default parallelism and cores per  |                              |
+   |      | a record run, which runs the kit's |          | level are set from it so that the  |                              |
+   |      | extra DRC rules, needs more memory |          | six-level record and release runs  |                              |
+   |      | per level than a release run.      |          | fit 48 GB with no swap.            |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | H5   | Area window of the frozen outline. | serious  | Each change's cell area is derived | floorplan check of lp-strip  |
+   |      | The floorplan check passes 792,660 |          | before the first layout            |                              |
+   |      | to 822,018 um2 of cells entering   |          | (specification, section 13.4). A   |                              |
+   |      | placement in the strip's outline,  |          | gate keeps its group's hold        |                              |
+   |      | and ECO 1's function alone enters  |          | multiplexer and adds one gate cell |                              |
+   |      | at about 816,000 to 821,000 um2. A |          | of 30.8 um2, and no change adds    |                              |
+   |      | change that adds flops, such as    |          | flops.                             |                              |
+   |      | write data held per bank instead   |          |                                    |                              |
+   |      | of per bank pair (about 16,000     |          |                                    |                              |
+   |      | um2), does not fit.                |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | H6   | Equivalence of held data. A        | moderate | The specification names each such  | the revision's equivalence   |
+   |      | register that holds its value in   |          | register and why no port sees the  | runs, the testbench's runs   |
+   |      | cycles that carry no data differs  |          | difference (section 13.3). The     | on the revision's RTL        |
+   |      | from ECO 1's register in those     |          | equivalence run says what it       |                              |
+   |      | cycles, so an equivalence run of   |          | proves and what it cannot, and the |                              |
+   |      | the revision's RTL against ECO 1's |          | locked testbench stands for the    |                              |
+   |      | reports it although no port sees a |          | rest.                              |                              |
+   |      | difference.                        |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+

@@ -1503,3 +1503,292 @@ The global-route overflow misses the target of none. Three attempts (R29) did no
 miss is listed with its figure and cause. The edges lie on Metal3 at the top of the bottom band under
 descriptor queue A's inner corner, each with free raw tracks, and detailed routing ends with no
 violation.
+
+13 Low-power revision
+=====================
+
+13.1 The revision
+-----------------
+
+The low-power revision is ``lp-strip``. It implements the function of ECO 1 (saturating counters,
+``ID`` 0xCA5B) anew from RTL in the strip outline at 115 MHz, draws at most 44.0 mW on the
+workload, and takes the place of release 1.1's ``strip-eco1`` pin for pin. Its ports, pins, pin
+order and outline are frozen against the routed layout of ``strip-eco1``.
+
+The sources are a copy of the release's RTL, testbench and reference model in ``build/lp/source``.
+The build applies the ECO 1 patches to the copy and then the revision's power patch from ``lp/``,
+whose make include is ``lp/lp.mk``. The RTL changes are power changes only (section 13.3). The
+constraints are the release's files of modes ``func`` and ``shift``, unchanged. The revision runs
+the locked testbench of release 1.1 unchanged, on its RTL and its netlists.
+
+The sign-off level is ``cassowary_agg_lp-strip``, configured in ``signoff/cassowary_agg_lp.toml``
+with the locked limits of ``signoff/cassowary_agg_lp.limits.toml``. Table 28 gives the limits that
+differ from the release's.
+
+.. table:: Table 28. Limits of the low-power revision beyond the release's
+
+   ==================================================  ==================================================
+   Limit                                               Value
+   ==================================================  ==================================================
+   Power on the workload                               at most 44.0 mW, 10% below strip-eco1's 48.88 mW
+   Mean ``clk_core`` arrival in mode ``func``, slow    1.848 to 2.048 ns (strip-eco1: 1.948 ns)
+   Mean ``clk_core`` arrival, typical                  1.133 to 1.333 ns (strip-eco1: 1.233 ns)
+   Mean ``clk_core`` arrival, fast                     0.725 to 0.925 ns (strip-eco1: 0.825 ns)
+   Die area                                            at most 2,938,000 um2
+   ==================================================  ==================================================
+
+The chip balances its clock tree against the block's ``clk_core`` insertion, so a drop-in keeps the
+mean arrival at its registers within 0.1 ns of ``strip-eco1``'s at each corner (integration notes,
+Table 5). Power is measured as for the released levels, on the same workload run with the sign-off
+command's settings of mode, corner, window and macro power left as they are. That figure averages
+the whole run, of which about 18% is reset, drain and slow ring reads. The power over the
+sustained-traffic window, the eight line periods in which the workload measures throughput (42,580
+to 209,891 ns), is reported as well for both revisions from one analysis configuration
+(``signoff/power_window.toml``), and the revision must be at least 10% below ``strip-eco1`` there
+too, at most 49.30 mW.
+
+13.2 Power of strip-eco1
+------------------------
+
+Run R32 broke down the power of ``strip-eco1`` as released, on its routed database and the
+workload's activity, with the tables of ``make power-analysis`` (``scripts/power/``). Table 29 gives
+the power by group over the whole run, as release 1.2's run R31 computed it, and over the window.
+
+.. table:: Table 29. Power of strip-eco1 by group, run R32 (mW)
+
+   ===============================  ==========  ===========  ==================================
+   Group                            Whole run   Window       Layout tool, whole run
+   ===============================  ==========  ===========  ==================================
+   Clock network                    10.87       11.36        11.05
+   Registers                        27.23       29.39        17.16
+   Combinational logic              5.95        7.21         5.98
+   Macros                           4.82        6.82         4.80
+   Total                            48.88       54.78        39.00
+   ===============================  ==========  ===========  ==================================
+
+The layout tool's power report on the same routed database, typical corner, extracted parasitics
+and the same per-pin activity gives 39.00 mW, and 122.9 mW with its default activity. With the
+workload's activity the clock network, the logic and the macros agree within 0.2 mW. The registers
+take the whole difference of 9.9 mW: the layout tool books 17.16 mW of internal and switching power
+on the flip-flops where the sign-off command books 27.23 mW, because the two timers evaluate the
+flip-flops' state-dependent internal power tables differently. The sign-off command's figure
+decides every target, and the layout tool's figure is used only to compare layouts with each
+other.
+
+Every register bit was traced from its clock pin to a clock gate or to the root port, and its
+share of loading cycles taken from a simulation of the workload on the RTL that counts the cycles
+in which each register's value changes (a lower bound on its loads). Table 30 gives the totals.
+
+.. table:: Table 30. Registers of strip-eco1 by clocking, run R32
+
+   ===============================  =====  ==========  ============  ============
+   Clocking                         Flops  Registers   mW whole run  mW window
+   ===============================  =====  ==========  ============  ============
+   Behind one of the 17 gates       3,444  33          5.86          7.06
+   Free-running, with an enable     3,397  327         16.55         17.39
+   Free-running, loading always     977    151         4.82          4.94
+   ===============================  =====  ==========  ============  ============
+
+A flip-flop on the free-running clock draws about 4.4 uW whatever it loads, about 26 fJ a cycle,
+most of it in its clock pin. Behind a gate that opens in a share s of the cycles it draws about
+0.3 + 4.1 s uW (ingress ``write_data``, s = 0.33, 1.66 uW). The groups of Table 31 load in few
+cycles and have no gate.
+
+.. table:: Table 31. Largest ungated register groups of strip-eco1, run R32
+
+   ================================================  =====  ============  ============================
+   Register                                          Flops  mW whole run  Cycles with a change, whole
+   ================================================  =====  ============  ============================
+   ``u_buffer_manager.next_page``                    384    1.71          0.2%
+   ``u_register_file.link_count`` (16 counters)      256    1.24          0.2%
+   ``u_bank_arbiter.pair_wdata``                     256    1.17          64.6%
+   ``info_header`` (each scheduler)                  128    0.60          0.1%
+   ``u_buffer_manager.reader_count``                 128    0.59          2.5%
+   ``u_buffer_manager.page_owner``                   128    0.56          0.8%
+   ``rd_data_a``, ``rd_data_b``                      64     0.54 each     65.8%
+   ``u_lanes.port_data`` (each scheduler)            64     0.44          65.8%
+   ``u_lanes.skid_data`` (each scheduler)            64     0.42          65.8%
+   ``bank_addr``                                     72     0.32          85.6%
+   ``input_data`` (each ingress)                     64     0.29          32.9%
+   ``free_map``                                      64     0.29          2.2%
+   ``s1_data``, ``s2_data`` (each ingress)           32     0.18 to 0.21  32.9%
+   ``write_data`` (each scheduler)                   32     0.15          0.2%
+   ``desc_data`` (each ingress)                      32     0.14          under 0.1%
+   ================================================  =====  ============  ============================
+
+The clock network holds 1,289 cells in 12 levels of ``clk_core`` and 7 of ``clk_ring``, 17 gates
+among them. Its two leaf levels draw 3.69 and 4.88 mW of its 10.87 mW, on 15.5 and 26.4 pF of wire
+and pin capacitance, and a leaf buffer of eight flip-flops about 6.6 uW. The release's SRAM clock
+rule (trail) led hold repair to 1,110 delay cells, 779 of them on SRAM data pins, which draw
+0.25 mW. Of the 11.78 mW of switching power, the clock network takes 5.86 mW, the read crossbar
+1.49 mW, the ingress data 1.04 mW, the port data 0.78 mW and the write data towards the banks
+0.65 mW. Each of these buses changes only in cycles that carry data, with one exception: the lane
+distributors' ``skid_data`` changes in every one of its changing cycles while ``skid_valid`` is low,
+for 0.84 mW of the two registers.
+
+The revision must save 4.88 mW over the whole run and 5.48 mW in the window. Run R32's tables are
+kept in ``runs/r32_power_breakdown.rst``.
+
+13.3 Changes
+------------
+
+The RTL changes are clock gates on the register groups of Table 31 and of the same kind, and the
+queue write registers of the schedulers, which load only with a descriptor. They are one patch,
+``lp/lp_power.patch``, applied after ECO 1's. Each gate is the ``clock_gate`` wrapper with its test
+enable on ``scan_en``, as the release's gates are, so that scan shift clocks every register. The
+gate's enable is the group's load condition, or a wider one that covers every register behind it,
+and each register keeps its own load condition inside its block, so that it loads exactly as in ECO
+1 whenever its gate is open. The gate of a group with a reset also opens while its domain's reset is
+asserted, because a simulation that starts in reset sees no reset edge and would otherwise leave
+the reset values unloaded. Table 32 lists the 64 new gates, each with the figure of Table 31 that
+called for it.
+
+.. table:: Table 32. Clock gates of the low-power revision
+
+   ====================  =====  ===============================================  ============================
+   Unit                  Gates  Registers and enable                             Called for by
+   ====================  =====  ===============================================  ============================
+   Buffer manager        6      page links: a page use that names a previous     ``next_page`` 1.71 mW,
+                                page; reader counts: a release or a page use;    ``reader_count`` 0.59 mW,
+                                grant and owners: a grant or its pulse; free     ``page_owner`` 0.56 mW,
+                                map and held pages: a grant, a free or the       ``free_map`` 0.29 mW, each
+                                walk; walker: the walk or a discard; pending     changing in at most 2.5% of
+                                credits: a credit change                         cycles
+   Register file         8      each link's four counters: their events or       ``link_count`` 1.24 mW,
+                                clearing writes; each port's two counters: the   0.2%, with the port
+                                same; interrupt status: an event or clear; read  counters 1.70 mW
+                                data: a ring access
+   Ingress, each         6      input, stage 1 and stage 2 fields: the stage's   ``input_data`` 0.29 mW,
+                                advance; packet fields: a header; page fields:   ``s1_data``, ``s2_data``
+                                a page start or grant; descriptor and end        0.18 to 0.21 mW, 32.9%
+                                fields: a packet's end
+   Scheduler, each       7      header records, one gate an entry: the entry     ``info_header`` 0.60 mW,
+                                that is free; queue tail and write: an enqueue;  0.1%; ``drain_count``,
+                                queue head and fetch: a fetch start or the end   ``next_desc``, ``queue_*``
+                                of a flush; next descriptor: its return          0.12 to 0.14 mW
+   Lanes, each           1      skid registers: a pushed beat that the port      ``skid_data`` 0.42 mW,
+                                register cannot take                             changing without data
+   Bank arbiter          10     each pair's write data and turns: a write found  ``pair_wdata`` 1.17 mW,
+                                for the pair; each pair's addresses and turns:   ``bank_addr`` 0.32 mW,
+                                a grant of its banks; read data towards each     ``rd_data_a``, ``rd_data_b``
+                                scheduler: its read                              0.54 mW each
+   ====================  =====  ===============================================  ============================
+
+Two groups now hold data in cycles that carry none, so their values differ from ECO 1's in those
+cycles:
+
+* The schedulers' queue write index and data (``write_index``, ``write_data``, 38 flip-flops each)
+  loaded the tail and descriptor of the round-robin link in every cycle. They now load only in the
+  cycle of an enqueue, behind the enqueue gate. They drive only the address and data pins of the
+  descriptor queue's write port, which writes only under ``write_valid``, the same register with the
+  same value as in ECO 1, one cycle after the enqueue whose values they hold, and a disabled port
+  ignores its address and data.
+* The lane distributors' skid registers (``skid_data``, ``skid_strobe``, ``skid_start``,
+  ``skid_end``, 74 flip-flops each) loaded the incoming beat in every cycle while the skid was empty.
+  They now load only when a beat is pushed that the port register cannot take
+  (``beat_push & ~output_load``). The port register takes the skid entry only under ``skid_valid``,
+  which is set in exactly that case, and a beat is never pushed while ``skid_valid`` is high.
+
+No port sees either difference. Registers that reach a port (the lane distributors' ``port_data``
+and strobes, the link credits and the ring outputs) are not changed. The bank arbiter's read data
+towards the schedulers (``rd_data_a``, ``rd_data_b``) already loaded only under their read's valid,
+so their gates change no value.
+
+No flip-flop is added or removed, the register map, the reset values and ``ID`` are ECO 1's, and the
+read pipeline keeps its six edges. Some registers moved into the generate block of their gate and
+carry its name (for example ``u_register_file.g_link_counters[0].count``), which changes no
+function.
+
+13.4 Savings and area
+---------------------
+
+Table 33 gives the saving planned for each group of changes from run R32, before the first layout.
+A flip-flop on the free-running clock draws about 4.1 uW in its clock pin and about 0.8 uW of its
+leaf buffer, and behind a gate it draws these only in the cycles in which the gate opens, taken as
+the share of cycles in which the group changes (a lower bound on the loads, so the estimate is an
+upper bound).
+
+.. table:: Table 33. Planned savings of the changes, from run R32
+
+   ==================================  =====  ============  ============  ============  ============
+   Changes                             Flops  R32 whole     R32 window    Saving whole  Saving window
+                                              run (mW)      (mW)          run (mW)      (mW)
+   ==================================  =====  ============  ============  ============  ============
+   Buffer manager                      772    3.47          3.52          3.74          3.74
+   Register file                       351    1.70          1.71          1.72          1.72
+   Ingress units                       1,356  6.59          6.93          5.57          5.34
+   Schedulers                          584    2.67          2.79          2.86          2.86
+   Lane distributors                   150    0.95          1.04          0.32          0.23
+   Bank arbiter                        480    2.69          2.86          0.75          0.43
+   Sum                                 3,693  18.07         18.84         14.96         14.32
+   Needed                                                                 4.88          5.48
+   ==================================  =====  ============  ============  ============  ============
+
+The sum is three times what the limits need, so no lever beyond the gates and the clock tree was
+planned: sizing for power after routing, which would have given setup slack away down to a floor of
+0.43 ns (5% of the period), is not applied, and the revision keeps the release's sizing and all its
+setup slack for later ECOs.
+
+The strip's outline holds 792,660 to 822,018 um2 of cells entering placement (section 12.6). The 64
+gates add 1,971 um2 of gate cells (30.8 um2 each), and their enables and the queue write's load
+condition add logic. The revision's netlist synthesizes to 690,466 um2 without its macros, 5,977
+um2 above ECO 1's synthesis at the same period, and the floorplan check measured 820,103 um2
+entering placement (55.87%), 1,915 um2 below the bar. No change adds flip-flops.
+
+13.5 Clock tree
+---------------
+
+With the release's tree options the gates put a cell and about two levels of buffers into the
+clock path of 7,000 of the 7,696 ``clk_core`` registers, and the mean arrival at global route came
+0.31 ns later than the strip's (2.299 against 1.991 ns at the slow corner, run R34). The tree's root
+then takes one ``sg13g2_buf_16`` in place of the ramp of weaker buffers from the port, which left it
+about 0.1 ns earlier than ``strip-eco1``'s, and a ``sg13g2_buf_16`` at the clock port ahead of the
+tree (``CLOCK_ROOT_DELAY`` in ``flow/config_lp.mk``) delays every ``clk_core`` register alike by
+0.09 ns at the slow corner and 0.04 ns at the fast one. Five other settings of the tree's slew aim
+and cells moved the mean arrival by -0.12 to +0.40 ns with no order in the slew aim, and were left
+(run R34).
+
+The SRAM clock rule is that of the speed grade (``SRAM_CLOCK_RULE = lead``): the tree's own SRAM
+clock arrival stands, and the SRAM clock script reports it and adds no buffer. The release's rule
+made each SRAM clock trail its registers, which hold repair paid for with delay cells on the SRAM
+inputs (1,110 in ``strip-eco1``).
+
+13.6 Equivalence
+----------------
+
+The revision's placed netlist is proven equal to its own RTL (``make equivalence
+REVISION=lp-strip``), as every revision's is. ``make equivalence-lp-eco1`` compares the same netlist
+with ECO 1's RTL, with the clock gates taken as the enables of their registers. It ends with a
+proven difference at the address pins of the descriptor queues' write port, from the held
+``write_index`` of section 13.3 (the held skid registers are not reached by it), and leaves 1,210 register bits without a partner, those that moved
+into a gate's generate block under a new name, so it proves no more than that. The locked testbench
+on the revision's RTL and netlists stands for the rest (section 13.7).
+
+13.7 Results
+------------
+
+Table 34 gives the revision's sign-off figures against ``strip-eco1`` (run R35, the record run of
+the revision, and run R33 for ``strip-eco1``'s clock arrival).
+
+.. table:: Table 34. Sign-off figures of the low-power revision
+
+   =============================================  ==========================  ==========================
+   Figure                                         strip-eco1                  lp-strip
+   =============================================  ==========================  ==========================
+   Power on the workload, whole run               48.88 mW                    30.59 mW
+   Power in the traffic window                    54.78 mW                    36.50 mW
+   Mean clk_core arrival, slow / typ / fast       1.951 / 1.235 / 0.826 ns    1.969 / 1.294 / 0.906 ns
+   Setup, func, slow / typical / fast (ns)        +0.695 / +2.352 / +3.121    +1.048 / +2.467 / +3.190
+   Setup, shift, slow / typical / fast (ns)       +0.695 / +3.885 / +5.635    +2.065 / +4.612 / +6.052
+   Hold, both modes, slow / typical / fast (ns)   +0.235 / +0.134 / +0.080    +0.222 / +0.150 / +0.078
+   Starting utilization                           56.23% (edit of the strip)  55.87% (820,103 um2)
+   Static IR drop                                 3.46 mV (0.29%)             2.78 mV (0.23%)
+   Coverage, lines and branches                   99.6%, 99.1%                99.6%, 96.5%
+   Mutants, all and control                       29 of 30, 18 of 20          29 of 30, 18 of 20
+   Global-route overflow                          2 tracks                    3 tracks
+   =============================================  ==========================  ==========================
+
+Both power limits are met with a wide margin, 37% and 33% below ``strip-eco1``, and the setup slack
+of 1.048 ns at the slow corner stays far above the floor of 0.43 ns that sizing for power would
+have kept. The global-route overflow misses its target and is listed, and the comparison with
+ECO 1's RTL proves no more than section 13.6 says.

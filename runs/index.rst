@@ -84,12 +84,28 @@ Table 1 lists the runs in order.
                                                                        1
    R31  67e4a67     release      64, all     as R30  0.00    as R30    as R30  0          as R30
                                  five
+   R32  425e45e     power        64, strip   n/a     n/a     n/a       n/a     n/a        strip-eco1 as R31; power by group,
+                    analysis     ECO 1                                                    clocking, tree level and bus
+   R33  425e45e     record       64, the     as R30  0.00    as R30    as R30  0          as R30; peak memory of each level
+                                 released
+   R34  425e45e+    GDS          64, low     +1.243  0.00    +0.100    3       0          820,103, 55.87%; tree variants,
+                                 power                                                    see record
+   R35  7442576     record       64, low     +1.048  0.00    +0.078    3       0          as R34; 30.59 mW
+                                 power
+   R36  8841582     release      64, all     as      0.00    as        as      0          as R33 and R35
+                                 six         R35                R35       R34
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
 records name, which were kept only where a later commit says so. Hold at
 global route is the layout tool's figure at the slow and fast corners
 together.
+
+Commits 7442576 and 8841582, on which runs R35 and R36 ran, are not in this
+history. Their files were committed again without change as commits b6f0f12
+to 3c628aa (the locked limits, the tool layer and the revision), with the
+records of R32 to R36 after them, and run R37 repeats the release on those
+commits.
 
 2 Records
 =========
@@ -125,6 +141,18 @@ together.
 * ``r31_release.rst``: release 1.2, make signoff under the release bars from a clean clone of the
   record's commit, SIGNOFF PASS for all five levels and own checks 23 of 23.
 
-``signoff.csv`` holds the main figures of all five levels, written by the sign-off command's
-``--record`` in R23 and again in R30, which added the grade's. The released levels' figures equal those that R21 recorded on the release build
+* ``r32_power_breakdown.rst``: the power of strip-eco1 by group, unit, clocking, clock tree level
+  and bus, over the whole workload and its traffic window, before any change of the low-power
+  revision (tables in ``r32_strip_eco1_tables.rst``).
+* ``r33_record_memory.rst``: the record run of the released levels with each level's peak memory,
+  which sets the sign-off loop's parallelism.
+* ``r34_lp_layout.rst``: the low-power revision's layouts and clock tree variants, and the mean
+  clock arrival that the tree must keep.
+* ``r35_lp_record.rst``: the record run of the low-power revision and its figures before and after.
+* ``r36_release.rst``: release 1.3, make signoff with the make target's defaults from a clean clone
+  of the record's commit.
+
+``signoff.csv`` holds the main figures of all six levels, written by the sign-off command's
+``--record`` in R23, again in R30, which added the grade's, in R33 for the five released levels,
+which changed no figure, and in R35, which added the low-power revision's. The released levels' figures equal those that R21 recorded on the release build
 of R20, and those recorded earlier from the layouts of R18, which R19 and R20 rebuilt exactly.

@@ -16,7 +16,11 @@ each released routed layout, which gives the revisions `base-eco1` and
 `strip-eco1`. Release 1.1 holds all four revisions. The 135 MHz speed grade,
 revision `135-strip`, is laid out anew from RTL with ECO 1's function in the
 strip outline and takes the place of `strip-eco1` pin for pin, for the
-chip's faster link PHY. Release 1.2 adds it to the four.
+chip's faster link PHY. Release 1.2 adds it to the four. The low-power
+revision `lp-strip` is laid out anew from RTL with ECO 1's function in the
+strip outline at 115 MHz, with clock gates on the register groups that load
+in few cycles, and takes the place of `strip-eco1` pin for pin within the
+chip's power budget of 44.0 mW. Release 1.3 adds it to the five.
 
 ![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
 
@@ -34,7 +38,11 @@ The routed speed grade is drawn in
 [doc/images/grade_135_routed.png](doc/images/grade_135_routed.png), with its
 congestion map in
 [doc/images/grade_135_congestion.png](doc/images/grade_135_congestion.png)
-(run R28).
+(run R28). The routed low-power revision is drawn in
+[doc/images/lp_strip_routed.png](doc/images/lp_strip_routed.png), with its
+congestion map in
+[doc/images/lp_strip_congestion.png](doc/images/lp_strip_congestion.png)
+(run R34, drawn by `make pictures REVISION=lp-strip`).
 
 ## Targets and results
 
@@ -55,32 +63,40 @@ grade's column comes from run R30, the record run of all five levels
 run R28, with its overflow from R28's global route and its starting
 utilization from the floorplan check. Run R31, the release run of release
 1.2, gave SIGNOFF PASS under the release bars on all five levels with
-figures within the record's bounds.
+figures within the record's bounds. The low-power revision's column comes
+from run R35, its record run
+([runs/r35_lp_record.rst](runs/r35_lp_record.rst)), on the layout of run
+R34, with its overflow from R34's global route, its starting utilization
+from the floorplan check and its power in the traffic window from
+`make power-window`. Strip-eco1's clock arrival is that of run R33. Run R36,
+the release run of release 1.3, gave SIGNOFF PASS under the release bars on
+all six levels with figures within the record's bounds.
 
-| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade |
-|---|---|---|---|---|---|---|
-| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) |
-| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
-| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized |
-| Starting utilization | 48% base, 55% strip and grade | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% |
-| Die area (um2) | at most 3,160,000, strip's own goal and the grade's 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 |
-| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) |
-| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) |
-| Power on the workload | reported | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) |
-| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL |
-| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 |
-| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a |
-| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1 | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept |
-| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) |
-| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power |
+|---|---|---|---|---|---|---|---|
+| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) | 800 |
+| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
+| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized | 38,711 logic cells, 41,784 synthesized |
+| Starting utilization | 48% base, 55% strip, grade and low power | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% | 55.87% |
+| Die area (um2) | at most 3,160,000, strip's own goal and the grade's and low power's 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 | 2,937,956 |
+| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 | +1.048 / +2.467 / +3.190 |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 | +2.065 / +4.612 / +6.052 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 | +0.222 / +0.150 / +0.078 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns | met, skew 0.065 ns |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) | 3 tracks (missed) |
+| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) | 0.23% (2.78 mV) |
+| Power on the workload | reported; low power at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) | 30.6 mW (clock 6.5 mW); 36.5 mW in the traffic window, against 54.8 mW for strip-eco1 |
+| Mean clk_core arrival, func, slow / typ / fast (ns) | low power within 0.10 ns of strip-eco1's 1.948 / 1.233 / 0.825 | n/a | n/a | n/a | 1.951 / 1.235 / 0.826 | n/a | 1.969 / 1.294 / 0.906 |
+| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL | proved against its own RTL; against ECO 1's RTL not proven |
+| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | 99.6% lines, 96.5% branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a | n/a |
+| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power: as the grade | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept | ports, pins, pin order, outline against strip-eco1 kept |
+| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's and low power's pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) |
+| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The DRC of a release leaves out the kit's extra rules above 10,000 cells, so
 R20 and R24 ran the kit's 590 main rules. The record runs R21 and R23 ran
@@ -183,6 +199,60 @@ record of all five levels ([runs/r30_grade_record.rst](runs/r30_grade_record.rst
 and the release is in [runs/r31_release.rst](runs/r31_release.rst). The
 grade's global-route overflow stays listed as missed (below).
 
+## Low-power revision
+
+The low-power revision `lp-strip` runs at the release's 115 MHz and draws
+at most 44.0 mW on the workload, 10% below `strip-eco1`, for the chip's
+power budget of the next stepping (specification, section 13). It is a full
+layout from RTL in the strip outline, with ECO 1's function, register map,
+reset values and `ID`, and its ports, pins, pin order and outline equal
+those of `strip-eco1`, which it replaces. Its sources are the release's RTL
+with the ECO 1 patches and the power patch `lp/lp_power.patch`, copied to
+the build folder by `lp/lp.mk`, and its constraints are the release's.
+
+Run R32 broke down the 48.88 mW of `strip-eco1`: 27.2 mW in its 7,818
+flip-flops, most of them in their clock pins, since 4,374 of them sit on the
+free-running clock, and 10.9 mW in the clock tree
+([runs/r32_power_breakdown.rst](runs/r32_power_breakdown.rst)). The power
+patch puts 64 clock gates on the register groups that load in few cycles,
+each gate enabled by its group's load condition and, for a group with a
+reset, by its domain's reset, and it keeps each register's own load
+condition. Two groups, the schedulers' queue write registers and the lane
+distributors' skid registers, now load only when they carry data; no port
+sees the difference. The tree's root is one strong buffer, a buffer at the
+clock port keeps the mean `clk_core` arrival at `strip-eco1`'s, and the
+SRAM clocks keep the tree's own lead, as in the speed grade. Run R35 gave
+30.6 mW over the whole run and 36.5 mW over the workload's traffic window,
+against 48.88 and 54.78 mW for `strip-eco1` (-37% and -33%). Sizing for
+power after routing was not needed and not applied.
+
+## Release 1.3
+
+Release 1.3 is run R36 on commit 8841582, which holds the record of runs
+R33 and R35 (the record commit 96c7c24 and a fix of the make target's
+sign-off loop). Its first start, from a clean clone of 96c7c24 with an empty
+build folder beside the locked limits, laid out all six revisions and ran
+the project's own checks (28 passed), and its sign-off step failed at once
+on a quoting fault of the loop. The same clone, updated to 8841582, ran
+`make signoff SIGNOFF_FLAGS=--release` with the make target's defaults (two
+levels at a time on seven cores, swap off), which found every layout up to
+date and signed off all six levels under the same release bars in
+77 minutes:
+
+    SIGNOFF PASS cassowary_agg_lp-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg_135-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-base-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks in the same run gave 28 passed and 0 failed, and every level's
+record check passed (19 of 19). The routed DEFs
+of the five released levels have the SHA-256 sums of R31, and the low-power
+revision's that of R35's layout (`fb4b0020...`). No level took more than
+14.1 GiB without the extra DRC rules. The low-power revision's global-route overflow stays listed as
+missed ([runs/r36_release.rst](runs/r36_release.rst)).
+
 ## State
 
 Closed are the specification ([doc/specification.rst](doc/specification.rst),
@@ -200,7 +270,11 @@ R24, commit 069b928) are made. The 135 MHz speed grade is closed too: its
 specification (section 12, with review rows G1 to G5), its sources,
 constraints, layout settings and sign-off level, and its layout, recorded in
 run R30 and released with the other four in release 1.2 (run R31, commit
-67e4a67).
+67e4a67). The low-power revision is closed as well: its power breakdown
+(R32), specification (section 13, with review rows H1 to H6), power patch,
+layout settings and sign-off level, and its layout (R34), recorded in run
+R35 and released with the other five in release 1.3 (run R36, commit
+8841582).
 
 The following stay open or are known weaknesses:
 
@@ -218,6 +292,32 @@ The following stay open or are known weaknesses:
   raw tracks, and detailed routing ends with no violation (listed in the
   same file). More congestion rounds, a full route after the repairs and
   supply vias cleared at the queue corners were tried (R29).
+- The low-power revision's global route ends 3 tracks over the adjusted
+  capacity on three edges, each with free raw tracks, at the foot of the
+  east bank column and at the mouth of the west column's lower channel, and
+  detailed routing ends with no violation (listed in the same file). No
+  attempt was made for this revision.
+- The low-power revision's equivalence with ECO 1's RTL is not proven. The
+  comparison with the clock gates taken as enables ends with a proven
+  difference at the descriptor queues' write address, from the queue write
+  registers that now hold their data between descriptors, and leaves 1,210
+  register bits that moved into a gate's generate block without a partner
+  (specification, section 13.6). The revision's netlist is proven equal to
+  its own RTL, and the locked testbench passes on it.
+- A mutant that a port sequence can expose survives on the low-power
+  revision's draw: mutant 90 holds `s2_end` at 1 in an ingress unit's
+  descriptor slot logic, which the power patch did not change. A packet
+  dropped for its length on a virtual channel that both ports take with
+  different data identifiers then stalls the link. The locked bench never
+  sends that sequence, and a test of it in a scratch copy of the bench
+  passed on the revision's RTL and failed with the mutant. The release's
+  draw did not pick this mutant. Its branch coverage is 96.5% (the release
+  99.1%), the branches not taken being the hold branches of registers whose
+  gate opens exactly on their load condition.
+- The low-power revision moves `clk_ring`'s mean arrival by about -0.2 ns
+  against `strip-eco1` (integration notes, Table 5), since its tree's root
+  takes a strong buffer for both clocks. No limit holds it, and the ring
+  ports' budgets of 16 ns leave it without effect.
 - The units are placed without regions. Holding them at the foot of the
   die was tried in five runs and left (R09 to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
@@ -230,15 +330,19 @@ The following stay open or are known weaknesses:
   delay of a gate whose two inputs carry one signal, and the sign-off timer
   does not (integration notes, section 7). The models cannot carry the
   reset pins' bound, which the chip must set itself.
-- Three mutants of the sign-off draw survive on all five levels. Mutants 97
-  and 106 change nothing that a port can see. Mutant 4 drops the discard of
-  a read that waits for its bank past a flush, and no port sequence shows
-  it: the shortest flush is 27 cycles and the longest bank wait 9
-  (specification, section 10.4).
+- Three mutants of the sign-off draw survive on the five levels of release
+  1.2. Mutants 97 and 106 change nothing that a port can see. Mutant 4 drops
+  the discard of a read that waits for its bank past a flush, and no port
+  sequence shows it: the shortest flush is 27 cycles and the longest bank
+  wait 9 (specification, section 10.4). The low-power revision's draw keeps
+  mutant 4, and 109, the change of 106, besides mutant 90 (above).
 - The saturation run takes eight of the twenty counters to 0xFFFF. The
   other twelve rest on the equivalence proofs. It bounds the value at which
   a cleared counter restarts but cannot single out the event of the
-  clearing write's own cycle (specification, section 11.5).
+  clearing write's own cycle (specification, section 11.5). In the
+  low-power revision the other twelve rest on its RTL, which keeps ECO 1's
+  counter code behind the new gates, and on the proof of its netlist
+  against that RTL, since its comparison with ECO 1's RTL proves no more.
 - The testbench counts cycles and keeps the reset pacing increment, so the
   speed grade's throughput figures stand for lanes paced at 1.76 Gb/s. At
   1.5 Gb/s lanes (increment 0xB1C7) the grade carries only the release's
@@ -262,24 +366,32 @@ It runs the sign-off command's function checks on the RTL (lock, design,
 bench, coverage, mutants), synthesis and the flow through placement with its
 own checks and the floorplan check, the early sign-off of the placed
 constraints, and the equivalence of the placed netlist with the RTL, for the
-base revision and then for the speed grade. It leaves out the other
-revisions, which share the base's RTL and constraints or edit its layout,
-and everything after placement. It took about 15 minutes on a clean clone
-with an empty home folder. Other targets:
+base revision and for the low-power revision, and the function checks on
+the speed grade's sources. It leaves out the speed grade's flow through
+placement, which release 1.2 ran in CI and which its RTL and settings have
+not changed since, the other revisions, which share the base's RTL and
+constraints or edit its layout, and everything after placement. It took 23 minutes on a clean clone of commit df6b2cb with an empty home
+folder, on a machine that ran two sign-off runs beside it. Other targets:
 
 | Target | What it does |
-|---|---|---|
-| `make` | all five revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
-| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1`, `strip-eco1` or `135-strip` for the others) |
-| `make signoff` | all five revisions to GDS, the sign-off command on each, the three-edge pin comparisons, the grade's pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the three RTL versions and the ECO netlists' equivalence |
-| `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars (`GRADE_FLAGS` gives the grade other flags) |
+|---|---|
+| `make` | all six revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
+| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip` or `lp-strip` for the others) |
+| `make signoff` | all six revisions to GDS, the sign-off command on each (two levels at a time on seven cores, each level's peak memory beside its log), the three-edge pin comparisons, the grade's and the low-power revision's pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the four RTL versions and the ECO netlists' equivalence |
+| `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars (`GRADE_FLAGS` and `LP_FLAGS` give the grade and the low-power revision other flags) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with each level's figures written to `runs/signoff.csv` |
-| `make layouts` | all five revisions to GDS with pictures, and the released ones' feed points |
+| `make layouts` | all six revisions to GDS with pictures, and the released ones' feed points |
 | `make eco-source`, `make eco-synth`, `make eco-edit` | the patched copy of the sources, its synthesis and the netlist edit of ECO 1, proven on the synthesized netlists |
 | `make grade-source`, `make function-135` | the speed grade's patched copy of the sources, and the sign-off command's function checks on it |
+| `make lp-source`, `make function-lp`, `make bench-lp` | the low-power revision's patched copy of the sources, and the sign-off command's function checks or testbench runs on it |
+| `make equivalence-lp-eco1` | the low-power revision's placed netlist against ECO 1's RTL, with the clock gates taken as enables |
+| `make power-window REVISION=strip-eco1` | the sign-off command's power check over the workload's sustained-traffic window (`lp-strip` for the low-power revision) |
+| `make power-layout`, `make clock-arrival` | the layout tool's power report of a stage (`POWER_STAGE`, `POWER_ACTIVITY`) and the mean clock arrival at the registers of a stage (`ARRIVAL_STAGE`) |
+| `make power-analysis REVISION=strip-eco1 POWER_WHOLE=... POWER_WINDOW=...` | power by register group and clocking, clock tree by level and switching by bus, from sign-off power runs ([scripts/power/power.mk](scripts/power/power.mk)) |
+| `make signoff-levels` | the sign-off command alone on layouts already built (`SIGNOFF_LEVELS`, `SIGNOFF_OUT`), with each level's peak memory |
 | `make bench` | the testbench's twelve runs on the RTL under the sign-off command |
 | `make model` | the two Murphi models of the page ownership protocol (needs the Debian package rumur) |
-| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1`, `strip-eco1` or `135-strip` for the others |
+| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip` or `lp-strip` for the others |
 | `make check-floorplan`, `make check-floorplan-eco`, `make check-pins`, `make check-pin-table` | the floorplan and scan check on the placed design or the routed ECO layout, the three-edge pin comparison of the routed revisions (`PIN_PAIR="base-eco1 strip-eco1"` for the ECO pair), the grade's pin tables of layout and LEF against strip-eco1's |
 | `make equivalence`, `make equivalence-eco`, `make equivalence-eco-fault` | the placed netlist against the RTL, the routed ECO netlist against the patched RTL, and the same step on an ECO netlist with one planted fault, which passes only on a proven difference |
 | `make scan-shift`, `make xcheck` | the scan shift simulation of the routed netlist and the four-state reset check of the RTL |
@@ -289,7 +401,8 @@ The sign-off command runs on one level at a time:
 `signoff run signoff/cassowary_agg.toml -D variant=strip` for the strip, and
 `signoff run signoff/cassowary_agg_eco1.toml` with or without
 `-D variant=strip` for the ECO revisions, and
-`signoff run signoff/cassowary_agg_135.toml` for the speed grade.
+`signoff run signoff/cassowary_agg_135.toml` for the speed grade, and
+`signoff run signoff/cassowary_agg_lp.toml` for the low-power revision.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, KLayout, Verilator and the synthesis, layout,
@@ -301,16 +414,17 @@ names with their versions and steps. Build results go to `build/`.
 The folders hold the following.
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/` | the RTL of release 1.0, one module per file, listed in `rtl/files.f` |
 | `eco/` | the ECO's RTL and bench patches and its make include |
 | `grade/` | the speed grade's make include, which builds its patched copy of the sources and its constraints |
+| `lp/` | the low-power revision's power patch and its make include, which builds its patched copy of the sources |
 | `model/` | the SystemVerilog reference model and the Murphi models |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | the constraints of modes `func` and `shift`, and the speed grade's period |
-| `flow/` | the layout flow's settings and hooks, the ECO's layout script and settings, and the speed grade's settings |
+| `flow/` | the layout flow's settings and hooks, the ECO's layout script and settings, the speed grade's and the low-power revision's settings, and the power and clock arrival reports |
 | `tools/` | the tool layer: synthesis script, make include, layout tool settings, ECO equivalence rounds, tool notes |
-| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit |
-| `signoff/` | the sign-off configuration of all five levels, their modes, the locked limits and the pending list |
+| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit, the peak memory sampler and the power analysis |
+| `signoff/` | the sign-off configuration of all six levels, their modes, the locked limits, the traffic-window power configuration and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and records |
