@@ -61,6 +61,10 @@ LAYOUT_OBJECTS  = $(BUILD_DIR)/objects/ihp-sg13g2/$(DESIGN)/$(REVISION)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
                   scan_insert.tcl pins.tcl macros.tcl keepouts.tcl pdn.tcl mouth_vias.tcl write_def.tcl)
 PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.tcl legalize.tcl place_checks.tcl)
+# The low-power revision adds density limits for its global placement.
+ifneq ($(filter $(REVISION),$(LP_REVISIONS)),)
+PLACE_HOOKS    += $(addprefix $(FLOW_ROOT)/flow/,place_keepouts.tcl place_keepouts_end.tcl)
+endif
 LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(REVISION) \
                   WORK_HOME=$(BUILD_DIR) $(LAYOUT_FLOW_ARGS)
