@@ -1762,9 +1762,26 @@ with ECO 1's RTL, with the clock gates taken as the enables of their registers. 
 proven difference at the address pins of the descriptor queues' write port, from the held
 ``write_index`` of section 13.3 (the held skid registers are not reached by it), and leaves 1,210 register bits without a partner, those that moved
 into a gate's generate block under a new name, so it proves no more than that. The locked testbench
-on the revision's RTL and netlists stands for the rest (section 13.7).
+on the revision's RTL and netlists stands for the rest (section 13.8).
 
-13.7 Results
+13.7 Placement
+--------------
+
+The revision's first layouts (run R34) ended their global route 3 tracks over the adjusted capacity
+at two macro corners: the top row of the bottom band beside descriptor queue B's inner corner, and
+bank 1's inner corner at the mouth of the west column's upper channel. Each queue is narrower than
+the bank column above it, and the notch of logic between the queue's inner edge and the spine,
+82 by 137 um, was placed to 73%; its wires and the queue's pin wires leave through the band's top
+row under the notch's mouth and beside the queue's edge. During global placement, partial
+blockages hold the lowest 20 um of each notch to 20% and the 40 um around each macro's inner corner
+on its pin side to 40% (``NOTCH_KEEPOUT`` and ``CORNER_KEEPOUT`` in ``flow/config_lp.mk``). They are
+made in the hook before global placement and removed in the hook after it, so that the power grid,
+the channel rules, the legalizer and the SRAM hold step, which read every partial blockage of the
+floorplan as a bank channel, stay as released. With them every global route of the stage ends with
+no overflow, and setup at global route rose from +1.243 to +1.347 ns (run R37, seven attempts).
+The released revisions keep their placement.
+
+13.8 Results
 ------------
 
 Table 34 gives the revision's sign-off figures against ``strip-eco1`` (run R35, the record run of

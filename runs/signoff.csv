@@ -88,16 +88,16 @@ cassowary_agg_lp-strip,bench_cycles,35085
 cassowary_agg_lp-strip,bench_link_words_per_kcycle,800
 cassowary_agg_lp-strip,bench_port_a_words_per_kcycle,800
 cassowary_agg_lp-strip,bench_port_b_words_per_kcycle,800
-cassowary_agg_lp-strip,cell_area_um2,891182
+cassowary_agg_lp-strip,cell_area_um2,892632
 cassowary_agg_lp-strip,core_area_um2,2.86124e+06
 cassowary_agg_lp-strip,die_area_um2,2.93796e+06
 cassowary_agg_lp-strip,excepted_endpoints,12800
 cassowary_agg_lp-strip,exceptions,18
-cassowary_agg_lp-strip,hold_slack_ns,0.07783
+cassowary_agg_lp-strip,hold_slack_ns,0.088706
 cassowary_agg_lp-strip,max_delays_ns,48.695
 cassowary_agg_lp-strip,period_ns,8.695
-cassowary_agg_lp-strip,power_mw,30.5894
-cassowary_agg_lp-strip,setup_slack_ns,1.04816
+cassowary_agg_lp-strip,power_mw,30.0266
+cassowary_agg_lp-strip,setup_slack_ns,1.32046
 cassowary_agg_lp-strip,synth_cells,41784
 cassowary_agg_lp-strip,timed_endpoints,41160
-cassowary_agg_lp-strip,wire_length_um,3.4673e+06
+cassowary_agg_lp-strip,wire_length_um,3.43782e+06
