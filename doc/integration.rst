@@ -14,7 +14,7 @@ strip at its north edge. South, west and east pins keep their coordinates betwee
 and north pins keep their order. The 135 MHz speed grade (``135-strip``) is a layout of its own in
 the strip outline, with the pins, pin order and outline of ``strip-eco1``, so it replaces that
 revision without a change to the chip's floorplan or routing. So does the low-power revision
-(``lp-strip``), whose pin tables equal ``strip-eco1``'s (run R35).
+(``lp-strip``), whose pin tables equal ``strip-eco1``'s (runs R35 and R39).
 
 Table 1 gives the outline and the figures measured at sign-off of each revision (run R20 for the base
 and the strip, run R30 for the grade).
@@ -155,7 +155,7 @@ the 115 MHz revisions.
 
 Each clock pin drives the block's own tree. Table 5 gives the mean clock arrival at the registers
 behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R20, run
-R30 for the grade and run R35 for the low-power revision). The chip
+R30 for the grade and run R38 for the low-power revision). The chip
 must balance its tree to each clock pin against this insertion delay, because the port budgets of
 section 2.2 count from that arrival.
 
@@ -164,21 +164,21 @@ section 2.2 count from that arrival.
    ============  ================  ==========  ==========  ==============  ==========
    Clock         Corner            Base        Strip       135 MHz grade   Low power
    ============  ================  ==========  ==========  ==============  ==========
-   ``clk_core``  slow_1p08V_125C   1.849       1.948       1.758           1.969
-   ``clk_core``  typ_1p20V_25C     1.187       1.233       1.129           1.294
-   ``clk_core``  fast_1p32V_m40C   0.804       0.825       0.772           0.906
-   ``clk_ring``  slow_1p08V_125C   1.108       1.082       1.036           0.918
-   ``clk_ring``  typ_1p20V_25C     0.729       0.718       0.671           0.628
-   ``clk_ring``  fast_1p32V_m40C   0.513       0.511       0.460           0.459
+   ``clk_core``  slow_1p08V_125C   1.849       1.948       1.758           2.027
+   ``clk_core``  typ_1p20V_25C     1.187       1.233       1.129           1.287
+   ``clk_core``  fast_1p32V_m40C   0.804       0.825       0.772           0.870
+   ``clk_ring``  slow_1p08V_125C   1.108       1.082       1.036           1.000
+   ``clk_ring``  typ_1p20V_25C     0.729       0.718       0.671           0.680
+   ``clk_ring``  fast_1p32V_m40C   0.513       0.511       0.460           0.494
    ============  ================  ==========  ==========  ==============  ==========
 
 The low-power revision (``lp-strip``, Cassowary-AGG Specification, section 13) keeps the mean
 ``clk_core`` arrival within 0.1 ns of ``strip-eco1``'s at each corner, so a chip that balanced its
-tree for ``strip-eco1`` takes it unchanged (run R35). Its ``clk_ring`` arrives 0.05 to 0.17 ns
+tree for ``strip-eco1`` takes it unchanged (run R38). Its ``clk_ring`` arrives 0.02 to 0.08 ns
 earlier, which the ring ports' budgets of 16 ns absorb.
 
-The skew among the port registers of ``clk_core`` was at most 0.075 ns in the base and 0.112 ns in
-the strip (slow corner, R20), and 0.095 ns in the grade (R30).
+The skew among the port registers of ``clk_core`` was at most 0.075 ns in the base, 0.112 ns in
+the strip (slow corner, R20), 0.095 ns in the grade (R30), and 0.060 ns in the low-power revision (R38).
 
 The link decoders share ``rst_core_n`` with the block. A decoder must clear its credit count on
 ``rst_core_n`` and must be out of reset within 16 ``clk_core`` cycles after the block's reset is
@@ -204,15 +204,15 @@ as its share, measured from the crossings, and the chip must keep the drop of it
 the crossings within the rest of its limit. Table 6 gives the block's drop and power on the
 testbench's workload, at the typical corner (1.2 V).
 
-.. table:: Table 6. Power and static IR drop on the workload (run R20, and run R35 for the low-power revision)
+.. table:: Table 6. Power and static IR drop on the workload (run R20, and run R38 for the low-power revision)
 
    ============================  ================  ================  ================
    Figure                        Base              Strip             Low power
    ============================  ================  ================  ================
-   Power                         49.1 mW           48.8 mW           30.6 mW
-   Clock tree power              11.3 mW           10.8 mW           6.5 mW
+   Power                         49.1 mW           48.8 mW           30.0 mW
+   Clock tree power              11.3 mW           10.8 mW           6.1 mW
    SRAM macro power              4.8 mW            4.8 mW            4.8 mW
-   Static IR drop, worst rail    3.31 mV (0.28%)   3.04 mV (0.25%)   2.78 mV (0.23%)
+   Static IR drop, worst rail    3.31 mV (0.28%)   3.04 mV (0.25%)   3.41 mV (0.28%)
    ============================  ================  ================  ================
 
 The block uses Metal1 to Metal5 for signals and for its grid, and TopMetal1 for its supply straps.

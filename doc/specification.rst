@@ -1784,28 +1784,31 @@ The released revisions keep their placement.
 13.8 Results
 ------------
 
-Table 34 gives the revision's sign-off figures against ``strip-eco1`` (run R35, the record run of
-the revision, and run R33 for ``strip-eco1``'s clock arrival).
+Table 34 gives the revision's sign-off figures against ``strip-eco1`` (run R38, the record run of
+the revision's layout with the keep-outs of section 13.7, run R39 for both revisions' power in the
+traffic window, and run R33 for ``strip-eco1``'s clock arrival).
 
 .. table:: Table 34. Sign-off figures of the low-power revision
 
    =============================================  ==========================  ==========================
    Figure                                         strip-eco1                  lp-strip
    =============================================  ==========================  ==========================
-   Power on the workload, whole run               48.88 mW                    30.59 mW
-   Power in the traffic window                    54.78 mW                    36.50 mW
-   Mean clk_core arrival, slow / typ / fast       1.951 / 1.235 / 0.826 ns    1.969 / 1.294 / 0.906 ns
-   Setup, func, slow / typical / fast (ns)        +0.695 / +2.352 / +3.121    +1.048 / +2.467 / +3.190
-   Setup, shift, slow / typical / fast (ns)       +0.695 / +3.885 / +5.635    +2.065 / +4.612 / +6.052
-   Hold, both modes, slow / typical / fast (ns)   +0.235 / +0.134 / +0.080    +0.222 / +0.150 / +0.078
+   Power on the workload, whole run               48.88 mW                    30.03 mW
+   Power in the traffic window                    54.78 mW                    35.91 mW
+   Mean clk_core arrival, slow / typ / fast       1.951 / 1.235 / 0.826 ns    2.027 / 1.287 / 0.870 ns
+   Setup, func, slow / typical / fast (ns)        +0.695 / +2.352 / +3.121    +1.320 / +2.540 / +3.232
+   Setup, shift, slow / typical / fast (ns)       +0.695 / +3.885 / +5.635    +2.163 / +4.678 / +6.082
+   Hold, both modes, slow / typical / fast (ns)   +0.235 / +0.134 / +0.080    +0.308 / +0.181 / +0.089
    Starting utilization                           56.23% (edit of the strip)  55.87% (820,103 um2)
-   Static IR drop                                 3.46 mV (0.29%)             2.78 mV (0.23%)
+   Static IR drop                                 3.46 mV (0.29%)             3.41 mV (0.28%)
    Coverage, lines and branches                   99.6%, 99.1%                99.6%, 96.5%
    Mutants, all and control                       29 of 30, 18 of 20          29 of 30, 18 of 20
-   Global-route overflow                          2 tracks                    3 tracks
+   Global-route overflow                          2 tracks                    0
    =============================================  ==========================  ==========================
 
-Both power limits are met with a wide margin, 37% and 33% below ``strip-eco1``, and the setup slack
-of 1.048 ns at the slow corner stays far above the floor of 0.43 ns that sizing for power would
-have kept. The global-route overflow misses its target and is listed, and the comparison with
-ECO 1's RTL proves no more than section 13.6 says.
+Both power limits are met with a wide margin, 39% and 34% below ``strip-eco1``, and the setup slack
+of 1.320 ns at the slow corner stays far above the floor of 0.43 ns that sizing for power would
+have kept. The mean clk_core arrival at the slow corner lies 0.021 ns inside its upper bound. The
+global route ends with no overflow. The comparison with ECO 1's RTL proves no more than section 13.6
+says. The first layout with the same netlist and tree and without the keep-outs (run R35) gave
+30.59 mW, 36.50 mW in the traffic window and 3 tracks of overflow.

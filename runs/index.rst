@@ -94,6 +94,12 @@ Table 1 lists the runs in order.
                                  power
    R36  8841582     release      64, all     as      0.00    as        as      0          as R33 and R35
                                  six         R35                R35       R34
+   R37  3c628aa+    global       64, low     +1.347  0.00    +0.101    0       n/a        820,103, 55.87%; seven attempts,
+                    route        power                                                    see record
+   R38  3936ab8     record       64, low     +1.320  0.00    +0.089    0       0          as R37; 30.03 mW
+                                 power
+   R39  a68c627     release      64, all     as      0.00    as        as      0          as R33 and R38
+                                 six         R38                R38       R38
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -104,8 +110,9 @@ together.
 Commits 7442576 and 8841582, on which runs R35 and R36 ran, are not in this
 history. Their files were committed again without change as commits b6f0f12
 to 3c628aa (the locked limits, the tool layer and the revision), with the
-records of R32 to R36 after them, and run R37 repeats the release on those
-commits.
+records of R32 to R36 after them. R37 started from 3c628aa, and release 1.3
+is run R39 on a later commit, which rebuilt the five released layouts with
+the DEF sums of R31 and R36.
 
 2 Records
 =========
@@ -149,10 +156,16 @@ commits.
 * ``r34_lp_layout.rst``: the low-power revision's layouts and clock tree variants, and the mean
   clock arrival that the tree must keep.
 * ``r35_lp_record.rst``: the record run of the low-power revision and its figures before and after.
-* ``r36_release.rst``: release 1.3, make signoff with the make target's defaults from a clean clone
-  of the record's commit.
+* ``r36_release.rst``: make signoff of all six levels under the release bars with the low-power
+  layout of R34, which R37 and R38 replaced before release 1.3.
+* ``r37_lp_overflow.rst``: seven attempts at the low-power revision's global-route overflow, the
+  last of which, placement keep-outs at the queues' notches and the macros' corners, was kept.
+* ``r38_lp_record.rst``: the record run of the low-power layout with the keep-outs.
+* ``r39_release.rst``: release 1.3, make signoff under the release bars from a clean clone, SIGNOFF
+  PASS for all six levels.
 
 ``signoff.csv`` holds the main figures of all six levels, written by the sign-off command's
 ``--record`` in R23, again in R30, which added the grade's, in R33 for the five released levels,
-which changed no figure, and in R35, which added the low-power revision's. The released levels' figures equal those that R21 recorded on the release build
+which changed no figure, in R35, which added the low-power revision's, and in R38, which replaced them with those of the
+layout with the keep-outs. The released levels' figures equal those that R21 recorded on the release build
 of R20, and those recorded earlier from the layouts of R18, which R19 and R20 rebuilt exactly.

@@ -1,11 +1,13 @@
-===============
-R36 Release 1.3
-===============
+=============================================
+R36 Release run of six levels, first layout
+=============================================
 
 1 Run
 =====
 
-Run R36 made release 1.3. Its first start was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+Run R36 was made as release 1.3 with the low-power revision's first layout (R34). Runs R37 and R38
+then removed that layout's global-route overflow, and release 1.3 is run R39 (``r39_release.rst``).
+R36's first start was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 clone of commit 96c7c24, the record commit of run R35, with an empty build folder, beside the locked
 limits, on a machine with 48 GB and its swap off. In 34 minutes it laid out all six revisions from
 the committed files and ran the project's own checks, which passed, and its sign-off step failed at

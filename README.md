@@ -42,7 +42,7 @@ congestion map in
 [doc/images/lp_strip_routed.png](doc/images/lp_strip_routed.png), with its
 congestion map in
 [doc/images/lp_strip_congestion.png](doc/images/lp_strip_congestion.png)
-(run R34, drawn by `make pictures REVISION=lp-strip`).
+(run R38, drawn by `make pictures REVISION=lp-strip`).
 
 ## Targets and results
 
@@ -64,13 +64,14 @@ run R28, with its overflow from R28's global route and its starting
 utilization from the floorplan check. Run R31, the release run of release
 1.2, gave SIGNOFF PASS under the release bars on all five levels with
 figures within the record's bounds. The low-power revision's column comes
-from run R35, its record run
-([runs/r35_lp_record.rst](runs/r35_lp_record.rst)), on the layout of run
-R34, with its overflow from R34's global route, its starting utilization
-from the floorplan check and its power in the traffic window from
-`make power-window`. Strip-eco1's clock arrival is that of run R33. Run R36,
-the release run of release 1.3, gave SIGNOFF PASS under the release bars on
-all six levels with figures within the record's bounds.
+from run R38, its record run
+([runs/r38_lp_record.rst](runs/r38_lp_record.rst)), on the layout with the
+placement keep-outs of run R37, with its overflow from that layout's global
+route, its starting utilization from the floorplan check and its power in
+the traffic window from `make power-window` in run R39, which gave
+strip-eco1's as well. Strip-eco1's clock arrival is that of run R33. Run
+R39, the release run of release 1.3, gave SIGNOFF PASS under the release
+bars on all six levels with figures within the record's bounds.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power |
 |---|---|---|---|---|---|---|---|
@@ -79,16 +80,16 @@ all six levels with figures within the record's bounds.
 | Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized | 38,711 logic cells, 41,784 synthesized |
 | Starting utilization | 48% base, 55% strip, grade and low power | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% | 55.87% |
 | Die area (um2) | at most 3,160,000, strip's own goal and the grade's and low power's 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 | 2,937,956 |
-| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 | +1.048 / +2.467 / +3.190 |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 | +2.065 / +4.612 / +6.052 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 | +0.222 / +0.150 / +0.078 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns | met, skew 0.065 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) | 3 tracks (missed) |
+| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 | +1.320 / +2.540 / +3.232 |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 | +2.163 / +4.678 / +6.082 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 | +0.308 / +0.181 / +0.089 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns | met, skew 0.060 ns |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) | 0 |
 | Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) | 0.23% (2.78 mV) |
-| Power on the workload | reported; low power at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) | 30.6 mW (clock 6.5 mW); 36.5 mW in the traffic window, against 54.8 mW for strip-eco1 |
-| Mean clk_core arrival, func, slow / typ / fast (ns) | low power within 0.10 ns of strip-eco1's 1.948 / 1.233 / 0.825 | n/a | n/a | n/a | 1.951 / 1.235 / 0.826 | n/a | 1.969 / 1.294 / 0.906 |
+| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) | 0.28% (3.41 mV) |
+| Power on the workload | reported; low power at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) | 30.0 mW (clock 6.1 mW); 35.9 mW in the traffic window, against 54.8 mW for strip-eco1 |
+| Mean clk_core arrival, func, slow / typ / fast (ns) | low power within 0.10 ns of strip-eco1's 1.948 / 1.233 / 0.825 | n/a | n/a | n/a | 1.951 / 1.235 / 0.826 | n/a | 2.027 / 1.287 / 0.870 |
 | Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL | proved against its own RTL; against ECO 1's RTL not proven |
 | Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | 99.6% lines, 96.5% branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
@@ -221,23 +222,26 @@ condition. Two groups, the schedulers' queue write registers and the lane
 distributors' skid registers, now load only when they carry data; no port
 sees the difference. The tree's root is one strong buffer, a buffer at the
 clock port keeps the mean `clk_core` arrival at `strip-eco1`'s, and the
-SRAM clocks keep the tree's own lead, as in the speed grade. Run R35 gave
-30.6 mW over the whole run and 36.5 mW over the workload's traffic window,
-against 48.88 and 54.78 mW for `strip-eco1` (-37% and -33%). Sizing for
-power after routing was not needed and not applied.
+SRAM clocks keep the tree's own lead, as in the speed grade. Global
+placement holds the lowest rows of the notch beside each descriptor queue
+and the macros' inner corners to a low density, which took the global
+route from 3 tracks over to none (run R37, specification section 13.7).
+Run R38 gave 30.0 mW over the whole run, and run R39 35.9 mW over the
+workload's traffic window, against 48.88 and 54.78 mW for `strip-eco1`
+(-39% and -34%). Sizing for power after routing was not needed and not
+applied.
 
 ## Release 1.3
 
-Release 1.3 is run R36 on commit 8841582, which holds the record of runs
-R33 and R35 (the record commit 96c7c24 and a fix of the make target's
-sign-off loop). Its first start, from a clean clone of 96c7c24 with an empty
-build folder beside the locked limits, laid out all six revisions and ran
-the project's own checks (28 passed), and its sign-off step failed at once
-on a quoting fault of the loop. The same clone, updated to 8841582, ran
+Release 1.3 is run R39 on commit a68c627, which holds the record of run R38
+(the low-power layout with the placement keep-outs of commit 3936ab8). A
+clean clone of 3936ab8 with an empty build folder beside the locked limits
+laid out all six revisions (`make layouts`, 20 minutes); the same clone,
+updated to a68c627, which changes no file that a layout reads, ran
 `make signoff SIGNOFF_FLAGS=--release` with the make target's defaults (two
-levels at a time on seven cores, swap off), which found every layout up to
+levels at a time on seven cores, no swap), which found every layout up to
 date and signed off all six levels under the same release bars in
-77 minutes:
+104 minutes:
 
     SIGNOFF PASS cassowary_agg_lp-strip: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS cassowary_agg_135-strip: 31 passed; not applicable: rebuilt, levels, faults
@@ -246,12 +250,14 @@ date and signed off all six levels under the same release bars in
     SIGNOFF PASS cassowary_agg-strip: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS cassowary_agg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The project's own checks in the same run gave 28 passed and 0 failed, and every level's
-record check passed (19 of 19). The routed DEFs
-of the five released levels have the SHA-256 sums of R31, and the low-power
-revision's that of R35's layout (`fb4b0020...`). No level took more than
-14.1 GiB without the extra DRC rules. The low-power revision's global-route overflow stays listed as
-missed ([runs/r36_release.rst](runs/r36_release.rst)).
+The project's own checks in the same run gave 29 passed and 0 failed, and
+every level's record check passed (19 of 19). The routed DEFs of the five
+released levels have the SHA-256 sums of R31, and the low-power revision's
+that of R38's layout (`58a1f2bc...`). No level took more than 15.3 GiB
+without the extra DRC rules ([runs/r39_release.rst](runs/r39_release.rst)).
+Run R36 had signed off the six levels with the low-power revision's first
+layout, whose global route ran 3 tracks over
+([runs/r36_release.rst](runs/r36_release.rst)).
 
 ## State
 
@@ -272,9 +278,9 @@ constraints, layout settings and sign-off level, and its layout, recorded in
 run R30 and released with the other four in release 1.2 (run R31, commit
 67e4a67). The low-power revision is closed as well: its power breakdown
 (R32), specification (section 13, with review rows H1 to H6), power patch,
-layout settings and sign-off level, and its layout (R34), recorded in run
-R35 and released with the other five in release 1.3 (run R36, commit
-8841582).
+layout settings and sign-off level, and its layout (R34, with the
+placement keep-outs of R37), recorded in run R38 and released with the
+other five in release 1.3 (run R39).
 
 The following stay open or are known weaknesses:
 
@@ -292,11 +298,9 @@ The following stay open or are known weaknesses:
   raw tracks, and detailed routing ends with no violation (listed in the
   same file). More congestion rounds, a full route after the repairs and
   supply vias cleared at the queue corners were tried (R29).
-- The low-power revision's global route ends 3 tracks over the adjusted
-  capacity on three edges, each with free raw tracks, at the foot of the
-  east bank column and at the mouth of the west column's lower channel, and
-  detailed routing ends with no violation (listed in the same file). No
-  attempt was made for this revision.
+  The low-power revision's placement keep-outs at the same queue corners
+  removed its overflow (R37); the released levels keep their layouts, so
+  the keep-outs were not tried on them.
 - The low-power revision's equivalence with ECO 1's RTL is not proven. The
   comparison with the clock gates taken as enables ends with a proven
   difference at the descriptor queues' write address, from the queue write
@@ -314,10 +318,14 @@ The following stay open or are known weaknesses:
   draw did not pick this mutant. Its branch coverage is 96.5% (the release
   99.1%), the branches not taken being the hold branches of registers whose
   gate opens exactly on their load condition.
-- The low-power revision moves `clk_ring`'s mean arrival by about -0.2 ns
-  against `strip-eco1` (integration notes, Table 5), since its tree's root
-  takes a strong buffer for both clocks. No limit holds it, and the ring
-  ports' budgets of 16 ns leave it without effect.
+- The low-power revision moves `clk_ring`'s mean arrival by -0.08, -0.04
+  and -0.02 ns at the slow, typical and fast corners against `strip-eco1`
+  (integration notes, Table 5), since its tree's root takes a strong buffer
+  for both clocks. No limit holds it, and the ring ports' budgets of 16 ns
+  leave it without effect. Its mean `clk_core` arrival at the slow corner,
+  2.027 ns, lies 0.021 ns inside the upper bound (R38): the keep-outs moved
+  it 0.058 ns later than R35's layout with the same tree, so a later change
+  of placement must read it again.
 - The units are placed without regions. Holding them at the foot of the
   die was tried in five runs and left (R09 to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
