@@ -378,8 +378,8 @@ base revision and for the low-power revision, and the function checks on
 the speed grade's sources. It leaves out the speed grade's flow through
 placement, which release 1.2 ran in CI and which its RTL and settings have
 not changed since, the other revisions, which share the base's RTL and
-constraints or edit its layout, and everything after placement. It took 23 minutes on a clean clone of commit df6b2cb with an empty home
-folder, on a machine that ran two sign-off runs beside it. Other targets:
+constraints or edit its layout, and everything after placement. On a clean clone of commit 639355f with an empty home folder it passed
+its 9 checks in 10 minutes, with nothing else running on the machine. Other targets:
 
 | Target | What it does |
 |---|---|
