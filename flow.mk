@@ -72,7 +72,8 @@ LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 EQUIV_DIR       = $(BUILD_DIR)/equivalence
 
 .PHONY: synth floorplan place cts grt route final gds pictures check-floorplan timing \
-        timing-final early-signoff equivalence views power-layout power-window clock-arrival
+        timing-final early-signoff equivalence views power-layout power-window clock-arrival \
+        area-breakdown path-classes
 
 # ============================================================================
 # Stage stamps
@@ -325,3 +326,34 @@ clock-arrival: $(LAYOUT_DIR)/$(ARRIVAL_STAGE).odb $(SETTINGS)
 	        || { tail -n 5 $(BUILD_DIR)/reports/arrival_$(ARRIVAL_STAGE)_$$corner.rpt; exit 1; }; \
 	    grep "^arrival" $(BUILD_DIR)/reports/arrival_$(ARRIVAL_STAGE)_$$corner.rpt; \
 	done
+
+# ============================================================================
+# Area by unit and class
+# ============================================================================
+# The cell area of the netlist as it enters placement, by unit and by cell
+# class, with the setup slack of each unit's cells after placement at the
+# slow corner.
+AREA_DIR = $(BUILD_DIR)/reports/area
+
+area-breakdown: $(LAYOUT_DIR)/3_place.odb $(SETTINGS)
+	mkdir -p $(AREA_DIR)
+	FLOW_SETTINGS=$(SETTINGS) DUMP_DB=$(LAYOUT_DIR)/2_floorplan.odb DUMP_TIMING=0 DUMP_FILE=$(AREA_DIR)/floorplan.txt \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/area/netlist_dump.tcl > $(AREA_DIR)/floorplan.log 2>&1 \
+	    || { tail -n 5 $(AREA_DIR)/floorplan.log; exit 1; }
+	FLOW_SETTINGS=$(SETTINGS) DUMP_DB=$(LAYOUT_DIR)/3_place.odb DUMP_TIMING=1 DUMP_FILE=$(AREA_DIR)/place.txt \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/area/netlist_dump.tcl > $(AREA_DIR)/place.log 2>&1 \
+	    || { tail -n 5 $(AREA_DIR)/place.log; exit 1; }
+	python3 $(FLOW_ROOT)/scripts/area/area_breakdown.py $(AREA_DIR)/floorplan.txt $(AREA_DIR)/place.txt \
+	    | tee $(AREA_DIR)/breakdown.txt
+
+# The worst setup path of each path class at the slow corner, after
+# placement or on the routed layout's parasitics (PATH_STAGE=6_final).
+PATH_STAGE ?= 3_place
+
+path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb $(SETTINGS)
+	mkdir -p $(AREA_DIR)
+	FLOW_SETTINGS=$(SETTINGS) TIMING_DB=$(LAYOUT_DIR)/$(PATH_STAGE).odb \
+	    TIMING_SPEF=$(if $(filter 6_final,$(PATH_STAGE)),$(LAYOUT_DIR)/6_final.spef) TIMING_CORNER=slow \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/area/path_classes.tcl > $(AREA_DIR)/path_classes_$(PATH_STAGE).log 2>&1 \
+	    || { tail -n 5 $(AREA_DIR)/path_classes_$(PATH_STAGE).log; exit 1; }
+	grep "^class" $(AREA_DIR)/path_classes_$(PATH_STAGE).log | tee $(AREA_DIR)/path_classes_$(PATH_STAGE).txt
