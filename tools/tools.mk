@@ -52,7 +52,7 @@ LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
 LAYOUT_CTS_ARGS_RELEASE = -max_skew 0.15
 LAYOUT_CTS_ARGS_GRADE   = -max_skew 0.6 -useful_skew 0.6
 LAYOUT_CTS_ARGS_LP      = -max_skew 0.15 -root_buf sg13g2_buf_16
-LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(LAYOUT_CTS_ARGS_GRADE),$(if $(filter $(REVISION),$(LP_REVISIONS)),$(LAYOUT_CTS_ARGS_LP),$(LAYOUT_CTS_ARGS_RELEASE)))
+LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(LAYOUT_CTS_ARGS_GRADE),$(if $(filter $(REVISION),$(LP_REVISIONS) $(SPARE_REVISIONS)),$(LAYOUT_CTS_ARGS_LP),$(LAYOUT_CTS_ARGS_RELEASE)))
 
 # Settings of the layout tool's own, which the floorplan hook reads once and
 # the design keeps through every later stage.
@@ -111,6 +111,12 @@ EQUIV_JOB = printf '%s\n' \
 # Lines that a comparison adds to the job, each quoted.
 EQUIV_JOB_OPTIONS ?=
 
+# The spare revision against ECO 1 takes its clock gates as enables. Its
+# registers load on every edge of a gate that opens during reset, where ECO 1
+# holds them, so the edge at which the reset ends is taken as settled, as the
+# recovery checks of the timing sign-off demand.
+EQUIV_JOB_OPTIONS_SPARE_ECO1 = "clock_gates: as_enables" "race: hold"
+
 space := $(subst ,, )
 comma := ,
 
@@ -149,3 +155,7 @@ XCHECK_SIM      = $(SIM_EXE) sim -f $(XCHECK_DIR)/files.f --top xcheck_tb --thre
 POWER_SIM_THREADS ?= 3
 POWER_MONITOR_SIM  = $(SIM_EXE) sim -D FUNCTIONAL -f $(POWER_DIR)/monitor/files.f --top cassowary_agg_tb \
                      --threads $(POWER_SIM_THREADS) +test=workload +period_ns=8.695
+
+# The spare revision's held data checks bind into the bench's own build.
+SPARE_CHECKS_SIM = $(SIM_EXE) sim -D FUNCTIONAL --timescale 1ns/1ps -f $(SPARE_CHECKS_DIR)/files.f \
+                   --top cassowary_agg_tb --threads $(SIM_THREADS) --cache $(SPARE_CHECKS_DIR)/cache
