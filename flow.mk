@@ -28,6 +28,11 @@ GRADE_DIR       = $(FLOW_ROOT)/build/135
 LP_REVISIONS = lp-strip
 LP_DIR       = $(FLOW_ROOT)/build/lp
 
+# The low-power revision with spare cells (lp-spare) adds an area patch to
+# the low-power sources and places spare cells in its floorplan (lp/spare.mk).
+SPARE_REVISIONS = lp-spare
+SPARE_DIR       = $(FLOW_ROOT)/build/spare
+
 RELEASE_RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
 RELEASE_RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RELEASE_RTL_FILE_LIST)))
 
@@ -54,6 +59,13 @@ SYNTH_DIR     = $(LP_DIR)/synth
 LAYOUT_CONFIG = $(FLOW_ROOT)/flow/config_lp.mk
 endif
 
+ifneq ($(filter $(REVISION),$(SPARE_REVISIONS)),)
+RTL_FILE_LIST = $(SPARE_DIR)/source/rtl/files.f
+RTL_FILES     = $(SPARE_DIR)/stamps/source.sha
+SYNTH_DIR     = $(SPARE_DIR)/synth
+LAYOUT_CONFIG = $(FLOW_ROOT)/flow/config_spare.mk
+endif
+
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
@@ -62,8 +74,12 @@ FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastro
                   scan_insert.tcl pins.tcl macros.tcl keepouts.tcl pdn.tcl mouth_vias.tcl write_def.tcl)
 PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.tcl legalize.tcl place_checks.tcl)
 # The low-power revision adds density limits for its global placement.
-ifneq ($(filter $(REVISION),$(LP_REVISIONS)),)
+ifneq ($(filter $(REVISION),$(LP_REVISIONS) $(SPARE_REVISIONS)),)
 PLACE_HOOKS    += $(addprefix $(FLOW_ROOT)/flow/,place_keepouts.tcl place_keepouts_end.tcl)
+endif
+# The spare cells are placed in the floorplan.
+ifneq ($(filter $(REVISION),$(SPARE_REVISIONS)),)
+FLOORPLAN_HOOKS += $(FLOW_ROOT)/flow/spares.tcl
 endif
 LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(REVISION) \
@@ -212,6 +228,15 @@ $(PICTURE_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb $(SETTINGS) $(FLOW_ROOT
 
 pictures: $(PICTURE_DIR)/layout.png $(if $(filter $(REVISION),$(ECO_REVISIONS)),,$(PICTURE_DIR)/congestion.png)
 
+# The spare islands over the placement.
+.PHONY: spare-picture
+$(PICTURE_DIR)/spares.png: $(LAYOUT_DIR)/3_place.odb $(SETTINGS) $(FLOW_ROOT)/flow/pictures.tcl
+	mkdir -p $(PICTURE_DIR)
+	FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_KIND=spares PICTURE_FILE=$@ \
+	    $(PICTURE_RUN) > $(PICTURE_DIR)/spares.log 2>&1 || { tail -n 5 $(PICTURE_DIR)/spares.log; exit 1; }
+
+spare-picture: $(PICTURE_DIR)/spares.png
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -244,7 +269,7 @@ timing-final: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
 	done
 
 # Each revision's sign-off configuration and variant.
-SIGNOFF_CONFIG_OF  = signoff/$(DESIGN)$(if $(filter $(1),$(GRADE_REVISIONS)),_135,$(if $(filter $(1),$(LP_REVISIONS)),_lp,$(if $(filter $(1),$(ECO_REVISIONS)),_eco1))).toml
+SIGNOFF_CONFIG_OF  = signoff/$(DESIGN)$(if $(filter $(1),$(GRADE_REVISIONS)),_135,$(if $(filter $(1),$(LP_REVISIONS)),_lp,$(if $(filter $(1),$(SPARE_REVISIONS)),_lp_spare,$(if $(filter $(1),$(ECO_REVISIONS)),_eco1)))).toml
 SIGNOFF_VARIANT_OF = $(patsubst %-eco1,%,$(patsubst lp-%,%,$(patsubst 135-%,%,$(1))))
 
 early-signoff: $(LAYOUT_DIR)/3_place.odb
@@ -267,6 +292,15 @@ endef
 equivalence: $(LAYOUT_DIR)/3_place.odb
 	$(EQUIV_STEPS)
 
+# Largest distance from a logic cell to the nearest spare of each type, and
+# the spare islands, on the placed layout.
+.PHONY: spare-distance
+spare-distance: $(LAYOUT_DIR)/3_place.odb
+	mkdir -p $(BUILD_DIR)/reports
+	SPARE_DB=$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/spare_distance.tcl \
+	    > $(BUILD_DIR)/reports/spare_distance.rpt 2>&1; status=$$?; \
+	grep -E "^(island|largest|type|logic|FAIL)" $(BUILD_DIR)/reports/spare_distance.rpt; exit $$status
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -278,6 +312,7 @@ include $(FLOW_ROOT)/flow/views.mk
 include $(FLOW_ROOT)/eco/eco.mk
 include $(FLOW_ROOT)/grade/grade.mk
 include $(FLOW_ROOT)/lp/lp.mk
+include $(FLOW_ROOT)/lp/spare.mk
 
 # ============================================================================
 # Power of a layout stage

@@ -103,7 +103,7 @@ eco-edit: $(ECO_EDIT)/edit.txt
 # extraction and the GDS then follow as in the release.
 RELEASED_LAYOUT_DIR = $(FLOW_ROOT)/build/$(RELEASED_REVISION)/results/ihp-sg13g2/$(DESIGN)/$(RELEASED_REVISION)
 
-ifneq ($(RELEASED_REVISION),$(REVISION))
+ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 
 $(RELEASED_LAYOUT_DIR)/6_final.odb:
 	$(MAKE) --no-print-directory final REVISION=$(RELEASED_REVISION)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # pictures.tcl
-# Layout and congestion pictures from DEF
+# Layout, congestion and spare pictures from DEF
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_SETTINGS)
@@ -56,6 +56,10 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
 } elseif {$::env(PICTURE_KIND) eq "eco"} {
     gui::set_display_controls "Layers/*" visible false
     select -type Inst -name $::env(PICTURE_CELLS) -highlight 0
+} elseif {$::env(PICTURE_KIND) eq "spares"} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    if {![select -type Inst -name spare_* -highlight 0]} { error "no spare cell (spare_*) in $::env(PICTURE_DEF)" }
 } else {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false

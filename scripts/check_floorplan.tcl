@@ -259,6 +259,28 @@ if {$stage eq "floorplan"} {
         [format "starting utilization %.2f %%, target %s %% within 1 point (cells %.0f um2; %.2f um of core height would give the target)" \
              $utilization $target [expr {$cell_area / $dbu / $dbu}] $fitting]
 
+    # Spare cells count in the starting utilization above. A revision
+    # without spares prints nothing here.
+    set spare_count 0
+    set spare_area  0.0
+    set spare_loose {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        incr spare_count
+        set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        set open_inputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ne "SCD"} { incr open_inputs }
+        }
+        if {![$inst isFixed] || $open_inputs} { lappend spare_loose [$inst getName] }
+    }
+    if {$spare_count} {
+        puts [format "note  spare cells %d of %.0f um2, %.2f %% of the free core, in the starting utilization" \
+                  $spare_count [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / $free}]]
+        check [expr {[llength $spare_loose] == 0}] \
+            "spare cells fixed with every input but the scan data tied ([llength $spare_loose] not: [lrange $spare_loose 0 4])"
+    }
+
     set pins {}
     foreach net {VDD VSS} {
         foreach pin [[$block findBTerm $net] getBPins] {

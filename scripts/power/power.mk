@@ -21,6 +21,7 @@ POWER_RUN         ?=
 POWER_DIR         = $(BUILD_DIR)/power_analysis
 POWER_SOURCE_strip-eco1 = build/eco1/source
 POWER_SOURCE_lp-strip   = build/lp/source
+POWER_SOURCE_lp-spare   = build/spare/source
 POWER_SOURCE      = $(POWER_SOURCE_$(REVISION))
 POWER_BENCH       = build/eco1/source/tb/files.f
 POWER_SPEF       ?= $(LAYOUT_DIR)/6_final.spef

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# config_spare.mk
+# Layout settings of the low-power revision with spare cells
+# ----------------------------------------------------------------------------
+
+# The revision lp-spare keeps every layout setting of lp-strip, places its
+# own netlist and adds the spare cells to the floorplan.
+include $(dir $(lastword $(MAKEFILE_LIST)))config_lp.mk
+
+# ============================================================================
+# Netlist
+# ============================================================================
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/spare/synth/$(DESIGN_NAME).v
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+FLOORPLAN_CORE_HEIGHT_lp-spare = $(FLOORPLAN_CORE_HEIGHT_strip)
+FLOORPLAN_UTILIZATION_lp-spare = $(FLOORPLAN_UTILIZATION_strip)
+
+# The spare islands are placed and fixed after the power grid, ahead of the
+# floorplan's DEF, so that the floorplan check counts them.
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Islands of spare cells stand on a grid over the spine, the bottom band and
+# the queue notches (spares.tcl). The columns are a third of the spine apart
+# and the rows 220 um, so no cell of the spine or the band lies more than
+# about 200 um from an island. Islands are two rows high and stay 40 um
+# from every channel mouth.
+export SPARE_ISLAND_PITCH    = 214.77 220
+export SPARE_ISLAND_ROWS     = 2
+export SPARE_MOUTH_CLEARANCE = 40
