@@ -33,7 +33,11 @@ test:
 	    "function-lp=$(MAKE) --no-print-directory function-lp" \
 	    "placement-lp=$(MAKE) --no-print-directory place check-floorplan timing REVISION=lp-strip" \
 	    "early-lp=$(MAKE) --no-print-directory early-signoff REVISION=lp-strip" \
-	    "equivalence-lp=$(MAKE) --no-print-directory equivalence REVISION=lp-strip"
+	    "equivalence-lp=$(MAKE) --no-print-directory equivalence REVISION=lp-strip" \
+	    "function-spare=$(MAKE) --no-print-directory function-spare" \
+	    "placement-spare=$(MAKE) --no-print-directory place check-floorplan timing REVISION=lp-spare" \
+	    "early-spare=$(MAKE) --no-print-directory early-signoff REVISION=lp-spare" \
+	    "equivalence-spare=$(MAKE) --no-print-directory equivalence REVISION=lp-spare"
 
 # ============================================================================
 # Function
@@ -95,6 +99,7 @@ layouts:
 	$(MAKE) --no-print-directory gds pictures REVISION=strip-eco1
 	$(MAKE) --no-print-directory gds pictures REVISION=135-strip
 	$(MAKE) --no-print-directory gds pictures REVISION=lp-strip
+	$(MAKE) --no-print-directory gds pictures spare-picture REVISION=lp-spare
 
 # The levels are signed off side by side, at most SIGNOFF_PARALLEL at a time,
 # each in its own folder and on SIGNOFF_CORES cores, and the peak memory of
@@ -111,13 +116,14 @@ GRADE_FLAGS      ?= $(SIGNOFF_FLAGS)
 LP_FLAGS         ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES    ?= 7
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LEVELS   ?= lp-strip 135-strip strip-eco1 base-eco1 strip base
+SIGNOFF_LEVELS   ?= lp-spare lp-strip 135-strip strip-eco1 base-eco1 strip base
 SIGNOFF_OUT      ?= build/signoff
 SIGNOFF_ALL = rm -f $(SIGNOFF_OUT)/*.status $(SIGNOFF_OUT)/*.memory; \
               for level in $(SIGNOFF_LEVELS); do \
                   while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do sleep 10; done; \
                   case $$level in \
                       135-*) config=signoff/cassowary_agg_135.toml; name=cassowary_agg_$$level; flags="$(GRADE_FLAGS)" ;; \
+                      lp-spare) config=signoff/cassowary_agg_lp_spare.toml; name=cassowary_agg_$$level; flags="$(LP_FLAGS)" ;; \
                       lp-*) config=signoff/cassowary_agg_lp.toml; name=cassowary_agg_$$level; flags="$(LP_FLAGS)" ;; \
                       *-eco1) config=signoff/cassowary_agg_eco1.toml; name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
                       *) config=$(SIGNOFF_CONFIG); name=cassowary_agg-$$level; flags="$(SIGNOFF_FLAGS)" ;; \
@@ -168,6 +174,12 @@ signoff: layouts
 	    "pin-table-lp=$(MAKE) --no-print-directory check-pin-table 'PIN_TABLE_PAIR=strip-eco1 lp-strip'" \
 	    "scan-shift-lp-strip=$(MAKE) --no-print-directory scan-shift REVISION=lp-strip" \
 	    "floorplan-lp-strip=$(MAKE) --no-print-directory check-floorplan REVISION=lp-strip" \
+	    "xcheck-spare=$(MAKE) --no-print-directory xcheck XCHECK_FILE_LIST=build/spare/source/rtl/files.f XCHECK_DIR=build/xcheck/spare" \
+	    "views-lp-spare=$(MAKE) --no-print-directory views check-views REVISION=lp-spare" \
+	    "pin-table-spare=$(MAKE) --no-print-directory check-pin-table 'PIN_TABLE_PAIR=strip-eco1 lp-spare'" \
+	    "scan-shift-lp-spare=$(MAKE) --no-print-directory scan-shift REVISION=lp-spare" \
+	    "floorplan-lp-spare=$(MAKE) --no-print-directory check-floorplan REVISION=lp-spare" \
+	    "spare-checks=$(MAKE) --no-print-directory bench-spare-checks equivalence-spare-eco1" \
 	    "floorplan-base=$(MAKE) --no-print-directory check-floorplan REVISION=base" \
 	    "floorplan-strip=$(MAKE) --no-print-directory check-floorplan REVISION=strip" \
 	    "floorplan-base-eco1=$(MAKE) --no-print-directory check-floorplan-eco REVISION=base-eco1" \

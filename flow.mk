@@ -77,9 +77,11 @@ PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.t
 ifneq ($(filter $(REVISION),$(LP_REVISIONS) $(SPARE_REVISIONS)),)
 PLACE_HOOKS    += $(addprefix $(FLOW_ROOT)/flow/,place_keepouts.tcl place_keepouts_end.tcl)
 endif
-# The spare cells are placed in the floorplan.
+# The spare cells are placed in the floorplan, and the top of the clock
+# tree is resized after it is built.
 ifneq ($(filter $(REVISION),$(SPARE_REVISIONS)),)
 FLOORPLAN_HOOKS += $(FLOW_ROOT)/flow/spares.tcl
+CTS_EXTRA_HOOKS  = $(FLOW_ROOT)/flow/post_cts_spare.tcl
 endif
 LAYOUT_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(REVISION) \
@@ -89,7 +91,7 @@ EQUIV_DIR       = $(BUILD_DIR)/equivalence
 
 .PHONY: synth floorplan place cts grt route final gds pictures check-floorplan timing \
         timing-final early-signoff equivalence views power-layout power-window clock-arrival \
-        area-breakdown path-classes
+        area-breakdown path-classes spare-detour
 
 # ============================================================================
 # Stage stamps
@@ -158,7 +160,7 @@ $(STAMP_DIR)/3_place.sha: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_CONFIG) $(PLACE
 $(LAYOUT_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha
 	$(LAYOUT_MAKE) do-place
 
-$(STAMP_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_CONFIG) $(CTS_HOOKS) $(FUNC_SDC) FORCE
+$(STAMP_DIR)/4_cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_CONFIG) $(CTS_HOOKS) $(CTS_EXTRA_HOOKS) $(FUNC_SDC) FORCE
 	$(call stamp_inputs,"$(LAYOUT_CTS_ARGS)")
 
 $(LAYOUT_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.sha
@@ -392,3 +394,20 @@ path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb $(SETTINGS)
 	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/area/path_classes.tcl > $(AREA_DIR)/path_classes_$(PATH_STAGE).log 2>&1 \
 	    || { tail -n 5 $(AREA_DIR)/path_classes_$(PATH_STAGE).log; exit 1; }
 	grep "^class" $(AREA_DIR)/path_classes_$(PATH_STAGE).log | tee $(AREA_DIR)/path_classes_$(PATH_STAGE).txt
+
+# The delay of a detour through two spare gates of one island, built in
+# memory on the routed layout at the slow corner. The defaults take the
+# cell farthest from its nearest spare AND gate in lp-spare (spare-distance)
+# and that island's gates.
+DETOUR_LOAD ?= _58505_/A
+DETOUR_AND  ?= spare_5_and_0
+DETOUR_OR   ?= spare_5_or_0
+DETOUR_HIGH ?= spare_5_tie_high_0
+
+spare-detour: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
+	mkdir -p $(AREA_DIR)
+	FLOW_SETTINGS=$(SETTINGS) TIMING_CORNER=slow TIMING_DB=$(LAYOUT_DIR)/6_final.odb \
+	    DETOUR_LOAD=$(DETOUR_LOAD) DETOUR_AND=$(DETOUR_AND) DETOUR_OR=$(DETOUR_OR) DETOUR_HIGH=$(DETOUR_HIGH) \
+	    $(LAYOUT_SCRIPT) $(FLOW_ROOT)/scripts/spare_detour.tcl > $(AREA_DIR)/spare_detour.log 2>&1 \
+	    || { tail -n 5 $(AREA_DIR)/spare_detour.log; exit 1; }
+	grep "^detour" $(AREA_DIR)/spare_detour.log

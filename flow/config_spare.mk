@@ -33,3 +33,24 @@ export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_ISLAND_PITCH    = 214.77 220
 export SPARE_ISLAND_ROWS     = 2
 export SPARE_MOUTH_CLEARANCE = 40
+
+# ============================================================================
+# Placement
+# ============================================================================
+# With the area patch and the islands the global route ran 3 tracks over
+# the adjusted capacity beside descriptor queue B's inner corner and in the
+# west die margin. The inner corners' keep-outs hold 30% in place of 40%
+# (run R41, the best of eleven attempts).
+export CORNER_KEEPOUT = 40 30
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# With lp-strip's tree settings the mean clk_core arrival came 0.2 ns later
+# than lp-strip's (2.252 against 2.075 ns at global route, slow corner): the
+# tree builder drove its upper levels' long wires with a sg13g2_buf_4 and
+# buffers in place of lp-strip's inverter pairs. The cells of the top five
+# levels take the strongest buffer or inverter, and the port buffer of
+# lp-strip stays (run R41).
+export POST_CTS_TCL     = $(FLOW_DIR)/post_cts_spare.tcl
+export CLOCK_TOP_LEVELS = 5

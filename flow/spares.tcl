@@ -413,7 +413,7 @@ foreach target $targets {
         dict incr areas  $type [expr {[$master getWidth] * [$master getHeight]}]
 
         if {[string match tie_* $type]} {
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             $net setSigType SIGNAL
             [$inst findITerm [dict get $tie_outputs $tie]] connect $net
             dict lappend tie_nets $tie $net

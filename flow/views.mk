@@ -47,6 +47,7 @@ all-views:
 	$(MAKE) --no-print-directory gds views REVISION=strip-eco1
 	$(MAKE) --no-print-directory gds views REVISION=135-strip
 	$(MAKE) --no-print-directory gds views REVISION=lp-strip
+	$(MAKE) --no-print-directory gds views REVISION=lp-spare
 
 # ============================================================================
 # Routed layout
