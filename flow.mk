@@ -16,7 +16,7 @@ BUILD_DIR     = $(FLOW_ROOT)/build/$(REVISION)
 # An ECO revision (base-eco1, strip-eco1) starts from the routed database of
 # its released revision, with settings of its own (eco/eco.mk).
 ECO_REVISIONS     = base-eco1 strip-eco1
-RELEASED_REVISION = $(REVISION:%-eco1=%)
+RELEASED_REVISION = $(patsubst %-trial,%,$(REVISION:%-eco1=%))
 
 # The speed grade's revision (135-strip) is laid out from RTL, with its own
 # sources, constraints and netlist (grade/grade.mk).
@@ -32,6 +32,12 @@ LP_DIR       = $(FLOW_ROOT)/build/lp
 # the low-power sources and places spare cells in its floorplan (lp/spare.mk).
 SPARE_REVISIONS = lp-spare
 SPARE_DIR       = $(FLOW_ROOT)/build/spare
+
+# A trial metal-only change on the spares of lp-spare's routed layout
+# (lp-spare-trial) starts from that layout, as an ECO revision does, with
+# sources of its own (lp/trial.mk).
+TRIAL_REVISIONS = lp-spare-trial
+TRIAL_DIR       = $(FLOW_ROOT)/build/trial
 
 RELEASE_RTL_FILE_LIST = $(FLOW_ROOT)/rtl/files.f
 RELEASE_RTL_FILES     = $(addprefix $(FLOW_ROOT)/,$(shell sed -e 's,//.*,,; s,#.*,,' $(RELEASE_RTL_FILE_LIST)))
@@ -64,6 +70,13 @@ RTL_FILE_LIST = $(SPARE_DIR)/source/rtl/files.f
 RTL_FILES     = $(SPARE_DIR)/stamps/source.sha
 SYNTH_DIR     = $(SPARE_DIR)/synth
 LAYOUT_CONFIG = $(FLOW_ROOT)/flow/config_spare.mk
+endif
+
+ifneq ($(filter $(REVISION),$(TRIAL_REVISIONS)),)
+RTL_FILE_LIST = $(TRIAL_DIR)/source/rtl/files.f
+RTL_FILES     = $(TRIAL_DIR)/stamps/source.sha
+SYNTH_DIR     = $(TRIAL_DIR)/synth
+LAYOUT_CONFIG = $(FLOW_ROOT)/flow/trial_config.mk
 endif
 
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
@@ -228,7 +241,7 @@ $(PICTURE_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb $(SETTINGS) $(FLOW_ROOT
 	FLOW_SETTINGS=$(SETTINGS) PICTURE_DEF=$(LAYOUT_DIR)/5_1_grt.def PICTURE_KIND=congestion PICTURE_FILE=$@ \
 	    $(PICTURE_RUN) > $(PICTURE_DIR)/congestion.log 2>&1 || { tail -n 5 $(PICTURE_DIR)/congestion.log; exit 1; }
 
-pictures: $(PICTURE_DIR)/layout.png $(if $(filter $(REVISION),$(ECO_REVISIONS)),,$(PICTURE_DIR)/congestion.png)
+pictures: $(PICTURE_DIR)/layout.png $(if $(filter $(REVISION),$(ECO_REVISIONS) $(TRIAL_REVISIONS)),,$(PICTURE_DIR)/congestion.png)
 
 # The spare islands over the placement.
 .PHONY: spare-picture
@@ -315,6 +328,7 @@ include $(FLOW_ROOT)/eco/eco.mk
 include $(FLOW_ROOT)/grade/grade.mk
 include $(FLOW_ROOT)/lp/lp.mk
 include $(FLOW_ROOT)/lp/spare.mk
+include $(FLOW_ROOT)/lp/trial.mk
 
 # ============================================================================
 # Power of a layout stage
