@@ -413,10 +413,10 @@ path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb $(SETTINGS)
 # memory on the routed layout at the slow corner. The defaults take the
 # cell farthest from its nearest spare AND gate in lp-spare (spare-distance)
 # and that island's gates.
-DETOUR_LOAD ?= _58505_/A
+DETOUR_LOAD ?= _37638_/B1
 DETOUR_AND  ?= spare_5_and_0
 DETOUR_OR   ?= spare_5_or_0
-DETOUR_HIGH ?= spare_5_tie_high_0
+DETOUR_HIGH ?= spare_5_tie_high_0_out
 
 spare-detour: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
 	mkdir -p $(AREA_DIR)

@@ -13,8 +13,8 @@ fixed plan found six more cases, S1 to S6, which were held for the plan and fixe
 the routed and signed-off base revision (run R07) found L1 to L8, which changed the floorplan. The plan
 of ECO 1 was reviewed in the same way before its work began and found E1 to E5, and a reading of
 release 1.0's record, README, pending list and mutants report found F1 and F2. The plan of the 135 MHz
-grade was reviewed in the same way before its work began and found G1 to G5, and the plan of the
-low-power revision found H1 to H6.
+grade was reviewed in the same way before its work began and found G1 to G5, the plan of the
+low-power revision found H1 to H6, and the plan of the revision with spare cells found K1 to K5.
 
 Table 1 gives every finding with its fix and the test or run that covers it. Testbench runs are named
 by their plusargs. R10 to R14 and L1 to L3 are physical or timing findings. They are covered by the
@@ -393,4 +393,47 @@ by the testbench.
    |      | the revision's RTL against ECO 1's |          | locked testbench stands for the    |                              |
    |      | reports it although no port sees a |          | rest.                              |                              |
    |      | difference.                        |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | K1   | Floorplan check blind to the       | serious  | The spares are placed and fixed in | floorplan check of lp-spare, |
+   |      | spares. Spares made after global   |          | the floorplan stage before its DEF | seen failing with a spare    |
+   |      | placement, the usual place, are    |          | is written, the check counts them  | set five times larger        |
+   |      | not in the floorplan's DEF, so the |          | and reports their count and area   | (56.89%, R41)                |
+   |      | check passes a starting            |          | apart, and it checks that each is  |                              |
+   |      | utilization that leaves them out,  |          | fixed with its inputs tied.        |                              |
+   |      | and a spare set that takes the     |          |                                    |                              |
+   |      | total past 822,018 um2 goes        |          |                                    |                              |
+   |      | unseen.                            |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | K2   | Spare flip-flops' clock, reset and | serious  | The spare flops take clk_core from | scan shift of lp-spare       |
+   |      | scan pins. A tied clock leaves the |          | the port ahead of the tree,        | through every chain, the     |
+   |      | flop out of the tree and the scan  |          | scan_en, and the core's            | floorplan check's scan       |
+   |      | stitching, a tied scan enable      |          | synchronized reset before the      | enable tree, the trial       |
+   |      | breaks a chain in shift, and a     |          | reset trees are built, and the     | change R43                   |
+   |      | reset tied high leaves a change to |          | stitching puts them into chains 0  |                              |
+   |      | find room on a reset leaf already  |          | to 6. Only D is tied.              |                              |
+   |      | at its fanout limit, none of which |          |                                    |                              |
+   |      | metal alone can mend.              |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | K3   | Islands in the bank channels. The  | serious  | No island stands in a channel or   | the spare map and global     |
+   |      | channels' mouths are where the     |          | within 40 um of a mouth. One       | route of lp-spare (R41, R42) |
+   |      | global route ran over before (R11, |          | island on the spine edge below     |                              |
+   |      | R34), and an island in a channel   |          | each mouth serves the channel's    |                              |
+   |      | adds cells and tie wires there.    |          | logic, whose far registers then    |                              |
+   |      |                                    |          | lie up to 938 um from it.          |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | K4   | A used spare's name. A spare flop  | moderate | The layout keeps the name. The     | the trial change's sign-off  |
+   |      | that becomes a register keeps its  |          | trial change's equivalence steps   | and own equivalence (R43)    |
+   |      | instance name, which the RTL does  |          | pair the spare with the RTL        |                              |
+   |      | not have, so an equivalence step   |          | register by the checkers' own      |                              |
+   |      | that pairs registers by name       |          | pairing, shown on a run without a  |                              |
+   |      | fails, while renaming the cell     |          | name map.                          |                              |
+   |      | changes the base layers that the   |          |                                    |                              |
+   |      | frozen check compares.             |          |                                    |                              |
+   +------+------------------------------------+----------+------------------------------------+------------------------------+
+   | K5   | Slack for a metal-only change.     | serious  | The floor for area recovery adds   | make spare-detour, routed    |
+   |      | Area recovery that sizes the       |          | the delay of a detour through two  | setup of lp-spare (R42)      |
+   |      | netlist down to the 0.43 ns floor  |          | spare gates at the plan's largest  |                              |
+   |      | leaves no room for a change that   |          | island distance (0.685 ns, floor   |                              |
+   |      | cannot resize or buffer and runs   |          | 1.115 ns), and only dead logic was |                              |
+   |      | out to an island and back.         |          | removed.                           |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+

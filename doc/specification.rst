@@ -1812,3 +1812,266 @@ have kept. The mean clk_core arrival at the slow corner lies 0.021 ns inside its
 global route ends with no overflow. The comparison with ECO 1's RTL proves no more than section 13.6
 says. The first layout with the same netlist and tree and without the keep-outs (run R35) gave
 30.59 mW, 36.50 mW in the traffic window and 3 tracks of overflow.
+
+14 Revision with spare cells
+============================
+
+14.1 The revision
+-----------------
+
+The revision ``lp-spare`` is the low-power revision with spare cells, so that a later functional
+change can be made in the metal and via layers alone, with every cell where it stands. It has ECO
+1's function, register map, reset values and ``ID`` (0xCA5B), the power gates of section 13, and
+the release's constraints of modes ``func`` and ``shift``, and it takes the place of
+``strip-eco1`` pin for pin, as ``lp-strip`` does. Its ports, pins, pin order and outline are frozen
+against the routed layout of ``strip-eco1``, and its sign-off level ``cassowary_agg_lp-spare``
+(``signoff/cassowary_agg_lp_spare.toml``) includes the low-power revision's locked limits
+unchanged (Table 28).
+
+The sources are those of ``lp-strip`` with one more patch, ``lp/spare_area.patch``, applied after
+the power patch in ``build/spare/source`` (``lp/spare.mk``). The patch recovers the area that the
+spare cells need (section 14.3). The floorplan stage places the spare cells (section 14.5), and the
+layout keeps ``lp-strip``'s settings except where section 14.8 says. The locked testbench runs on
+the revision's RTL and netlists unchanged.
+
+14.2 Area of lp-strip
+---------------------
+
+The strip outline holds 792,660 to 822,018 um2 of cells entering placement (Table 25), and
+``lp-strip`` enters with 820,103 um2 (55.87%), 1,915 um2 below the upper bar. Run R40 broke that
+area down by unit and cell class before any change. Table 35 gives the classes.
+
+.. table:: Table 35. Area entering placement by cell class (runs R40 and R42)
+
+   ============================  ================  ================  ==============
+   Class                         lp-strip (um2)    lp-spare (um2)    Change (um2)
+   ============================  ================  ================  ==============
+   Flip-flops                    496,494           496,474           -20
+   Clock gates                   2,498             2,498             0
+   Enable and hold logic         105,881           91,776            -14,105
+   Adders and counters           39,104            36,671            -2,433
+   Crossbar and multiplexers     57,681            58,661            +980
+   Header ECC                    7,112             6,996             -116
+   Other logic                   67,601            63,495            -4,106
+   Tie cells                     43,729            43,875            +146
+   Spare cells with their ties   0                 7,490             +7,490
+   Total                         820,102           807,938           -12,164
+   ============================  ================  ================  ==============
+
+The classes come from the netlist's structure (run R40 gives the rules). Of the hold logic,
+95,428 um2 belonged to registers behind one of the 64 gates of section 13.3. A gate is inserted
+ahead of every flip-flop's clock in the group, so where a register's own load condition equals its
+gate's enable, its hold multiplexer never selects the held value. The tie cells are one per tied
+pin as the floorplan makes them (most of them the reset pins of registers without a reset), and
+placement removes about half of them again, so they are an artefact of where the count is taken
+and were left. Synthesis at a longer period (9.5 ns) gave 1,407 um2 more, not less, so no area is
+spent for speed that a longer period would return.
+
+14.3 Area recovery
+------------------
+
+The area patch removes the hold logic of every register whose gate opens exactly on its load
+condition, and keeps it where the gate is wider than the load. A reset term in the enable changes
+nothing for a register with an asynchronous reset, because the reset loads it regardless of the
+clock. It does matter for a register without a reset: its gate opens during reset so that the
+reset values load (section 13.3), and without its hold such a register would load data during
+reset where ECO 1's holds, so those keep their hold. Table 36 names the registers.
+
+.. table:: Table 36. Hold logic removed and kept by the area patch
+
+   ===================  ==========================================  =====  ===============================
+   Unit                 Registers                                   Bits   Reason
+   ===================  ==========================================  =====  ===============================
+   Bank arbiter         ``pair_wdata``, ``pair_above``              272    removed: gate is ``pair_found``
+   Bank arbiter         ``rd_data_a``, ``rd_data_b``                128    removed: gate is the read's valid
+   Bank arbiter         ``bank_addr``, ``read_last``                80     kept: one gate covers two banks
+   Buffer manager       walker registers while idle                 18     removed: gate is the discard
+   Buffer manager       grant, owner and page link registers        --     kept: gate wider than each load
+   Register file        ``rdata``, ``error``                        17     removed: gate is the access
+   Ingress, each        ``link_index``                              12     removed: gate is ``accept``
+   Ingress, each        stage 1 flags, ``expect_header``            5      removed: gate is ``input_pop``
+   Ingress, each        ``packet_*`` fields                         48     removed: gate is the header
+   Ingress, each        stage 2 flags, ``beat_index``               20     removed: gate is the advance
+   Ingress, each        ``input_data``, ``s1_data``, ``s2_data``    128    kept: no reset
+   Scheduler, each      ``enqueue_last``                            2      removed: gate is the enqueue
+   Scheduler, each      ``next_desc``                               32     removed: gate is the return
+   Scheduler, each      header entries                              128    removed: gate is the free entry
+   Scheduler, each      ``write_index``, ``write_data``             38     kept: no reset, held data
+   Lanes, each          skid registers                              74     removed: gate is the skid load
+   ===================  ==========================================  =====  ===============================
+
+About 1,250 register bits lose their hold. The patch also gives every register the name that it
+has in ECO 1's RTL again, 7,562 of the 7,818 flip-flops, where the power patch had moved them into
+the generate blocks of their gates. The schedulers' header entries (256 bits) keep ``lp-strip``'s
+registers inside the gate loop, because an array written on four gated clocks reads as a memory
+that the sign-off command's RTL check cannot map. No flip-flop is added or removed, and the
+register map, reset values and ``ID`` are ECO 1's. Synthesis gives 667,786 um2 without macros,
+22,679 um2 below ``lp-strip``, and the revision enters placement with 800,448 um2 of logic and
+7,490 um2 of spare cells, 807,938 um2 in all (55.04%). The branch coverage of the testbench rises
+from 96.5% to 99.1%, since the dead hold branches are gone.
+
+14.4 Slack floor
+----------------
+
+A metal-only change cannot resize a cell or add a buffer, and a change that puts spare gates into
+a path sends the signal out to an island and back. Section 13.4 keeps a setup floor of 0.43 ns (5%
+of the period) for later changes, and the floor for area recovery adds the delay of a detour
+through two spare gates at the largest island distance of the spare plan. ``make spare-detour``
+builds that detour in memory on the routed layout: the load of the cell farthest from its nearest
+spare AND gate (a flip-flop output in the spine at 218.6 um Manhattan distance) is moved behind that
+island's AND gate and OR gate, whose other inputs are tied so that both pass the signal, and the
+arrival at the load is compared at the slow corner on placement parasitics. The detour takes
+0.685 ns, so the floor is 0.43 + 0.685 = 1.115 ns. A weak driver takes longer: from an
+``a221oi_1`` at 221 um in the first layout the same detour took 1.130 ns, so a change from such a
+gate leads through the island's buffer. Since the floor lies close to the revision's slack, no
+synthesis or repair setting was changed for area, and only dead logic was removed.
+
+14.5 Spare cells
+----------------
+
+The spare cells stand in 32 islands, each of two rows, placed and fixed by the floorplan stage
+(``flow/spares.tcl``) after the power grid and before the floorplan's DEF, so that the floorplan
+check counts them in the starting utilization and reports them apart. Table 37 gives the mix. It
+follows what ECO 1 added (section 11.3: mostly NAND2, OAI21, NOR2, NAND2B and AOI21) and what a
+metal-only change here is expected to carry: a few register bits with reset and scan, their
+enable and decode logic, a counter's compare and a constant of ``ID`` or a reset value, from the
+ties.
+
+.. table:: Table 37. Spare cells of lp-spare
+
+   =================  ====================  ==========  ===========  ======  ===========
+   Type               Cell                  Per grid    Per mouth    Count   Area (um2)
+                                            island      island
+   =================  ====================  ==========  ===========  ======  ===========
+   Register           ``sg13g2_sdfrbp_1``    1           2            36      2,482
+   NAND2              ``sg13g2_nand2_1``     2           2            64      465
+   NOR2               ``sg13g2_nor2_1``      1           1            32      232
+   AND2               ``sg13g2_and2_1``      1           1            32      290
+   OR2                ``sg13g2_or2_1``       1           1            32      290
+   XOR2               ``sg13g2_xor2_1``      1           1            32      465
+   XNOR2              ``sg13g2_xnor2_1``     1           1            32      465
+   Inverter           ``sg13g2_inv_1``       1           1            32      174
+   Multiplexer        ``sg13g2_mux2_1``      1           2            36      653
+   AOI21              ``sg13g2_a21oi_1``     1           1            32      290
+   OAI21              ``sg13g2_o21ai_1``     1           1            32      290
+   Buffer             ``sg13g2_buf_4``       1           1            32      465
+   Tie low            ``sg13g2_tielo``       3           3            96      697
+   Tie high           ``sg13g2_tiehi``       1           1            32      232
+   Total                                    17          19           552     7,490
+   =================  ====================  ==========  ===========  ======  ===========
+
+The 424 spare gates and flip-flops are 1.08% of the netlist's 39,159 logic cells, and with their
+128 tie cells they take 7,490 um2, 0.51% of the free core and 0.93% of the cells entering
+placement. Every spare input is tied through a tie cell of its island, at most eight loads to a
+tie, outputs are open, and every instance name begins with ``spare_``. The gates and ties are
+``dont_touch``, so that no repair sizes or removes them.
+
+The grid islands stand on a grid of 214.77 by 220 um: three columns a third of the spine apart
+and symmetric about its centre, rows from the middle of the bottom band, and eleven columns across
+the band. A grid point moves to the nearest free place within 72 um, or is dropped. No island
+stands in a bank channel or within 40 um of a channel's mouth, where the global route ran over
+before (runs R11 and R34), nor in a placement keep-out of section 13.7 or under a supply via
+stack. One mouth island stands on the spine edge 42 um below each of the four channel mouths and
+serves the channel's logic. The plan aims at no logic cell outside the channels lying more than
+about 220 um (Manhattan) from an unused spare of each type, half the grid's diagonal, which keeps
+the detour of section 14.4 within the floor. The registers at the far ends of the channels lie
+up to 938 um from the mouth islands, which the plan accepts to keep the channels free. Table 38
+gives the largest distances (``make spare-distance``, run R42).
+
+.. table:: Table 38. Largest distance to the nearest spare of each type (um, Manhattan)
+
+   =================  ==================  ===================
+   Type               Outside channels    Channels included
+   =================  ==================  ===================
+   Register           220.7               909.8
+   NAND2              217.4               938.1
+   NOR2               220.7               929.8
+   AND2               218.6               927.7
+   OR2                218.1               925.3
+   XOR2               220.3               922.1
+   XNOR2              220.3               918.3
+   Inverter           221.5               915.7
+   Multiplexer        221.0               915.1
+   AOI21              219.1               923.5
+   OAI21              221.5               925.9
+   Buffer             218.8               929.0
+   =================  ==================  ===================
+
+The spare flip-flops are wired as the functional ones, so that a change can use one without a new
+cell or a new load on a full leaf. Their clock is ``clk_core`` from the port, ahead of the tree,
+which the tree builder buffers with the other sinks. Their scan enable is ``scan_en``, and the
+scan stitching puts them into chains 0 to 6 by location. Their reset is the core's synchronized
+reset, the net that 3,925 ``clk_core`` registers share, before the reset trees are built, so that
+the trees' leaves are sized for them. Only D is tied, low. Their clock pins draw power in every
+cycle, which the power figures include.
+
+14.6 Metal-only changes
+-----------------------
+
+A metal-only change reconnects spare pins on the routed database and routes the touched nets
+again, with no cell added, removed or moved and the filler cells left in place. ``flow/spare_eco.tcl``
+reads an edit of pin connections, applies it, checks that every cell and its place are unchanged,
+routes the touched nets incrementally and stops if a rerouted net breaks an antenna rule, because a
+diode would be a new cell. A used spare keeps its instance name.
+
+The trial change of ``lp/spare_trial.patch`` is one register bit, ``dropped_seen`` in the register
+file, set by link 0's drop event and held until reset, and ORed into the ``irq`` register's input.
+Its edit (``lp/spare_trial_edit.txt``) uses island 14, 45 um from the ``irq`` flip-flop: the spare
+flip-flop, its multiplexer for the next state (its select on the flip-flop's output, the event on
+one input and the island's high tie on the other), and its OR gate in front of ``irq``. The trial
+revision ``lp-spare-trial`` is not released. Run R43 gives its verdicts.
+
+14.7 Equivalence with ECO 1
+---------------------------
+
+``make equivalence-spare-eco1`` compares the revision's synthesized netlist with ECO 1's RTL, with
+the clock gates taken as the enables of their registers. The two held-data changes of section
+13.3 are left out by holding them in the reference as well (``lp/spare_held_reference.patch``):
+the queue write index and data load only with an enqueue, and the skid registers only with a
+pushed beat that the port register cannot take. The comparison takes the edge at which a reset
+ends as settled, as the recovery checks of the timing sign-off require, and proves the netlist
+equal to that reference. A copy of the netlist with one NAND2 changed to a NOR2 gives a proven
+difference.
+
+Each held-data change is covered by a checker bound into the RTL from outside the locked files
+(``lp/spare_checks.sv``, ``make bench-spare-checks``). It rebuilds ECO 1's every-cycle load from
+the same signals and asserts that the descriptor queue's write address and data equal ECO 1's
+whenever the write port is enabled, and that the skid entry equals ECO 1's whenever the port
+register takes it. All twelve runs of the locked testbench pass with it, with up to 65,540 queue
+writes and 7,525 skid entries checked in a run, and a planted fault in each held register fails it.
+The workload, ring and saturation runs take no skid entry.
+
+14.8 Layout and results
+-----------------------
+
+The layout keeps ``lp-strip``'s settings with three changes, all from figures of run R41. The queue
+corners' placement keep-outs hold 30% in place of 40%, the best of eleven attempts at the global
+route's overflow. The tree builder drove the long wires of its upper levels with weak buffers and
+the mean ``clk_core`` arrival came 0.2 ns late, so the cells of the tree's top five levels take the
+strongest buffer or inverter after the tree is built (``flow/post_cts_spare.tcl``), and ``lp-strip``'s
+port buffer stays.
+
+Table 39 gives the revision's sign-off figures (run R42, the record run of the layout of run R41).
+
+.. table:: Table 39. Sign-off figures of lp-spare
+
+   =============================================  ==============================
+   Figure                                         lp-spare
+   =============================================  ==============================
+   Starting utilization                           55.04% (807,938 um2)
+   Spare cells and ties                           552 cells, 7,490 um2
+   Setup, func, slow / typical / fast (ns)        +1.161 / +2.548 / +3.255
+   Setup, shift, slow / typical / fast (ns)       +1.314 / +4.318 / +5.877
+   Hold, both modes, slow / typical / fast (ns)   +0.254 / +0.159 / +0.071
+   Mean clk_core arrival, slow / typ / fast       1.911 / 1.252 / 0.875 ns
+   Power on the workload, whole run               31.43 mW, of it 0.18 mW in the spares
+   Power in the traffic window                    37.34 mW
+   Static IR drop                                 2.84 mV (0.24%)
+   Global-route overflow                          5 tracks
+   =============================================  ==============================
+
+The slow-corner setup slack lies 0.046 ns above the floor of section 14.4. The clock arrival lies
+within 0.05 ns of ``strip-eco1``'s at each corner, and both power limits are met, 36% and 32% below
+``strip-eco1``. The global route ends 5 tracks over its adjusted capacity, each edge within its raw
+tracks, and detailed routing ends with no violation. The target of no overflow is missed after
+eleven attempts (run R41) and stays listed.

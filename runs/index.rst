@@ -100,6 +100,11 @@ Table 1 lists the runs in order.
                                  power
    R39  a68c627     release      64, all     as      0.00    as        as      0          as R33 and R38
                                  six         R38                R38       R38
+   R40  f9dae9b     placement    64, low     +0.830  0.00    n/a       n/a     n/a        820,102, 55.87%; area by unit
+                                 power                                                    and class, see record
+   R41  5f6e37c+    GDS          64, spare   +1.180  0.00    +0.101    5       0          807,938, 55.04%; eleven
+                                                                                          overflow and five clock attempts
+   R42  b4c56b0     record       64, spare   +1.161  0.00    +0.071    5       0          as R41; 31.43 mW
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -164,8 +169,15 @@ the DEF sums of R31 and R36.
 * ``r39_release.rst``: release 1.3, make signoff under the release bars from a clean clone, SIGNOFF
   PASS for all six levels.
 
+* ``r40_lp_area_breakdown.rst``: the area of lp-strip entering placement by unit and cell class,
+  and its slack by unit and path class, before any change of the revision with spare cells.
+* ``r41_spare_layout.rst``: the layouts of lp-spare, with the attempts at its global-route
+  overflow and its clock arrival.
+* ``r42_spare_record.rst``: the record run of lp-spare and its figures.
+* ``r43_spare_trial.rst``: the trial metal-only change on lp-spare's spares and its verdicts.
+
 ``signoff.csv`` holds the main figures of all six levels, written by the sign-off command's
 ``--record`` in R23, again in R30, which added the grade's, in R33 for the five released levels,
 which changed no figure, in R35, which added the low-power revision's, and in R38, which replaced them with those of the
-layout with the keep-outs. The released levels' figures equal those that R21 recorded on the release build
+layout with the keep-outs, and in R42, which added lp-spare's. The released levels' figures equal those that R21 recorded on the release build
 of R20, and those recorded earlier from the layouts of R18, which R19 and R20 rebuilt exactly.

@@ -84,6 +84,23 @@ cassowary_agg_135-strip,setup_slack_ns,0.055944
 cassowary_agg_135-strip,synth_cells,42122
 cassowary_agg_135-strip,timed_endpoints,41032
 cassowary_agg_135-strip,wire_length_um,3.57446e+06
+cassowary_agg_lp-spare,bench_cycles,35085
+cassowary_agg_lp-spare,bench_link_words_per_kcycle,800
+cassowary_agg_lp-spare,bench_port_a_words_per_kcycle,800
+cassowary_agg_lp-spare,bench_port_b_words_per_kcycle,800
+cassowary_agg_lp-spare,cell_area_um2,888435
+cassowary_agg_lp-spare,core_area_um2,2.86124e+06
+cassowary_agg_lp-spare,die_area_um2,2.93796e+06
+cassowary_agg_lp-spare,excepted_endpoints,12724
+cassowary_agg_lp-spare,exceptions,18
+cassowary_agg_lp-spare,hold_slack_ns,0.071417
+cassowary_agg_lp-spare,max_delays_ns,48.695
+cassowary_agg_lp-spare,period_ns,8.695
+cassowary_agg_lp-spare,power_mw,31.4288
+cassowary_agg_lp-spare,setup_slack_ns,1.16065
+cassowary_agg_lp-spare,synth_cells,39159
+cassowary_agg_lp-spare,timed_endpoints,41264
+cassowary_agg_lp-spare,wire_length_um,3.49459e+06
 cassowary_agg_lp-strip,bench_cycles,35085
 cassowary_agg_lp-strip,bench_link_words_per_kcycle,800
 cassowary_agg_lp-strip,bench_port_a_words_per_kcycle,800

@@ -20,7 +20,11 @@ chip's faster link PHY. Release 1.2 adds it to the four. The low-power
 revision `lp-strip` is laid out anew from RTL with ECO 1's function in the
 strip outline at 115 MHz, with clock gates on the register groups that load
 in few cycles, and takes the place of `strip-eco1` pin for pin within the
-chip's power budget of 44.0 mW. Release 1.3 adds it to the five.
+chip's power budget of 44.0 mW. Release 1.3 adds it to the five. The revision
+`lp-spare` is the low-power revision with 424 spare cells in 32 islands, so
+that a later functional change can be made in the metal and via layers
+alone, with the area for them recovered from hold logic that the clock
+gates made dead. Release 1.4 adds it to the six.
 
 ![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
 
@@ -42,7 +46,14 @@ congestion map in
 [doc/images/lp_strip_routed.png](doc/images/lp_strip_routed.png), with its
 congestion map in
 [doc/images/lp_strip_congestion.png](doc/images/lp_strip_congestion.png)
-(run R38, drawn by `make pictures REVISION=lp-strip`).
+(run R38, drawn by `make pictures REVISION=lp-strip`). The routed revision
+with spare cells is drawn in
+[runs/images/r41_spare_layout.png](runs/images/r41_spare_layout.png), with
+its congestion map in
+[runs/images/r41_spare_congestion.png](runs/images/r41_spare_congestion.png)
+and its spare islands over the placement in
+[runs/images/r41_spare_islands.png](runs/images/r41_spare_islands.png)
+(run R41, `make pictures spare-picture REVISION=lp-spare`).
 
 ## Targets and results
 
@@ -71,33 +82,38 @@ route, its starting utilization from the floorplan check and its power in
 the traffic window from `make power-window` in run R39, which gave
 strip-eco1's as well. Strip-eco1's clock arrival is that of run R33. Run
 R39, the release run of release 1.3, gave SIGNOFF PASS under the release
-bars on all six levels with figures within the record's bounds.
+bars on all six levels with figures within the record's bounds. The column
+of the revision with spare cells comes from run R42, its record run
+([runs/r42_spare_record.rst](runs/r42_spare_record.rst)), on the layout of
+run R41 ([runs/r41_spare_layout.rst](runs/r41_spare_layout.rst)), with its
+overflow from that layout's global route and its traffic-window power from
+`make power-window` on the same layout.
 
-| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power |
-|---|---|---|---|---|---|---|---|
-| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) | 800 |
-| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
-| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized | 38,711 logic cells, 41,784 synthesized |
-| Starting utilization | 48% base, 55% strip, grade and low power | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% | 55.87% |
-| Die area (um2) | at most 3,160,000, strip's own goal and the grade's and low power's 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 | 2,937,956 |
-| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 | +1.320 / +2.540 / +3.232 |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 | +2.163 / +4.678 / +6.082 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 | +0.308 / +0.181 / +0.089 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns | met, skew 0.060 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) | 0 |
-| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) | 0.28% (3.41 mV) |
-| Power on the workload | reported; low power at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) | 30.0 mW (clock 6.1 mW); 35.9 mW in the traffic window, against 54.8 mW for strip-eco1 |
-| Mean clk_core arrival, func, slow / typ / fast (ns) | low power within 0.10 ns of strip-eco1's 1.948 / 1.233 / 0.825 | n/a | n/a | n/a | 1.951 / 1.235 / 0.826 | n/a | 2.027 / 1.287 / 0.870 |
-| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL | proved against its own RTL; against ECO 1's RTL not proven |
-| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | 99.6% lines, 96.5% branches |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a | n/a |
-| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power: as the grade | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept | ports, pins, pin order, outline against strip-eco1 kept |
-| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's and low power's pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) |
-| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power | Spares |
+|---|---|---|---|---|---|---|---|---|
+| Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) | 800 | 800 |
+| Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
+| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized | 38,711 logic cells, 41,784 synthesized | 39,159 logic cells synthesized, and 424 spare cells with 128 ties |
+| Starting utilization | 48% base, 55% strip, grade, low power and spares | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% | 55.87% | 55.04% (807,938 um2, of it 7,490 um2 of spare cells, 0.51% of the free core) |
+| Die area (um2) | at most 3,160,000, strip's own goal and the grade's, low power's and the spares' 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 | 2,937,956 | 2,937,956 |
+| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 | +1.320 / +2.540 / +3.232 | +1.161 / +2.548 / +3.255; floor for metal-only changes 1.115 ns, met |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 | +2.163 / +4.678 / +6.082 | +1.314 / +4.318 / +5.877 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 | +0.308 / +0.181 / +0.089 | +0.254 / +0.159 / +0.071 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns | met, skew 0.060 ns | met, skew 0.095 ns |
+| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) | 0 | 5 tracks (missed) |
+| Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) | 0.28% (3.41 mV) | 0.24% (2.84 mV) |
+| Power on the workload | reported; low power and spares at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) | 30.0 mW (clock 6.1 mW); 35.9 mW in the traffic window, against 54.8 mW for strip-eco1 | 31.4 mW (clock 7.2 mW, spares 0.18 mW); 37.3 mW in the traffic window |
+| Mean clk_core arrival, func, slow / typ / fast (ns) | low power and spares within 0.10 ns of strip-eco1's 1.948 / 1.233 / 0.825 | n/a | n/a | n/a | 1.951 / 1.235 / 0.826 | n/a | 2.027 / 1.287 / 0.870 | 1.911 / 1.252 / 0.875 |
+| Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL | proved against its own RTL; against ECO 1's RTL not proven | proved against its own RTL; its netlist against ECO 1's RTL proved with the held data of the power patch in the reference |
+| Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | 99.6% lines, 96.5% branches | 99.6% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a | n/a | n/a |
+| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power and spares: as the grade | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept | ports, pins, pin order, outline against strip-eco1 kept | as low power, kept |
+| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's, low power's and the spares' pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's |
+| Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The DRC of a release leaves out the kit's extra rules above 10,000 cells, so
 R20 and R24 ran the kit's 590 main rules. The record runs R21 and R23 ran
@@ -259,6 +275,58 @@ Run R36 had signed off the six levels with the low-power revision's first
 layout, whose global route ran 3 tracks over
 ([runs/r36_release.rst](runs/r36_release.rst)).
 
+## Revision with spare cells
+
+The revision `lp-spare` is the low-power revision with spare cells for
+metal-only changes, a drop-in for `strip-eco1` as `lp-strip` is, with ECO 1's
+function, register map, reset values and `ID` and the low-power revision's
+locked limits (specification, section 14). Its sources add the area patch
+`lp/spare_area.patch` to the low-power sources (`lp/spare.mk`), and its
+floorplan places 424 spare cells and 128 tie cells in 32 fixed islands
+(`flow/spares.tcl`): scan flip-flops on `clk_core`, `scan_en` and the core's
+synchronized reset, stitched into the chains, and NAND2, NOR2, AND2, OR2,
+XOR2, XNOR2, inverters, multiplexers, AOI21, OAI21 and buffers, every input
+tied. The islands stand on a grid over the spine, the bottom band and the
+queue notches, none in a bank channel or within 40 um of a mouth, and no
+logic cell outside the channels lies more than 222 um from an unused spare
+of each type.
+
+Run R40 broke `lp-strip`'s 820,102 um2 entering placement down by unit and
+cell class ([runs/r40_lp_area_breakdown.rst](runs/r40_lp_area_breakdown.rst)):
+95,428 um2 was hold logic of registers behind the power gates. The area
+patch removes it where the gate opens exactly on the register's load (about
+1,250 bits), keeps it where the gate is wider or the register has no reset,
+and gives 7,562 of the 7,818 registers ECO 1's names again. Synthesis comes
+22,679 um2 smaller, and the revision enters placement with 807,938 um2
+(55.04%), 7,490 um2 of it spares. The slack floor for area recovery is
+1.115 ns, the 0.43 ns of section 13.4 and a 0.685 ns detour through two
+spare gates at the plan's largest distance, so no synthesis or repair
+setting was changed. The layout keeps `lp-strip`'s settings except three
+that run R41 called for: the queue corners' keep-outs hold 30%, and the top
+five levels of the clock tree take the strongest cells, which brought the
+mean `clk_core` arrival back to `strip-eco1`'s. Its global route ends 5
+tracks over the adjusted capacity, a missed target after eleven attempts.
+Run R42 signed it off (SIGNOFF PASS, 30 passed) with the figures of the
+table above.
+
+The netlist is proven equal to ECO 1's RTL with the two held-data changes of
+the power patch in the reference (`make equivalence-spare-eco1`), and a
+checker bound into the testbench holds those two to ECO 1's values at every
+use (`make bench-spare-checks`, twelve runs). A trial change turned one
+spare flip-flop and two spare gates of island 14 into a new register bit ORed
+into `irq`, as an edit of the metal and via layers of the routed layout
+(revision `lp-spare-trial`, not released): the sign-off command's frozen
+check found the base layers, ports, pins, pin order and outline unchanged,
+its equivalence checks proved the layout equal to the trial RTL, pairing the
+spare with the new register by itself, and so did the project's own step
+([runs/r43_spare_trial.rst](runs/r43_spare_trial.rst)).
+
+## Release 1.4
+
+Release 1.4 is the release run of all seven levels from a clean clone of the
+commit that holds run R42's record, under the release bars. It has not been
+run on this commit.
+
 ## State
 
 Closed are the specification ([doc/specification.rst](doc/specification.rst),
@@ -280,10 +348,37 @@ run R30 and released with the other four in release 1.2 (run R31, commit
 (R32), specification (section 13, with review rows H1 to H6), power patch,
 layout settings and sign-off level, and its layout (R34, with the
 placement keep-outs of R37), recorded in run R38 and released with the
-other five in release 1.3 (run R39).
+other five in release 1.3 (run R39). The revision with spare cells is closed in its
+design and layout: its area breakdown (R40), specification (section 14,
+with review rows K1 to K5), area patch, spare islands, layout settings and
+sign-off level, its layout (R41), recorded in run R42 on commit b4c56b0,
+and the trial metal-only change (R43). Its release with the other six,
+release 1.4, is open.
 
 The following stay open or are known weaknesses:
 
+- The revision with spare cells ends its global route 5 tracks over the
+  adjusted capacity (R41), each edge within its raw tracks, and detailed
+  routing ends with no violation ([signoff/pending](signoff/pending)). Eleven
+  placement and island attempts moved the edges without removing them; the
+  best, 1 track, was kept in its settings, and the tree's later change
+  moved the placement's repairs again.
+- The slack floor of the revision with spare cells (1.115 ns) rests on a
+  detour from a flip-flop's output. From a weak AND-OR gate at the same
+  distance the detour took 1.130 ns, so a metal-only change from such a gate
+  must lead through the island's buffer. The routed slack lies 0.046 ns above
+  the floor. The read data registers at the far ends of the bank channels
+  lie up to 938 um from the mouth islands that serve them.
+- In the revision with spare cells, 256 of the 7,818 register bits (the
+  schedulers' header entries) keep the low-power revision's names, because
+  an array written on four gated clocks reads as a memory in the sign-off
+  command's RTL check. Its comparison with ECO 1's RTL pairs them by the
+  checker's own pairing. That comparison holds the two held-data changes of
+  the power patch in the reference and so proves nothing about them, and the
+  bound checker covers them only over the twelve testbench runs, three of
+  which take no skid entry.
+- The revision with spare cells keeps mutant survivors 4, 90 and 108; the
+  locked bench cannot be changed for mutant 90 in this job.
 - The strip's global route ends 2 tracks over the adjusted capacity before
   detailed routing (one horizontal edge in the band under the east queue,
   one vertical edge beside a supply via stack), and detailed routing then
@@ -374,8 +469,8 @@ It runs the sign-off command's function checks on the RTL (lock, design,
 bench, coverage, mutants), synthesis and the flow through placement with its
 own checks and the floorplan check, the early sign-off of the placed
 constraints, and the equivalence of the placed netlist with the RTL, for the
-base revision and for the low-power revision, and the function checks on
-the speed grade's sources. It leaves out the speed grade's flow through
+base revision, the low-power revision and the revision with spare cells,
+and the function checks on the speed grade's sources. It leaves out the speed grade's flow through
 placement, which release 1.2 ran in CI and which its RTL and settings have
 not changed since, the other revisions, which share the base's RTL and
 constraints or edit its layout, and everything after placement. On a clean clone of commit 639355f with an empty home folder it passed
@@ -383,15 +478,19 @@ its 9 checks in 10 minutes, with nothing else running on the machine. Other targ
 
 | Target | What it does |
 |---|---|
-| `make` | all six revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
-| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip` or `lp-strip` for the others) |
-| `make signoff` | all six revisions to GDS, the sign-off command on each (two levels at a time on seven cores, each level's peak memory beside its log), the three-edge pin comparisons, the grade's and the low-power revision's pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the four RTL versions and the ECO netlists' equivalence |
+| `make` | all seven revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
+| `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip`, `lp-strip` or `lp-spare` for the others) |
+| `make signoff` | all seven revisions to GDS, the sign-off command on each (two levels at a time on seven cores, each level's peak memory beside its log), the three-edge pin comparisons, the grade's and the low-power revision's pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the four RTL versions and the ECO netlists' equivalence |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars (`GRADE_FLAGS` and `LP_FLAGS` give the grade and the low-power revision other flags) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with each level's figures written to `runs/signoff.csv` |
-| `make layouts` | all six revisions to GDS with pictures, and the released ones' feed points |
+| `make layouts` | all seven revisions to GDS with pictures, and the released ones' feed points |
 | `make eco-source`, `make eco-synth`, `make eco-edit` | the patched copy of the sources, its synthesis and the netlist edit of ECO 1, proven on the synthesized netlists |
 | `make grade-source`, `make function-135` | the speed grade's patched copy of the sources, and the sign-off command's function checks on it |
 | `make lp-source`, `make function-lp`, `make bench-lp` | the low-power revision's patched copy of the sources, and the sign-off command's function checks or testbench runs on it |
+| `make spare-source`, `make function-spare`, `make bench-spare` | the revision with spare cells' patched copy of the sources, and the sign-off command's function checks or testbench runs on it |
+| `make equivalence-spare-eco1`, `make bench-spare-checks` | its synthesized netlist against ECO 1's RTL with the held data of the power patch in the reference, and the testbench's twelve runs with the held-data checker bound in |
+| `make area-breakdown`, `make path-classes`, `make spare-distance`, `make spare-detour`, `make spare-picture` | the area entering placement by unit and cell class, the worst setup path of each class (`PATH_STAGE`), the largest distance to a spare of each type, the delay of a two-gate detour through spares, and the islands over the placement (`REVISION=lp-spare`) |
+| `make gds REVISION=lp-spare-trial`, `make equivalence-trial` | the trial metal-only change on lp-spare's routed layout, and its netlist against the trial RTL |
 | `make equivalence-lp-eco1` | the low-power revision's placed netlist against ECO 1's RTL, with the clock gates taken as enables |
 | `make power-window REVISION=strip-eco1` | the sign-off command's power check over the workload's sustained-traffic window (`lp-strip` for the low-power revision) |
 | `make power-layout`, `make clock-arrival` | the layout tool's power report of a stage (`POWER_STAGE`, `POWER_ACTIVITY`) and the mean clock arrival at the registers of a stage (`ARRIVAL_STAGE`) |
@@ -399,7 +498,7 @@ its 9 checks in 10 minutes, with nothing else running on the machine. Other targ
 | `make signoff-levels` | the sign-off command alone on layouts already built (`SIGNOFF_LEVELS`, `SIGNOFF_OUT`), with each level's peak memory |
 | `make bench` | the testbench's twelve runs on the RTL under the sign-off command |
 | `make model` | the two Murphi models of the page ownership protocol (needs the Debian package rumur) |
-| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip` or `lp-strip` for the others |
+| `make synth`, `make floorplan`, `make place`, `make gds` | synthesis and the layout stages, each redone only when its inputs' content changes; `REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip`, `lp-strip` or `lp-spare` for the others |
 | `make check-floorplan`, `make check-floorplan-eco`, `make check-pins`, `make check-pin-table` | the floorplan and scan check on the placed design or the routed ECO layout, the three-edge pin comparison of the routed revisions (`PIN_PAIR="base-eco1 strip-eco1"` for the ECO pair), the grade's pin tables of layout and LEF against strip-eco1's |
 | `make equivalence`, `make equivalence-eco`, `make equivalence-eco-fault` | the placed netlist against the RTL, the routed ECO netlist against the patched RTL, and the same step on an ECO netlist with one planted fault, which passes only on a proven difference |
 | `make scan-shift`, `make xcheck` | the scan shift simulation of the routed netlist and the four-state reset check of the RTL |
@@ -410,7 +509,9 @@ The sign-off command runs on one level at a time:
 `signoff run signoff/cassowary_agg_eco1.toml` with or without
 `-D variant=strip` for the ECO revisions, and
 `signoff run signoff/cassowary_agg_135.toml` for the speed grade, and
-`signoff run signoff/cassowary_agg_lp.toml` for the low-power revision.
+`signoff run signoff/cassowary_agg_lp.toml` for the low-power revision, and
+`signoff run signoff/cassowary_agg_lp_spare.toml` for the revision with spare
+cells (`signoff/cassowary_agg_lp_spare_trial.toml` for the trial change).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, KLayout, Verilator and the synthesis, layout,
@@ -426,13 +527,13 @@ The folders hold the following.
 | `rtl/` | the RTL of release 1.0, one module per file, listed in `rtl/files.f` |
 | `eco/` | the ECO's RTL and bench patches and its make include |
 | `grade/` | the speed grade's make include, which builds its patched copy of the sources and its constraints |
-| `lp/` | the low-power revision's power patch and its make include, which builds its patched copy of the sources |
+| `lp/` | the low-power revision's power patch and its make include, which builds its patched copy of the sources; the revision with spare cells' area patch, held-data checker, reference patch and make include; the trial change's RTL patch, edit and make include |
 | `model/` | the SystemVerilog reference model and the Murphi models |
 | `tb/` | the self-checking top-level testbench |
 | `constraints/` | the constraints of modes `func` and `shift`, and the speed grade's period |
-| `flow/` | the layout flow's settings and hooks, the ECO's layout script and settings, the speed grade's and the low-power revision's settings, and the power and clock arrival reports |
+| `flow/` | the layout flow's settings and hooks, the ECO's layout script and settings, the speed grade's, the low-power revision's and the spare revision's settings, the spare islands, the metal-only change script, and the power and clock arrival reports |
 | `tools/` | the tool layer: synthesis script, make include, layout tool settings, ECO equivalence rounds, tool notes |
-| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit, the peak memory sampler and the power analysis |
-| `signoff/` | the sign-off configuration of all six levels, their modes, the locked limits, the traffic-window power configuration and the pending list |
+| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit, the peak memory sampler, the power analysis, the area breakdown and path classes, and the spare distance and detour measurements |
+| `signoff/` | the sign-off configuration of all seven levels and the trial change, their modes, the locked limits, the traffic-window power configuration and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and records |
