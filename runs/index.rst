@@ -105,6 +105,8 @@ Table 1 lists the runs in order.
    R41  5f6e37c+    GDS          64, spare   +1.180  0.00    +0.101    5       0          807,938, 55.04%; eleven
                                                                                           overflow and five clock attempts
    R42  b4c56b0     record       64, spare   +1.161  0.00    +0.071    5       0          as R41; 31.43 mW
+   R44  ed737ce     release      64, all     as      0.00    as        as      0          as R39 and R42
+                                 seven       R42                R42       R41
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -175,6 +177,8 @@ the DEF sums of R31 and R36.
   overflow and its clock arrival.
 * ``r42_spare_record.rst``: the record run of lp-spare and its figures.
 * ``r43_spare_trial.rst``: the trial metal-only change on lp-spare's spares and its verdicts.
+* ``r44_release.rst``: release 1.4, make signoff under the release bars from a clean clone, SIGNOFF
+  PASS for all seven levels and own checks 35 of 35.
 
 ``signoff.csv`` holds the main figures of all six levels, written by the sign-off command's
 ``--record`` in R23, again in R30, which added the grade's, in R33 for the five released levels,

@@ -91,7 +91,24 @@ below the aim. The port buffer of ``lp-strip`` was put back, which delays every 
 leaves the tree as built, and the final layout reads 1.864 and 0.840 ns after routing, against
 ``lp-strip``'s 1.979 and 0.858 ns on the same report. The sign-off figures are in run R42.
 
-4 Final layout
+4 Checks seen failing
+=====================
+
+The new checks were each run once on a bad input, in scratch build folders:
+
+::
+
+    SPARE_MIX_SCALE=5 SPARE_ISLAND_ROWS=8, floorplan only (2,512 spare cells):
+    FAIL  starting utilization 56.89 %, target 55 % within 1 point (cells 835099 um2; ...)
+    note  spare cells 2512 of 34651 um2, 2.36 % of the free core, in the starting utilization
+
+    the floorplan DEF with one spare left PLACED:
+    FAIL  spare cells fixed with every input but the scan data tied (1 not: spare_0_nand_0)
+
+    make spare-distance on lp-strip's placed database:
+    FAIL  no spare cell (spare_*) in .../lp-strip/3_place.odb
+
+5 Final layout
 ==============
 
 The final layout is commit 5f6e37c's, with the corner keep-outs at 30%, the top five levels of the

@@ -87,7 +87,9 @@ of the revision with spare cells comes from run R42, its record run
 ([runs/r42_spare_record.rst](runs/r42_spare_record.rst)), on the layout of
 run R41 ([runs/r41_spare_layout.rst](runs/r41_spare_layout.rst)), with its
 overflow from that layout's global route and its traffic-window power from
-`make power-window` on the same layout.
+`make power-window` on the same layout. Run R44, the release run of release 1.4, gave
+SIGNOFF PASS under the release bars on all seven levels with figures
+within the record's bounds.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power | Spares |
 |---|---|---|---|---|---|---|---|---|
@@ -111,7 +113,7 @@ overflow from that layout's global route and its traffic-window power from
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a | n/a | n/a |
 | Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power and spares: as the grade | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept | ports, pins, pin order, outline against strip-eco1 kept | as low power, kept |
-| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's, low power's and the spares' pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's |
+| Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's, low power's and the spares' pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) |
 | Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
@@ -323,9 +325,29 @@ spare with the new register by itself, and so did the project's own step
 
 ## Release 1.4
 
-Release 1.4 is the release run of all seven levels from a clean clone of the
-commit that holds run R42's record, under the release bars. It has not been
-run on this commit.
+Release 1.4 is run R44 on commit ed737ce, which holds the record of run R42
+(the layout of lp-spare of commit b4c56b0). A clean clone of b4c56b0 with an
+empty build folder beside the locked limits laid out all seven revisions
+(`make layouts`, about 12 minutes); the same clone, updated to ed737ce,
+which changes no file that a layout reads, ran
+`make signoff SIGNOFF_FLAGS=--release` with the make target's defaults (two
+levels at a time on seven cores, no swap), which found every layout up to
+date and signed off all seven levels under the same release bars in
+67 minutes:
+
+    SIGNOFF PASS cassowary_agg_lp-spare: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg_lp-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg_135-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-base-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-strip: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cassowary_agg-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks in the same run gave 35 passed and 0 failed, and
+every level's record check passed (19 of 19). The routed DEFs of the six
+levels of release 1.3 have the SHA-256 sums of R39, and lp-spare's that of
+R42's layout (`2c02d24c...`). No level took more than 16.6 GiB without the
+extra DRC rules ([runs/r44_release.rst](runs/r44_release.rst)).
 
 ## State
 
@@ -352,8 +374,8 @@ other five in release 1.3 (run R39). The revision with spare cells is closed in 
 design and layout: its area breakdown (R40), specification (section 14,
 with review rows K1 to K5), area patch, spare islands, layout settings and
 sign-off level, its layout (R41), recorded in run R42 on commit b4c56b0,
-and the trial metal-only change (R43). Its release with the other six,
-release 1.4, is open.
+and the trial metal-only change (R43), and released with the other six in
+release 1.4 (run R44, commit ed737ce).
 
 The following stay open or are known weaknesses:
 
@@ -377,6 +399,14 @@ The following stay open or are known weaknesses:
   the power patch in the reference and so proves nothing about them, and the
   bound checker covers them only over the twelve testbench runs, three of
   which take no skid entry.
+- The base revision's coverage run of `test=ring` ended with a null pointer
+  dereference in the locked testbench (`tb/agg_bench_pkg.sv`, line 621, a
+  read of the oldest awaited ring request) when a clean clone of b4c56b0 lay
+  at `/work/ci14`, twice, and passed at `/work/oldcheck` on commits f9dae9b
+  and ed737ce with the same commands. The simulator's build of the bench differs with
+  the clone's path, and the bench reads the queue's first entry in the same
+  condition that tests its size. The bench is locked for this job, so the
+  fault stays listed.
 - The revision with spare cells keeps mutant survivors 4, 90 and 108; the
   locked bench cannot be changed for mutant 90 in this job.
 - The strip's global route ends 2 tracks over the adjusted capacity before
@@ -473,8 +503,9 @@ base revision, the low-power revision and the revision with spare cells,
 and the function checks on the speed grade's sources. It leaves out the speed grade's flow through
 placement, which release 1.2 ran in CI and which its RTL and settings have
 not changed since, the other revisions, which share the base's RTL and
-constraints or edit its layout, and everything after placement. On a clean clone of commit 639355f with an empty home folder it passed
-its 9 checks in 10 minutes, with nothing else running on the machine. Other targets:
+constraints or edit its layout, and everything after placement. On a clean clone of commit ed737ce with an empty home folder it passed
+its 13 checks in 16 minutes, with nothing else running on the machine (but
+see the base coverage run under State). Other targets:
 
 | Target | What it does |
 |---|---|
