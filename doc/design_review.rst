@@ -145,12 +145,17 @@ by the testbench.
    |      | so linkN_ready stayed low and the  |          | stays high until its last beat,    |                              |
    |      | link hung.                         |          | and the charge is returned then.   |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | S2   | Short core reset during a register | serious  | Held for the plan. The core ready  | +test=core_reset             |
-   |      | access. A core reset shorter than  |          | flag stays low after the core      |                              |
+   | S2   | Short core reset during a register | serious  | Held for the plan. The core ready  | +test=core_reset,            |
+   |      | access. A core reset shorter than  |          | flag stays low after the core      | +test=reset_write            |
    |      | a ring cycle went unseen by the    |          | reset until the core has seen the  |                              |
    |      | ring node, and the reset core then |          | request low, so the ring node      |                              |
    |      | executed the pending request as if |          | always sees it and ends the access |                              |
-   |      | it were new.                       |          | with an error.                     |                              |
+   |      | it were new.                       |          | with an error. A request that the  |                              |
+   |      |                                    |          | core sees in the first 15 cycles   |                              |
+   |      |                                    |          | after its reset clears the flag    |                              |
+   |      |                                    |          | again, because the node may have   |                              |
+   |      |                                    |          | raised it on a flag sampled before |                              |
+   |      |                                    |          | the reset.                         |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | S3   | Substitution across classes. An    | serious  | Held for the plan. A substitution  | +test=remap                  |
    |      | entry that turned a short data     |          | between a short and a long type is |                              |

@@ -460,7 +460,9 @@ offered, so it always takes both words of such a request.
 
 The node passes a request for this node to the register file over a level handshake into
 ``clk_core``. The core is ready for requests once its reset has ended, two cycles have passed and it
-has seen the node's request line low. The node sees the core's ready flag through a two-flop
+has seen the node's request line low. It executes no request in the first 15 cycles after its reset
+has ended: a request seen then makes the core not ready until the request line is low again, so the
+request fails. The node sees the core's ready flag through a two-flop
 synchronizer and checks it at two points. The first is the ring cycle after it takes the request's
 data word, before it raises the request line, and there it sees the flag as the core held it at the
 ring edge before that data word was taken. The second is every cycle while it waits for the core's
@@ -711,7 +713,9 @@ is free, the testbench must accept either result.
    | cycle                                    | cycles takes the bank next. A read and a write never name one word,        |
    |                                          | because a packet is read only after the grant of its last write.           |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | Two reads on one bank in one cycle       | The two ports take the bank in turn.                                       |
+   | Two reads on one bank in one cycle       | The port that lost the last such conflict, on any bank, takes the bank,    |
+   |                                          | and the other port takes it in the next cycle unless a write has waited 4  |
+   |                                          | cycles.                                                                    |
    +------------------------------------------+----------------------------------------------------------------------------+
    | Writes on one bank or one bank pair in   | One write a cycle on each pair (banks 0 and 1, 2 and 3, 4 and 5, 6 and 7), |
    | one cycle                                | in round robin over the writers.                                           |
@@ -754,9 +758,10 @@ is free, the testbench must accept either result.
    | in the first three ring cycles after a   | is executed.                                                               |
    | core reset                               |                                                                            |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A core reset of any length during a      | The core stays not ready until it has seen the request low, so the node    |
-   | register access                          | always sees the reset. The access ends with error = 1 unless the core      |
-   |                                          | answered it before the reset.                                              |
+   | A core reset of any length during a      | The core stays not ready until it has seen the request low, and a request  |
+   | register access                          | that it sees in the first 15 cycles after its reset makes it not ready     |
+   |                                          | again, so the node always sees the reset. The access ends with error = 1   |
+   |                                          | and no effect unless the core answered it before the reset.                |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A ring reset during a register access    | The access is lost without a response, and a write may or may not take     |
    |                                          | effect. The next access is executed.                                       |

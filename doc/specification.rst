@@ -335,6 +335,9 @@ A read is issued only when a place in the 8-word prefetch FIFO is reserved for i
 reserved for 6 cycles, from the request until the word moves to the port register, so 8 places carry
 8 / 6 = 1.33 words a cycle without conflicts. That is above the one word a cycle that a port can take,
 and the two spare places cover a read that waits a cycle or two for the other port at the same bank.
+When both ports want one bank, the port that lost the last such conflict, on any bank, takes it. One
+turn serves all banks because with a turn for each bank a faster port that meets a slower one would
+have read each next bank last as well, lose every conflict and move at the slower port's rate.
 The scheduler keeps the regenerated headers of up to four packets whose reads have started, so the
 reads of short packets can run ahead of the port.
 
@@ -413,13 +416,21 @@ drops the acknowledge, and the node waits until it sees it low. Table 8 lists th
    read data, error flag             core to ring     held while the acknowledge is high
    ================================  ===============  ========================================
 
-Three rules keep the handshake sound across a reset of either domain:
+Four rules keep the handshake sound across a reset of either domain:
 
 * The core ready flag is cleared by the core reset and set only after the register file has seen the
   request low through its synchronizer. That synchronizer resets to a low request, so the register
   file ignores it for two cycles after its reset, until it holds samples of the real request. A short
   core reset during an access is therefore never taken for the end of that access. The register file
   executes a request only while the flag is set.
+* The node raises its request two ring cycles (80 ns) after the flag sample that it checks, so after
+  a short core reset a request can rise on a flag sampled before the reset, once the register file
+  has already seen the request low and set its flag. The register file therefore executes no request
+  in the first 15 cycles after its reset ends. A request seen in those cycles clears the flag, which
+  stays low until the request has fallen, so the node answers it with an error and the request has no
+  effect. At 115 and at 135 MHz, a request raised on a flag sampled before the reset is seen within
+  12 cycles of the reset's end, and the request of a header taken three ring cycles (120 ns) or more
+  after ``rst_core_n`` rises is seen no earlier than 20 cycles after the reset's end.
 * The ring node checks the synchronized ready flag in the ring cycle after it takes the data word of
   a request for this node, before it raises the request line, and again in every cycle while it waits
   for the acknowledge. If the flag is low at the first check, the request line is never raised and
@@ -431,10 +442,11 @@ Three rules keep the handshake sound across a reset of either domain:
   ready flag comes after the synchronizers have sampled the core twice, and the node never acts on
   their reset values.
 
-Because the ready flag stays low until the core has seen the request low, the node sees a core reset of
-any length that meets an access, and the access ends with an error instead of being replayed. A request
-whose first check sees the core in reset fails, and one whose header is taken three ring cycles or more
-after the core reset ends is executed. The outcome of every request near a core reset is given in the
+Because the ready flag stays low until the core has seen the request low, and a request seen early
+after the reset clears it, the node sees a core reset of any length that meets an access, and the
+access ends with an error instead of being replayed. A request whose first check sees the core in
+reset fails, and one whose header is taken three ring cycles or more after the core reset ends is
+executed. The outcome of every request near a core reset is given in the
 interface specification, section 7.3.
 
 5.3 Resets

@@ -80,7 +80,7 @@ module bank_arbiter (
 
   logic [2:0] write_wait [4];
   logic [3:0] pair_above [4];
-  logic [7:0] read_last;
+  logic       read_last;
   logic [3:0] write_urgent;
   logic [7:0] bank_reserved;
 
@@ -95,7 +95,9 @@ module bank_arbiter (
     end
   end
 
-  // Reads, alternating when both readers want one bank
+  // Reads. When both readers want one bank, the reader that lost the last
+  // such conflict, on any bank, wins. With a turn for each bank, a faster
+  // port that meets a slower one would stay one bank behind it.
   logic [7:0] read_grant;
   logic [7:0] read_winner;
 
@@ -106,9 +108,14 @@ module bank_arbiter (
       want_a         = rd_valid[0] && (read_bank[0] == 3'(k));
       want_b         = rd_valid[1] && (read_bank[1] == 3'(k));
       read_grant[k]  = (want_a || want_b) && !bank_reserved[k];
-      read_winner[k] = want_b && (!want_a || !read_last[k]);
+      read_winner[k] = want_b && (!want_a || !read_last);
     end
   end
+
+  logic read_conflict;
+
+  assign read_conflict = rd_valid[0] && rd_valid[1] && (read_bank[0] == read_bank[1])
+                      && !bank_reserved[read_bank[0]];
 
   always_comb begin
     for (int r = 0; r < 2; r++)
@@ -156,10 +163,8 @@ module bank_arbiter (
       for (int w = 0; w < 4; w++)
         write_wait[w] <= '0;
     end else begin
-      for (int k = 0; k < 8; k++) begin
-        if (read_grant[k])
-          read_last[k] <= read_winner[k];
-      end
+      if (read_conflict)
+        read_last <= !read_last;
       for (int p = 0; p < 4; p++) begin
         if (pair_found[p])
           pair_above[p] <= {|pair_grant[p][2:0], |pair_grant[p][1:0], pair_grant[p][0], 1'b0};

@@ -76,8 +76,11 @@ module register_file (
   // --------------------------------------------------------------------------
   // Request handshake
   // --------------------------------------------------------------------------
+  localparam logic [3:0] SETTLE_END = 4'd15;
+
   logic       req_sync;
-  logic [1:0] sync_settled;
+  logic [3:0] settle_count;
+  logic       settled;
   logic       access;
   logic       access_write;
 
@@ -92,24 +95,31 @@ module register_file (
 
   // The synchronizer flops reset to 0, so for two cycles after reset they
   // show a low request that may not be real. A request held across a short
-  // reset must still see core_ready low, hence the settling delay.
+  // reset must still see core_ready low, hence the wait before it rises.
+  // The node raises its request up to two ring cycles after it sampled
+  // core_ready, perhaps before the reset. A request seen before the count
+  // ends is refused: core_ready falls and stays low until the request does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_settled <= '0;
-    end else begin
-      sync_settled <= {sync_settled[0], 1'b1};
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
     end
   end
+
+  assign settled = settle_count == SETTLE_END;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
-    end else if (sync_settled[1] && !req_sync) begin
+    end else if (req_sync && !settled) begin
+      core_ready <= 1'b0;
+    end else if (settle_count >= 4'd2 && !req_sync) begin
       core_ready <= 1'b1;
     end
   end
 
-  assign access       = core_ready && req_sync && !ack;
+  assign access       = core_ready && settled && req_sync && !ack;
   assign access_write = access && write;
 
   always_ff @(posedge clk or negedge rst_n) begin
