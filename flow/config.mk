@@ -87,7 +87,18 @@ export POST_PDN_TCL         = $(FLOW_DIR)/write_def.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Global route runs a few tracks over the adjusted capacity at the top of
+# the bottom band beside the descriptor queues' inner corners and under the
+# bank columns' inner edges. Global placement holds the lowest rows of each
+# queue's notch and the macros' inner corners on their pin side to a low
+# density, through blockages that exist for the global placement alone
+# (place_keepouts.tcl, which place_keepouts_end.tcl removes before the scan
+# chains are stitched).
+export NOTCH_KEEPOUT         = 20 20
+export CORNER_KEEPOUT        = 40 40
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_keepouts.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_keepouts_end.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

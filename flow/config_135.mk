@@ -35,3 +35,8 @@ export SRAM_CLOCK_RULE = lead
 # ============================================================================
 # 5 % of the grade's clk_core period.
 export ROUTE_SLACK_LIMIT = -0.37
+
+# Detailed routing took up to 0.05 ns from a link input path that global
+# route left at zero slack, so the repairs after the tree and at global route
+# aim 0.1 ns above it.
+export SETUP_SLACK_MARGIN = 0.1

@@ -35,16 +35,3 @@ export SRAM_CLOCK_RULE = lead
 # brings it to strip-eco1's arrival (specification, section 13.5).
 export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_16
 
-# ============================================================================
-# Placement
-# ============================================================================
-# The global route of the first layouts ran a few tracks over the adjusted
-# capacity at the top of the bottom band beside descriptor queue B's inner
-# corner and at the mouth of a west channel (specification, section 13.7).
-# Global placement holds the lowest rows of each queue's notch and the
-# macros' inner corners on their pin side to a low density, through
-# blockages that exist for the global placement alone (place_keepouts.tcl).
-export NOTCH_KEEPOUT         = 20 20
-export CORNER_KEEPOUT        = 40 40
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_keepouts.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_keepouts_end.tcl
