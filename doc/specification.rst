@@ -1681,7 +1681,7 @@ called for it.
    Lanes, each           1      skid registers: a pushed beat that the port      ``skid_data`` 0.42 mW,
                                 register cannot take                             changing without data
    Bank arbiter          10     each pair's write data and turns: a write found  ``pair_wdata`` 1.17 mW,
-                                for the pair; each pair's addresses and turns:   ``bank_addr`` 0.32 mW,
+                                for the pair; each pair's addresses:             ``bank_addr`` 0.32 mW,
                                 a grant of its banks; read data towards each     ``rd_data_a``, ``rd_data_b``
                                 scheduler: its read                              0.54 mW each
    ====================  =====  ===============================================  ============================
@@ -1731,8 +1731,8 @@ upper bound).
    Ingress units                       1,356  6.59          6.93          5.57          5.34
    Schedulers                          584    2.67          2.79          2.86          2.86
    Lane distributors                   150    0.95          1.04          0.32          0.23
-   Bank arbiter                        480    2.69          2.86          0.75          0.43
-   Sum                                 3,693  18.07         18.84         14.96         14.32
+   Bank arbiter                        472    2.69          2.86          0.75          0.43
+   Sum                                 3,685  18.07         18.84         14.96         14.32
    Needed                                                                 4.88          5.48
    ==================================  =====  ============  ============  ============  ============
 
@@ -1896,7 +1896,7 @@ reset where ECO 1's holds, so those keep their hold. Table 36 names the register
    ===================  ==========================================  =====  ===============================
    Bank arbiter         ``pair_wdata``, ``pair_above``              272    removed: gate is ``pair_found``
    Bank arbiter         ``rd_data_a``, ``rd_data_b``                128    removed: gate is the read's valid
-   Bank arbiter         ``bank_addr``, ``read_last``                80     kept: one gate covers two banks
+   Bank arbiter         ``bank_addr``                               72     kept: one gate covers two banks
    Buffer manager       walker registers while idle                 18     removed: gate is the discard
    Buffer manager       grant, owner and page link registers        --     kept: gate wider than each load
    Register file        ``rdata``, ``error``                        17     removed: gate is the access
