@@ -180,9 +180,11 @@ by the testbench.
    | S6   | Ring ports without ready. The ring | serious  | Held for the plan. ring_in_ready   | +test=ring, +test=ring_reset |
    |      | had no flow control, so a request  |          | and ring_out_ready are added,      |                              |
    |      | arriving while the node was busy,  |          | ring_in_ready is low during the    |                              |
-   |      | or a frame arriving while ring_out |          | ring reset, and responses go       |                              |
-   |      | was stalled, was lost.             |          | before forwarded frames at frame   |                              |
-   |      |                                    |          | boundaries.                        |                              |
+   |      | or a frame arriving while ring_out |          | ring reset, and frames leave       |                              |
+   |      | was stalled, was lost.             |          | ring_out in the order in which     |                              |
+   |      |                                    |          | they were taken on ring_in, each   |                              |
+   |      |                                    |          | response in the place of its       |                              |
+   |      |                                    |          | request.                           |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | L1   | Global route ended 21 tracks over  | minor    | Supply via stacks kept 45 um off   | runs R14 to R18,             |
    |      | before detailed routing (R07),     |          | the spine's edges and 125 um off   | scripts/check_floorplan.tcl  |

@@ -219,7 +219,8 @@ bit 4 + N only by packets that were written.
 At each port, the packets of one link leave in the order in which they arrived. Packets of different
 links interleave only at packet boundaries. Each port chooses the next packet in round robin over the
 links that have a packet queued for it, so a link with a queued packet waits for at most three packets
-of other links. The two ports run independently, and a packet sent on both may leave them at different
+of other links, besides those that the port has already taken from its queues (up to five: four whose
+reads have started and the next). The two ports run independently, and a packet sent on both may leave them at different
 times.
 
 5 Link credits
@@ -294,7 +295,8 @@ link. A header whose WC gives E above 2,048 is dropped at the header in the same
 A core reset clears credit[N]. The block then sends the whole quota on each link, ``QUOTA`` pulses on
 consecutive cycles. The first pulse is high in the cycle after the 16th ``clk_core`` edge that follows
 the release of the block's internal reset. That reset is released at the second edge after
-``rst_core_n`` rises, or the third when the rise comes too close to an edge, so the first pulse follows
+``rst_core_n`` rises, or the third when the rise comes within the recovery and removal window of the
+synchronizer's first flip-flop, so the first pulse follows
 the 18th or 19th edge after the rise. The decoder shares ``rst_core_n``, clears its own count on it,
 and must be out of reset and counting pulses by the time the first one comes. A packet in flight at
 the reset is lost and returns nothing.
@@ -380,7 +382,9 @@ In the 135 MHz speed grade (Cassowary-AGG Specification, section 12) the lane ra
 In any n consecutive cycles in which ``port_X_ready`` is high, and was high in the two cycles before,
 a port transfers at most n x ``PORT_X_PACE`` / 65536 + 2 beats. After ``port_X_ready`` has been low,
 the beat at the pins, the beat in the skid buffer and the beat of the held slot can leave in
-consecutive cycles, and the bound is then n x ``PORT_X_PACE`` / 65536 + 4 beats. A value of 0 stops
+consecutive cycles, and the bound is then n x ``PORT_X_PACE`` / 65536 + 4 beats. Inside a packet, from
+its 16th beat, with ``port_X_ready`` high and ``PORT_X_PACE`` at most 0xD0B2, a port transfers at least
+n x ``PORT_X_PACE`` / 65536 - 4 beats in any n cycles, whatever the other port does. A value of 0 stops
 the port once these beats have left. A write to ``PORT_X_PACE`` applies from the next cycle, and the
 accumulator keeps its value.
 
@@ -435,22 +439,24 @@ The words of a frame may be separated by idle cycles, on ``ring_in`` and on ``ri
 A request (response = 0) whose node field equals ``NODE_ID`` is for this node. The node takes it off
 the ring, executes it on the register file and sends a response frame. The response header has
 response = 1, the request's write, node and address fields, and the error bit of section 7.4. Its data
-word is the read data for a read, the written data for a write, and 0 when error = 1. The data word of
-a read request is ignored. All other frames, responses included, are forwarded unchanged and
+word is the read data for a read, the request's data word for a write, and 0 when error = 1. The data
+word of a read request is ignored. All other frames, responses included, are forwarded unchanged and
 whole.
 
-Frames never interleave on ``ring_out``. When a response and a forwarded frame are both waiting at a
-frame boundary, the response goes first. With ``ring_out_ready`` high, the header of a response is
-presented within 16 ring cycles after the data word of its request was taken.
+Frames leave ``ring_out`` in the order in which they were taken on ``ring_in``, and each response takes
+the place of its request. With ``ring_out_ready`` high, the header of a response is presented within 16
+ring cycles after the data word of its request was taken.
 
 ``ring_in_ready`` is low:
 
 * while the ring is in reset, and until the third ring edge after ``rst_ring_n`` rises (the fourth
-  when the rise comes too close to an edge), while the node's reset synchronizer releases it
+  when the rise comes within the recovery and removal window of the synchronizer's first flip-flop),
+  while the node's reset synchronizer releases it
 * from the cycle after the data word of a request for this node is taken, for frames of every node,
-  until the cycle after the data word of its response has been transferred on ``ring_out``
-* for a header, or for the data word of a frame that is forwarded, while the forward buffer, which
-  holds one frame, is full
+  until the data word of its response has been transferred on ``ring_out``. It rises again in the
+  cycle after that transfer.
+* for every header, and for the data word of a frame that is forwarded, while the forward buffer,
+  which holds one frame, is full
 
 Once the node has taken the header of a request for itself, it takes the data word whenever it is
 offered, so it always takes both words of such a request.
@@ -591,9 +597,9 @@ fields.
    [15:10]   dt_new        DT sent in its place
    ========  ============  ==============================================================
 
-A packet's entries are read once, at its header beat. Packets already stored or being received keep
-the enables, vc_out and dt_out that they got there, and a table write applies only to packets whose
-header beat is accepted after it (section 10).
+A packet's entries are read once, when its header is looked up (Table 15). Packets already stored or
+being received keep the enables, vc_out and dt_out that they got there, and a table write applies to
+the packets looked up after it.
 
 8.4 Counters
 ------------
@@ -611,8 +617,9 @@ its own cycle.
 A counter or IRQ bit is updated when the ingress handles the beat that decides its event, which is
 the header beat for corrections, uncorrectable headers, drops at the header and refused substitutions,
 and the last beat for length errors. ``LINK_L_PACKETS`` counts once the packet's last write has been
-granted, and ``PORT_X_PACKETS`` within two cycles of the transfer of the end beat. At ``PAGES`` = 64
-every update comes within 200 cycles of the beat that decides it.
+granted, and ``PORT_X_PACKETS`` within two cycles of the transfer of the end beat. Every update comes
+within 200 cycles of the beat that decides it at ``PAGES`` = 64, 260 cycles at 128 and 410 cycles at
+256.
 
 .. table:: Table 13. Counted events
 
@@ -724,11 +731,13 @@ is free, the testbench must accept either result.
    | one cycle                                | order within a link is kept, and the order between links is free.          |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A table write while packets of that      | Each packet keeps the enables, vc_out and dt_out of the entries as they    |
-   | entry are stored or being received       | stood when its header was looked up, a few cycles after its header beat    |
-   |                                          | was accepted, or later while the ingress waits for a spare page, write     |
-   |                                          | room or its descriptor to be taken. A header accepted after the write's    |
-   |                                          | response frame has started uses the new entry. A header accepted between   |
-   |                                          | the request and the response uses the old or the new entry, whole.         |
+   | entry are stored or being received       | stood when its header was looked up. The lookup comes two or more cycles   |
+   |                                          | after the header beat is accepted and before the link accepts the third    |
+   |                                          | beat after the header, later only while the ingress holds the last beat of |
+   |                                          | an earlier packet that waits for a spare page, write room or its           |
+   |                                          | descriptor to be taken. A header accepted after the write's response frame |
+   |                                          | has started uses the new entry. A header accepted between the request and  |
+   |                                          | the response uses the old or the new entry, whole.                         |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A write to a counter in the cycle in     | The counter restarts at the events of that cycle. After one event it reads |
    | which it counts                          | 1, and no event is lost.                                                   |
@@ -769,8 +778,8 @@ is free, the testbench must accept either result.
    | A register access in the first ring      | ring_in_ready holds it until the node leaves reset, and it is then         |
    | cycle after a ring reset                 | executed.                                                                  |
    +------------------------------------------+----------------------------------------------------------------------------+
-   | A response and a forwarded frame waiting | The response goes first.                                                   |
-   | at one frame boundary                    |                                                                            |
+   | A response and a forwarded frame waiting | Frames leave ring_out in the order in which they were taken on ring_in,    |
+   | at one frame boundary                    | and each response takes the place of its request.                          |
    +------------------------------------------+----------------------------------------------------------------------------+
    | A request for this node while the        | ring_in_ready is low until that response has been sent.                    |
    | previous response is still waiting       |                                                                            |

@@ -766,7 +766,10 @@ extracted parasitics and 5% OCV. Table 15 gives the budgets.
    | Placed slack before routing          | 0.43 ns        | within 5% of the period at the slow corner, with scan,     |
    |                                      |                | clock gates, OCV and uncertainty                           |
    +--------------------------------------+----------------+------------------------------------------------------------+
-   | Mode shift                           | 40 ns          | both clocks, with 16 ns of external delay on every port    |
+   | Mode shift                           | 40 ns          | both clocks. scan_in and scan_out take 16 ns of external   |
+   |                                      |                | delay each way, and the functional and ring ports, which   |
+   |                                      |                | the tester holds steady during shift, are bounded at one   |
+   |                                      |                | shift period                                               |
    +--------------------------------------+----------------+------------------------------------------------------------+
 
 The constraints carry only these exceptions, each for the reason given:
@@ -776,9 +779,18 @@ The constraints carry only these exceptions, each for the reason given:
   through ``sync_2ff`` or is one of the held buses of Table 8. The held buses are stable from before
   the request or acknowledge rises until after it has passed two synchronizer flops, and the bound
   keeps them settled before the synchronized signal is seen.
-* Paths from ``rst_core_n`` and ``rst_ring_n`` get a maximum delay of one period in place of a
-  budget, and no hold check, because both assert asynchronously and are released through their
-  synchronizers. The synchronized resets are timed as recovery and removal.
+* In mode ``func``, paths from ``rst_core_n`` and ``rst_ring_n`` get a maximum delay of one period in
+  place of a budget, and no hold check, because both assert asynchronously and are released through
+  their synchronizers. The synchronized resets are timed as recovery and removal.
+* In mode ``func``, ``scan_in`` and ``scan_out`` get a maximum delay of one ``clk_core`` period in
+  place of a budget, because they carry chain data only while ``scan_en`` is high, which the mode holds
+  off.
+* In mode ``shift``, the functional and ring inputs and outputs get a maximum delay of one shift period
+  (40 ns) in place of a budget, because the tester holds the functional pins steady while the chains
+  shift and does not strobe the functional outputs.
+* In mode ``shift``, both reset pins get a maximum delay of one period without clock latency, and no
+  hold check. With ``test_mode`` at 1 each pin resets its whole domain directly, and the tester holds
+  it steady through the shift.
 * Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` holds both at 1.
 
 10 Verification plan
@@ -932,11 +944,13 @@ Table 16 gives the twelve runs of the testbench.
    |                  | it.                                            | access executed.                               |
    +------------------+------------------------------------------------+------------------------------------------------+
    | +test=ring       | Every register read and written, unmapped      | Reset values and access types, unused bits     |
-   |                  | addresses, writes to ID, frames for other      | read as 0, frames forwarded unchanged and      |
-   |                  | nodes and responses forwarded, ring_out_ready  | whole, responses ahead of forwarded frames, a  |
-   |                  | held low, gaps on ring_in, counters written    | counter restarting at the events of the cycle  |
-   |                  | while they count, IRQ bits cleared while       | in which it is written, an event setting its   |
-   |                  | events arrive.                                 | IRQ bit again as it is cleared, ring_irq.      |
+   |                  | addresses, writes to ID, frames for other      | read as 0, frames forwarded unchanged, whole   |
+   |                  | nodes and responses forwarded, ring_out_ready  | and in their order, responses in the order of  |
+   |                  | held low, gaps on ring_in, counters written    | their requests and with their data while       |
+   |                  | while they count, IRQ bits cleared while       | forwarded frames wait, a counter restarting at |
+   |                  | events arrive.                                 | the events of the cycle in which it is         |
+   |                  |                                                | written, an event setting its IRQ bit again as |
+   |                  |                                                | it is cleared, ring_irq.                       |
    +------------------+------------------------------------------------+------------------------------------------------+
    | +test=flush      | One port stalled mid-packet with port_X_ready  | Valid dropped before the write's response, the |
    |                  | low and flushed while the other port runs,     | other port unaffected, every page and credit   |
