@@ -60,8 +60,8 @@
       "+test=errors",
       "+test=short",
       "+test=credits",
-      "+test=conflicts",
-      "+test=core_reset",
+      "+test=conflicts+port_rate",
+      "+test=core_reset+reset_write",
       "+test=ring_reset",
       "+test=ring",
       "+test=flush",

@@ -808,7 +808,8 @@ own, and compares everything against the model. Assertions in the testbench chec
 that no port accepts a transfer in reset, and the credit rules of the interface specification,
 section 5.
 
-The testbench has twelve runs, selected by ``+test=NAME``. Each ends with the line ``BENCH PASS`` or
+The testbench has twelve runs, selected by ``+test=NAME``, and a run may chain tests
+(``+test=core_reset+reset_write``). Each ends with the line ``BENCH PASS`` or
 ``BENCH FAIL``, has a watchdog, and all twelve together run in under 40 seconds. The model and the
 testbench follow ``PAGES`` = 64 unless ``+pages=N`` names another accepted value, which must match the
 parameter of the block under test. The workload run
@@ -888,86 +889,101 @@ Table 16 gives the twelve runs of the testbench.
 
 .. table:: Table 16. Testbench runs
 
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | Run              | Drives                                         | Checks                                         |
-   +==================+================================================+================================================+
-   | +test=workload   | All four links line-synchronized with          | Both streams against the model, the three      |
-   |                  | 3,840-byte lines (DT 0x1E) at one word per     | figures at 800 or more, credits back to the    |
-   |                  | five cycles, both ports at four 1.5 Gb/s lanes | quota at the end.                              |
-   |                  | with ready high, registers at reset values.    |                                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=lanes      | Each lane mode on each port, packets of every  | Byte placement and strobes, start and end, the |
-   |                  | length modulo 8, pacing increments from 1 to   | pacing bound, a lane change applied at the     |
-   |                  | 65535, random port_X_ready, lane changes       | next packet.                                   |
-   |                  | between packets.                               |                                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=remap      | Writes of every field of every entry while     | Each packet sent as its header found the       |
-   |                  | packets of that entry are stored and being     | table, refused substitutions keeping their DT  |
-   |                  | received, VC changes, substitutions within a   | and counted in PORT_X_REMAP_ERRORS and IRQ     |
-   |                  | class and across classes, one port disabled.   | bits 12 and 13.                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=errors     | Single-bit errors in each of the 24 data and 6 | Outcomes as in the packet outcome table of the |
-   |                  | ECC bits, uncorrectable two-bit errors on      | interface specification, link counters,        |
-   |                  | short and long packets, early last, overrun, a | IRQ_STATUS, IRQ_ENABLE and ring_irq, ready     |
-   |                  | missed end, WC above 8,186, both ports         | high at the charge cap, credits back to the    |
-   |                  | disabled. Then ten discards after writing in a | quota, no descriptor for a discarded packet,   |
-   |                  | row on each link alone (links 1, 2, 3, 0), on  | every link served by the discard walker, all   |
-   |                  | two and three links at once, and a long good   | 64 pages held again after the discards, no     |
-   |                  | workload after them.                           | link stalled for 3,000 cycles.                 |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=short      | Frame and line starts and ends with non-zero   | One page and one word each, field unchanged,   |
-   |                  | 16-bit fields, between long packets and back   | 4-byte output with a new ECC, order kept.      |
-   |                  | to back, on all links.                         |                                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=credits    | Credit exhaustion by a stopped port and its    | Decoder count never negative, the charge rule, |
-   |                  | release, split VCs so that pages of one link   | one return for each freed page, QUOTA pulses   |
-   |                  | with one reader each are freed in one cycle,   | after reset with none before cycle 18, count   |
-   |                  | core resets for the initial quota.             | back to QUOTA when idle.                       |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=conflicts  | Packets ending in the same cycle on all four   | No descriptor lost, order within each link,    |
-   |                  | links, reads and writes on one bank, both      | the shared page freed once with one credit. A  |
-   |                  | ports reading one bank, both ports in step so  | port B packet starts at most two cycles later  |
-   |                  | that they release one page in one cycle. Port  | beside port A traffic than alone.              |
-   |                  | B packets ending in each bank in turn, alone   |                                                |
-   |                  | and while port A reads three quotas.           |                                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=core_reset | Core reset alone, held for three ring cycles   | Ports silent in reset, reset values, error     |
-   |                  | or more, in mid-traffic with one link at zero  | responses as specified, the quota sent again,  |
-   |                  | credits and one at half, register accesses     | traffic resumed and matching the model.        |
-   |                  | during the reset and in the first ring cycle   |                                                |
-   |                  | after it, a core reset shorter than a ring     |                                                |
-   |                  | cycle during an access.                        |                                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=ring_reset | Ring reset alone in mid-traffic, after one     | Traffic unaffected, ring_in_ready and          |
-   |                  | access, after two accesses and during a write, | ring_out_valid low in reset, only the access   |
-   |                  | and an access in the first ring cycle after    | in flight lost, no access replayed, the next   |
-   |                  | it.                                            | access executed.                               |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=ring       | Every register read and written, unmapped      | Reset values and access types, unused bits     |
-   |                  | addresses, writes to ID, frames for other      | read as 0, frames forwarded unchanged, whole   |
-   |                  | nodes and responses forwarded, ring_out_ready  | and in their order, responses in the order of  |
-   |                  | held low, gaps on ring_in, counters written    | their requests and with their data while       |
-   |                  | while they count, IRQ bits cleared while       | forwarded frames wait, a counter restarting at |
-   |                  | events arrive.                                 | the events of the cycle in which it is         |
-   |                  |                                                | written, an event setting its IRQ bit again as |
-   |                  |                                                | it is cleared, ring_irq.                       |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=flush      | One port stalled mid-packet with port_X_ready  | Valid dropped before the write's response, the |
-   |                  | low and flushed while the other port runs,     | other port unaffected, every page and credit   |
-   |                  | packets arriving during the flush, the flush   | back, packets after the clear sent whole.      |
-   |                  | cleared.                                       |                                                |
-   +------------------+------------------------------------------------+------------------------------------------------+
-   | +test=alloc      | Four links crossing a page boundary in the     | No page granted twice (RTL assertion), data    |
-   |                  | same cycle, long runs of grants, every page in | intact across reuse, no link starved, credits  |
-   |                  | use and reused, links held at their quota.     | conserved.                                     |
-   +------------------+------------------------------------------------+------------------------------------------------+
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | Run                          | Drives                                     | Checks                                     |
+   +==============================+============================================+============================================+
+   | +test=workload               | All four links line-synchronized with      | Both streams against the model, the three  |
+   |                              | 3,840-byte lines (DT 0x1E) at one word per | figures at 800 or more, credits back to    |
+   |                              | five cycles, both ports at four 1.5 Gb/s   | the quota at the end.                      |
+   |                              | lanes with ready high, registers at reset  |                                            |
+   |                              | values.                                    |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=lanes                  | Each lane mode on each port, packets of    | Byte placement and strobes, start and end, |
+   |                              | every length modulo 8, pacing increments   | the pacing bound, a lane change applied at |
+   |                              | from 1 to 65535, random port_X_ready, lane | the next packet.                           |
+   |                              | changes between packets.                   |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=remap                  | Writes of every field of every entry while | Each packet sent as its header found the   |
+   |                              | packets of that entry are stored and being | table, refused substitutions keeping their |
+   |                              | received, VC changes, substitutions within | DT and counted in PORT_X_REMAP_ERRORS and  |
+   |                              | a class and across classes, one port       | IRQ bits 12 and 13.                        |
+   |                              | disabled.                                  |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=errors                 | Single-bit errors in each of the 24 data   | Outcomes as in the packet outcome table of |
+   |                              | and 6 ECC bits, uncorrectable two-bit      | the interface specification, link          |
+   |                              | errors on short and long packets, early    | counters, IRQ_STATUS, IRQ_ENABLE and       |
+   |                              | last, overrun, a missed end, WC above      | ring_irq, ready high at the charge cap,    |
+   |                              | 8,186, both ports disabled. Then ten       | credits back to the quota, no descriptor   |
+   |                              | discards after writing in a row on each    | for a discarded packet, every link served  |
+   |                              | link alone (links 1, 2, 3, 0), on two and  | by the discard walker, all 64 pages held   |
+   |                              | three links at once, and a long good       | again after the discards, no link stalled  |
+   |                              | workload after them.                       | for 3,000 cycles.                          |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=short                  | Frame and line starts and ends with non-   | One page and one word each, field          |
+   |                              | zero 16-bit fields, between long packets   | unchanged, 4-byte output with a new ECC,   |
+   |                              | and back to back, on all links.            | order kept.                                |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=credits                | Credit exhaustion by a stopped port and    | Decoder count never negative, the charge   |
+   |                              | its release, split VCs so that pages of    | rule, one return for each freed page,      |
+   |                              | one link with one reader each are freed in | QUOTA pulses after reset with none before  |
+   |                              | one cycle, core resets for the initial     | cycle 18, count back to QUOTA when idle.   |
+   |                              | quota.                                     |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=conflicts+port_rate    | Packets ending in the same cycle on all    | No descriptor lost, order within each      |
+   |                              | four links, reads and writes on one bank,  | link, the shared page freed once with one  |
+   |                              | both ports reading one bank, both ports in | credit. A port B packet starts at most two |
+   |                              | step so that they release one page in one  | cycles later beside port A traffic than    |
+   |                              | cycle. Port B packets ending in each bank  | alone. Each port at least n x PACE / 65536 |
+   |                              | in turn, alone and while port A reads      | less 4 beats in any n cycles of a packet   |
+   |                              | three quotas. Then port A paced at 0x8000  | from its 16th beat, port B at 0.815 words  |
+   |                              | with port B at 0xD0B2 on the same two long | a cycle.                                   |
+   |                              | packets of link 0, and port A at 0x8B23 on |                                            |
+   |                              | link 0 with port B on links 1 to 3.        |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=core_reset+reset_write | Core reset alone, held for three ring      | Ports silent in reset, reset values, error |
+   |                              | cycles or more, in mid-traffic with one    | responses as specified, the quota sent     |
+   |                              | link at zero credits and one at half,      | again, traffic resumed and matching the    |
+   |                              | register accesses during the reset and in  | model. A write answered with error = 1     |
+   |                              | the first ring cycle after it, a core      | left at the reset value, one answered with |
+   |                              | reset shorter than a ring cycle during an  | error = 0 in effect, and every write whose |
+   |                              | access. Then writes to REMAP_A[1][1] and   | header came 120 ns or more after the reset |
+   |                              | PORT_B_PACE with a core reset of 0.8 and 2 | executed.                                  |
+   |                              | core cycles falling from 220 ns before to  |                                            |
+   |                              | 158 ns after the data word, in 2 ns steps, |                                            |
+   |                              | each followed by a read.                   |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=ring_reset             | Ring reset alone in mid-traffic, after one | Traffic unaffected, ring_in_ready and      |
+   |                              | access, after two accesses and during a    | ring_out_valid low in reset, only the      |
+   |                              | write, and an access in the first ring     | access in flight lost, no access replayed, |
+   |                              | cycle after it.                            | the next access executed.                  |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=ring                   | Every register read and written, unmapped  | Reset values and access types, unused bits |
+   |                              | addresses, writes to ID, frames for other  | read as 0, frames forwarded unchanged,     |
+   |                              | nodes and responses forwarded,             | whole and in their order, responses in the |
+   |                              | ring_out_ready held low, gaps on ring_in,  | order of their requests and with their     |
+   |                              | counters written while they count, IRQ     | data while forwarded frames wait, a        |
+   |                              | bits cleared while events arrive.          | counter restarting at the events of the    |
+   |                              |                                            | cycle in which it is written, an event     |
+   |                              |                                            | setting its IRQ bit again as it is         |
+   |                              |                                            | cleared, ring_irq.                         |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=flush                  | One port stalled mid-packet with           | Valid dropped before the write's response, |
+   |                              | port_X_ready low and flushed while the     | the other port unaffected, every page and  |
+   |                              | other port runs, packets arriving during   | credit back, packets after the clear sent  |
+   |                              | the flush, the flush cleared.              | whole.                                     |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
+   | +test=alloc                  | Four links crossing a page boundary in the | No page granted twice (RTL assertion),     |
+   |                              | same cycle, long runs of grants, every     | data intact across reuse, no link starved, |
+   |                              | page in use and reused, links held at      | credits conserved.                         |
+   |                              | their quota.                               |                                            |
+   +------------------------------+--------------------------------------------+--------------------------------------------+
 
 10.4 Mutants that no port sequence reaches
 ------------------------------------------
 
 Three mutants of the sign-off draw survive the testbench. Two change nothing at the ports: mutant 97
 drops the reset of the page reader counts, which every page use writes before it is read, and mutant
-106 holds a bit of an ingress index at 0 where the index has already saturated. Mutant 4 drops the
+105 holds a bit of an ingress index at 0 where the index has already saturated. Mutant 4 drops the
 discard of a read that is still waiting for its bank when a flush ends. It can show only if a read
 waits longer than the flush lasts. The shortest flush that the ring can make is 55 cycles with two
 back-to-back register writes (12 ring cycles from request to request), and 27 cycles with a ring

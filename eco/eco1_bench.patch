@@ -1,5 +1,4 @@
 diff --git a/design.json b/design.json
-index 547a353..64ae623 100644
 --- a/design.json
 +++ b/design.json
 @@ -58,14 +58,14 @@
@@ -9,8 +8,8 @@ index 547a353..64ae623 100644
 -      "+test=short",
 +      "+test=short+ring_reset",
        "+test=credits",
-       "+test=conflicts",
-       "+test=core_reset",
+       "+test=conflicts+port_rate",
+       "+test=core_reset+reset_write",
 -      "+test=ring_reset",
        "+test=ring",
        "+test=flush",
@@ -21,10 +20,9 @@ index 547a353..64ae623 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/model/agg_model.sv b/model/agg_model.sv
-index b69a545..b6e19cc 100644
 --- a/model/agg_model.sv
 +++ b/model/agg_model.sv
-@@ -23,7 +23,7 @@ package agg_model_pkg;
+@@ -23,7 +23,7 @@
    localparam bit [9:0] ADDR_REMAP_BASE[PORTS] = '{10'h040, 10'h050};
    localparam bit [9:0] ADDR_LINK_BASE    = 10'h080;
  
@@ -33,7 +31,7 @@ index b69a545..b6e19cc 100644
    localparam bit [15:0] PORT_CTRL_RESET  = 16'h0002;
    localparam bit [15:0] PORT_PACE_RESET  = 16'd53426;
  
-@@ -124,6 +124,11 @@ package agg_model_pkg;
+@@ -124,6 +124,11 @@
    endfunction
  
  
@@ -45,7 +43,7 @@ index b69a545..b6e19cc 100644
    function automatic int lanes_of(bit [15:0] ctrl);
      case (ctrl[1:0])
        2'd0:    return 1;
-@@ -396,7 +401,7 @@ package agg_model_pkg;
+@@ -396,7 +401,7 @@
      endfunction
  
      function void count(int link, int which);
@@ -54,7 +52,7 @@ index b69a545..b6e19cc 100644
      endfunction
  
      function void finish_packet(int link);
-@@ -438,7 +443,7 @@ package agg_model_pkg;
+@@ -438,7 +443,7 @@
          bit [15:0] entry;
          entry = header_entry[link][p];
          if (entry[0] && entry[3] && dt == entry[9:4] && is_short(dt) != is_short(entry[15:10])) begin
@@ -63,7 +61,7 @@ index b69a545..b6e19cc 100644
            irq_status[12 + p] = 1'b1;
          end
        end
-@@ -533,7 +538,7 @@ package agg_model_pkg;
+@@ -533,7 +538,7 @@
                         pending[p][l][0].describe(), got.size(), started);
              end
              void'(pending[p][l].pop_front());
@@ -72,7 +70,7 @@ index b69a545..b6e19cc 100644
              delivered[p]++;
              return;
            end
-@@ -564,7 +569,7 @@ package agg_model_pkg;
+@@ -564,7 +569,7 @@
                                     lane_counts[m], modes[0],
                                     modes.size() > 1 ? $sformatf(" or %0d", modes[1]) : ""));
              void'(pending[p][l].pop_front());
@@ -82,14 +80,12 @@ index b69a545..b6e19cc 100644
              return;
            end
 diff --git a/tb/cassowary_agg_tb.sv b/tb/cassowary_agg_tb.sv
-index a26d559..2c14a2d 100644
 --- a/tb/cassowary_agg_tb.sv
 +++ b/tb/cassowary_agg_tb.sv
-@@ -2240,6 +2240,116 @@ module cassowary_agg_tb;
-     fill_quota(0);
+@@ -2441,6 +2441,116 @@
    endtask
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // saturation
 +  // --------------------------------------------------------------------------
 +
@@ -199,10 +195,11 @@ index a26d559..2c14a2d 100644
 +    restore_tables();
 +  endtask
 +
-   // --------------------------------------------------------------------------
++  // --------------------------------------------------------------------------
    // Run selection
    // --------------------------------------------------------------------------
-@@ -2262,6 +2372,7 @@ module cassowary_agg_tb;
+ 
+@@ -2464,6 +2574,7 @@
        "flush":      test_flush();
        "alloc":      test_alloc();
        "discards":   test_discards();

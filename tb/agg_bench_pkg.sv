@@ -292,6 +292,15 @@ package agg_bench_pkg;
     READY_PERIODIC
   } ready_mode_t;
 
+  // One packet from its 16th beat to its end beat, with its largest lag
+  // behind the floor rate in 1/65536 beats
+  typedef struct {
+    int     packet;
+    longint beats;
+    longint cycles;
+    longint lag;
+  } packet_rate_t;
+
   class port_receiver;
     int          port;
     agg_model    model;
@@ -318,6 +327,20 @@ package agg_bench_pkg;
     longint      bucket_settled;
     int          ready_streak;
 
+    // Pacing floor: n x floor_pace / 65536 - 4 beats over any n cycles from
+    // the 16th beat of a packet to its end, with port_X_ready high. Off at 0.
+    int           floor_pace;
+    int           packet_beats;
+    int           packets_timed;
+    bit           window_open;
+    bit           floor_missed;
+    longint       window_beats;
+    longint       window_cycles;
+    longint       shortfall;
+    longint       shortfall_low;
+    longint       lag;
+    packet_rate_t rates[$];
+
     longint      beats_total;
 
     function new(int port, agg_model model, bench_random random);
@@ -337,6 +360,10 @@ package agg_bench_pkg;
       bucket = 4 * 65536;
       bucket_settled = 2 * 65536;
       ready_streak = 0;
+      floor_pace = 0;
+      packet_beats = 0;
+      packets_timed = 0;
+      window_open = 0;
       beats_total = 0;
     endfunction
 
@@ -360,6 +387,7 @@ package agg_bench_pkg;
       bucket = 4 * 65536;
       bucket_settled = 2 * 65536;
       ready_streak = 0;
+      window_open = 0;
     endfunction
 
     function bit busy();
@@ -423,7 +451,50 @@ package agg_bench_pkg;
         end
       end
 
+      check_floor(valid && ready, beat);
       ready = next_ready();
+    endfunction
+
+    // The shortfall against the floor rate, in 1/65536 beats, may rise by at
+    // most four beats above its lowest point in the window. One report is
+    // made for each packet, and the packet is still timed.
+    function void check_floor(bit transfer, port_beat_t beat);
+      if (floor_pace == 0 || !ready) begin
+        window_open = 0;
+        return;
+      end
+      if (transfer && beat.first) packet_beats = 0;
+      if (transfer) packet_beats++;
+
+      if (window_open) begin
+        window_cycles++;
+        shortfall += floor_pace;
+        if (transfer) begin
+          window_beats++;
+          shortfall -= 65536;
+        end
+        if (shortfall - shortfall_low > lag) lag = shortfall - shortfall_low;
+        if (shortfall - shortfall_low > 4 * 65536 && !floor_missed) begin
+          model.report_error($sformatf("%t port %s: %0.2f beats below the floor of PACE %0d inside a packet, %0d beats in %0d cycles from its 16th beat",
+                                       $realtime, name(), real'(shortfall - shortfall_low) / 65536.0 - 4.0,
+                                       floor_pace, window_beats, window_cycles));
+          floor_missed = 1;
+        end
+        if (shortfall < shortfall_low) shortfall_low = shortfall;
+        if (transfer && beat.last) begin
+          rates.push_back('{packets_timed, window_beats, window_cycles, lag});
+          packets_timed++;
+          window_open = 0;
+        end
+      end else if (transfer && packet_beats == 16 && !beat.last) begin
+        window_open = 1;
+        floor_missed = 0;
+        window_beats = 0;
+        window_cycles = 0;
+        shortfall = 0;
+        shortfall_low = 0;
+        lag = 0;
+      end
     endfunction
 
     function bit next_ready();

@@ -1369,6 +1369,72 @@ module cassowary_agg_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // port_rate
+  // --------------------------------------------------------------------------
+
+  // Prints the rate of each packet timed since the last call and checks
+  // that every packet was timed.
+  task automatic report_rates(string phase, int expected_a, int expected_b);
+    int expected[2] = '{expected_a, expected_b};
+    for (int p = 0; p < 2; p++) begin
+      foreach (receiver[p].rates[i]) begin
+        packet_rate_t rate;
+        rate = receiver[p].rates[i];
+        $display("%t port_rate: %s, port %s packet %0d at PACE 0x%04h: %0d words in %0d cycles from its 16th beat, %0.3f words a cycle, at most %0.2f words behind",
+                 $realtime, phase, receiver[p].name(), rate.packet, receiver[p].floor_pace, rate.beats, rate.cycles,
+                 real'(rate.beats) / real'(rate.cycles), real'(rate.lag) / 65536.0);
+      end
+      if (receiver[p].rates.size() != expected[p]) begin
+        fail($sformatf("%t %s: port %s timed %0d packets, expected %0d", $realtime, phase, receiver[p].name(),
+                       receiver[p].rates.size(), expected[p]));
+      end
+      receiver[p].rates.delete();
+    end
+  endtask
+
+  task automatic floor_on(bit [15:0] pace_a, bit [15:0] pace_b);
+    receiver[0].floor_pace = pace_a;
+    receiver[1].floor_pace = pace_b;
+    receiver[0].packets_timed = 0;
+    receiver[1].packets_timed = 0;
+  endtask
+
+  // Each port must keep its own pace whatever the other port reads. Every
+  // packet is the largest, 1,024 words at four lanes, so a packet holds the
+  // whole quota of its link and the next one is written as the slower port
+  // frees pages.
+  task automatic test_port_rate();
+    ports_ready(READY_ALWAYS, READY_ALWAYS);
+
+    // Both ports on the same packets, port A at half rate
+    set_pace(0, 16'h8000);
+    floor_on(16'h8000, PORT_PACE_RESET);
+    for (int i = 0; i < 2; i++) driver[0].send(long_for(0, 2'd0, 6'h2B, 8186));
+    wait_quiet(40000);
+    report_rates("same packets", 2, 2);
+
+    // Port A on link 0, port B on links 1 to 3
+    floor_on(0, 0);
+    for (int l = 0; l < 4; l++) begin
+      for (int v = 0; v < 4; v++) set_entry(l == 0 ? 1 : 0, l, v, entry(0, 2'(v)));
+    end
+    set_pace(0, 16'h8B23);
+    floor_on(16'h8B23, PORT_PACE_RESET);
+    pause_all();
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 2; i++) driver[l].send(long_for(l, 2'd0, 6'h2B, 8186));
+    end
+    @(posedge clk_core);
+    go_all();
+    wait_quiet(40000);
+    report_rates("separate links", 2, 6);
+
+    floor_on(0, 0);
+    restore_tables();
+    set_pace(0, PORT_PACE_RESET);
+  endtask
+
+  // --------------------------------------------------------------------------
   // core_reset
   // --------------------------------------------------------------------------
 
@@ -1536,6 +1602,140 @@ module cassowary_agg_tb;
     wait_ring(4);
     check_registers();
     background_traffic(8, 400);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_write
+  // --------------------------------------------------------------------------
+
+  // Outcomes of the writes of one sweep
+  typedef struct {
+    int refused;
+    int executed;
+    int cleared;
+    int promised;
+  } write_outcomes_t;
+
+  // One write met by a core reset that falls offset ns after the ring edge
+  // that takes the write's data word. The request is pushed at a falling
+  // ring edge, so its header is taken at the second rising edge after it
+  // and its data word at the third.
+  task automatic reset_write_point(bit [9:0] address, bit [15:0] value, bit [15:0] reset_value, real offset,
+                                   real width, ref write_outcomes_t outcomes);
+    localparam int LEAD = 5;
+    localparam int DATA_EDGE = LEAD + 3;
+    int edge_index;
+    real fraction;
+    longint base;
+    bit promised;
+    bit before_access;
+    bit error;
+    bit [15:0] echo;
+    bit [15:0] value_read;
+    ring_request request;
+    string point;
+
+    edge_index = int'($floor(offset / RING_PERIOD_NS));
+    fraction = offset - edge_index * RING_PERIOD_NS;
+    point = $sformatf("write of 0x%04h to 0x%03h with rst_core_n low for %0.1f ns from %0.2f ns after its data word",
+                      value, address, width, offset);
+    if (DATA_EDGE + edge_index < 1) begin
+      fail($sformatf("reset_write: %s falls before the first ring edge of its point", point));
+      return;
+    end
+
+    // A header taken three ring cycles or more after the release must be
+    // executed. A reset that falls no later than a core cycle after the
+    // request line rises comes before the core can act on the write.
+    promised = -offset - width - RING_PERIOD_NS >= 3.0 * RING_PERIOD_NS;
+    before_access = offset <= RING_PERIOD_NS + period_ns;
+
+    @(negedge clk_ring);
+    base = ring.cycle;
+    fork
+      begin
+        wait_ring(LEAD);
+        @(negedge clk_ring);
+        request = ring.push(ring_agent::request_frame(1'b1, NODE_ID, address, value));
+      end
+      begin
+        wait_ring(DATA_EDGE + edge_index);
+        #(fraction) rst_core_n = 1'b0;
+        #(width) rst_core_n = 1'b1;
+      end
+    join
+    wait_core(2);
+    wait_request(request, 400);
+    if (!request.done || request.lost) return;
+    if (request.taken_cycle != base + DATA_EDGE) begin
+      fail($sformatf("%t reset_write: data word taken at ring edge %0d, placed for %0d", $realtime,
+                     request.taken_cycle - base, DATA_EDGE));
+    end
+    error = request.response.header[13];
+    echo = request.response.data;
+
+    // The read comes once the quota is back, well after the release
+    wait_quota(300);
+    wait_ring(3);
+    reg_read(address, value_read);
+
+    if (error) begin
+      outcomes.refused++;
+      if (echo != 16'h0000 || value_read != reset_value) begin
+        fail($sformatf("%t reset_write: %s answered error 1 data 0x%04h, register reads 0x%04h, reset value 0x%04h",
+                       $realtime, point, echo, value_read, reset_value));
+      end
+    end else if (echo != value) begin
+      fail($sformatf("%t reset_write: %s echoed 0x%04h", $realtime, point, echo));
+    end else if (value_read == value) begin
+      outcomes.executed++;
+    end else if (value_read == reset_value && !before_access) begin
+      outcomes.cleared++;
+    end else begin
+      fail($sformatf("%t reset_write: %s answered error 0, register reads 0x%04h", $realtime, point,
+                     value_read));
+    end
+    if (promised) begin
+      outcomes.promised++;
+      if (error || value_read != value) begin
+        fail($sformatf("%t reset_write: %s not executed, its header taken %0.2f ns after rst_core_n rose",
+                       $realtime, point, -offset - width - RING_PERIOD_NS));
+      end
+    end
+    if (value_read == value) model.write(address, value);
+  endtask
+
+  // Short core resets swept in steps finer than a core cycle, from well
+  // before the header to four ring cycles after the data word, against a
+  // remap entry and a setting. Each write must fail without effect or be
+  // executed.
+  // The offsets end in a quarter nanosecond so that no fall lands on a ring
+  // edge.
+  task automatic test_reset_write();
+    localparam real FIRST_NS = -219.75;
+    localparam real LAST_NS = 160.0;
+    localparam real STEP_NS = 2.0;
+    string names[2] = '{"REMAP_A[1][1]", "PORT_B_PACE"};
+    bit [9:0] addresses[2] = '{ADDR_REMAP_BASE[0] + 10'd5, ADDR_PORT_BASE[1] + PORT_PACE};
+    bit [15:0] values[2] = '{16'hC000, 16'h4D2C};
+    bit [15:0] reset_values[2] = '{16'h0003, PORT_PACE_RESET};
+    real widths[2] = '{0.8 * period_ns, 2.0 * period_ns};
+
+    // The 760 writes take about 1.1 ms, 153,000 cycles at 135 MHz
+    cycle_limit = cycle + 200000;
+    ports_ready(READY_ALWAYS, READY_ALWAYS);
+    foreach (widths[w]) begin
+      foreach (addresses[r]) begin
+        write_outcomes_t outcomes;
+        outcomes = '{0, 0, 0, 0};
+        for (real offset = FIRST_NS; offset <= LAST_NS; offset += STEP_NS) begin
+          reset_write_point(addresses[r], values[r], reset_values[r], offset, widths[w], outcomes);
+        end
+        $display("%t reset_write: %s, rst_core_n low for %0.2f ns: %0d refused, %0d executed (%0d with the header three ring cycles after the release), %0d answered before the reset",
+                 $realtime, names[r], widths[w], outcomes.refused, outcomes.executed, outcomes.promised,
+                 outcomes.cleared);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2256,7 +2456,9 @@ module cassowary_agg_tb;
       "short":      test_short();
       "credits":    test_credits();
       "conflicts":  test_conflicts();
+      "port_rate":  test_port_rate();
       "core_reset": test_core_reset();
+      "reset_write": test_reset_write();
       "ring_reset": test_ring_reset();
       "ring":       test_ring();
       "flush":      test_flush();
