@@ -45,14 +45,14 @@ LAYOUT_SCRIPT    = $(LAYOUT_EXE) -exit -no_init -threads 4
 # registers, so the released trees keep all skew within 0.15 ns. The speed
 # grade's bank reads need their SRAMs clocked ahead, so its tree may spend up
 # to 0.6 ns of skew on the data paths.
-# The low-power revision's clock gates stand in the clock path of about 7,000
-# registers. With the release's options its mean clk_core arrival came 0.3 ns
-# later than strip-eco1's, which it must keep within 0.1 ns, so its tree has
-# a strong root cell in place of the ramp of weaker ones.
+# The revision with spare cells keeps a strong root cell, with which its mean
+# clk_core arrival stays within 0.1 ns of strip-eco1's. The low-power
+# revision takes the release's options: with the strong root its arrival came
+# 0.3 ns later than strip-eco1's on the mended RTL (run R45).
 LAYOUT_CTS_ARGS_RELEASE = -max_skew 0.15
 LAYOUT_CTS_ARGS_GRADE   = -max_skew 0.6 -useful_skew 0.6
-LAYOUT_CTS_ARGS_LP      = -max_skew 0.15 -root_buf sg13g2_buf_16
-LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(LAYOUT_CTS_ARGS_GRADE),$(if $(filter $(REVISION),$(LP_REVISIONS) $(SPARE_REVISIONS)),$(LAYOUT_CTS_ARGS_LP),$(LAYOUT_CTS_ARGS_RELEASE)))
+LAYOUT_CTS_ARGS_SPARE   = -max_skew 0.15 -root_buf sg13g2_buf_16
+LAYOUT_CTS_ARGS  = $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(LAYOUT_CTS_ARGS_GRADE),$(if $(filter $(REVISION),$(SPARE_REVISIONS)),$(LAYOUT_CTS_ARGS_SPARE),$(LAYOUT_CTS_ARGS_RELEASE)))
 
 # Settings of the layout tool's own, which the floorplan hook reads once and
 # the design keeps through every later stage.
