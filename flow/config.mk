@@ -116,7 +116,12 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -repair_clock_nets $(LAYOUT_CTS_ARGS)
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+# The tree builder drove the upper levels' long wires with weak cells, and
+# the mean clk_core arrival came 0.2 ns later than the released layouts'
+# (run R45). The cells of the top five levels take the strongest buffer or
+# inverter (post_cts_spare.tcl).
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts_spare.tcl
+export CLOCK_TOP_LEVELS       = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC              = $(SDC_FILE)
 # The SRAM inputs ask for long hold times at the slow corner.

@@ -29,6 +29,9 @@ FLOORPLAN_UTILIZATION_135-strip = $(FLOORPLAN_UTILIZATION_strip)
 # of their registers, and the SRAM clock script keeps that lead and reports
 # it (specification, section 12).
 export SRAM_CLOCK_RULE = lead
+# The grade's tree keeps the release's arrival without the resized top
+# levels.
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # ============================================================================
 # Global route

@@ -30,8 +30,10 @@ FLOORPLAN_UTILIZATION_lp-strip = $(FLOORPLAN_UTILIZATION_strip)
 # clock script only reports it (specification, section 13).
 export SRAM_CLOCK_RULE = lead
 
-# The tree of the low-power revision reaches its registers about 0.1 ns
-# before strip-eco1's at the slow corner, and a buffer at the clock port
-# brings it to strip-eco1's arrival (specification, section 13.5).
-export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_16
+# With the release's tree options and no resized top levels the tree
+# reaches its registers about 0.2 ns before strip-eco1's at the slow corner,
+# and a buffer at the clock port brings it to strip-eco1's arrival (run R45;
+# sg13g2_buf_16 there left it 0.2 ns early, sg13g2_buf_2 0.03 ns late).
+export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_4
 

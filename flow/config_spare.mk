@@ -54,3 +54,4 @@ export CORNER_KEEPOUT = 40 30
 # lp-strip stays (run R41).
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts_spare.tcl
 export CLOCK_TOP_LEVELS = 5
+export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_16
