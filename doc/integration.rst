@@ -103,39 +103,39 @@ Table 4 gives the same ports as the chip's timer sees them, counted from the clo
 clock pin with the tree's latency inside. An input must arrive no later than its latest arrival and
 must not change before its earliest change, and an output changes between its earliest and latest
 change. The figures come from the routed netlist with its SPEF at the slow and fast corners, as the
-read-back of the views measured them (run R20 for the base and the strip, the layout of run R28 for
-the 135 MHz grade), and the timing models carry them.
+read-back of the views measured them (run R46, on the layouts of run R45), and the timing models
+carry them.
 
 .. table:: Table 4. Port timing at the pins in mode ``func`` (ns from the clock edge at the clock pin)
 
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
    | Ports                                            | Figure            | Base slow  | Base fast  | Strip slow | Strip fast | Grade slow | Grade fast |
    +==================================================+===================+============+============+============+============+============+============+
-   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 6.843      | 7.797      | 6.860      | 7.816      | 5.675      | 6.591      |
+   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 7.004      | 7.914      | 6.865      | 7.843      | 5.744      | 6.602      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.356      | 0.576      | 1.493      | 0.623      | 1.219      | 0.548      |
+   |                                                  | earliest change   | 1.450      | 0.663      | 1.335      | 0.594      | 1.153      | 0.535      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``linkN_ready``, ``linkN_credit``                | latest change     | 3.894      | 1.457      | 4.255      | 1.589      | 3.609      | 1.379      |
+   | ``linkN_ready``, ``linkN_credit``                | latest change     | 4.166      | 1.602      | 4.067      | 1.545      | 3.628      | 1.369      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 2.269      | 0.929      | 2.323      | 0.953      | 2.149      | 0.892      |
+   |                                                  | earliest change   | 2.360      | 0.991      | 2.447      | 0.989      | 2.178      | 0.914      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``port_X_ready``                                 | latest arrival    | 6.952      | 7.899      | 6.818      | 7.851      | 6.209      | 6.827      |
+   | ``port_X_ready``                                 | latest arrival    | 7.353      | 8.083      | 7.183      | 7.980      | 6.112      | 6.787      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.301      | 0.547      | 1.429      | 0.603      | 1.181      | 0.529      |
+   |                                                  | earliest change   | 1.423      | 0.639      | 1.296      | 0.593      | 1.149      | 0.516      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``port_X`` outputs                               | latest change     | 2.925      | 1.131      | 3.310      | 1.265      | 3.139      | 1.228      |
+   | ``port_X`` outputs                               | latest change     | 3.143      | 1.267      | 3.410      | 1.313      | 2.765      | 1.111      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 2.203      | 0.878      | 2.310      | 0.921      | 2.095      | 0.857      |
+   |                                                  | earliest change   | 2.316      | 0.978      | 2.264      | 0.943      | 2.106      | 0.878      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.444     | 38.949     | 37.729     | 39.024     | 36.901     | 38.766     |
+   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.793     | 39.015     | 37.461     | 38.946     | 37.529     | 38.961     |
    | ``ring_out_ready``                               |                   |            |            |            |            |            |            |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 0.495      | 0.268      | 0.451      | 0.253      | 0.211      | 0.159      |
+   |                                                  | earliest change   | 0.477      | 0.261      | 0.345      | 0.214      | 0.600      | 0.320      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 1.764      | 0.740      | 1.733      | 0.726      | 2.505      | 0.962      |
+   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 2.319      | 0.905      | 2.092      | 0.826      | 1.754      | 0.749      |
    | ``ring_out_data``, ``ring_irq``                  |                   |            |            |            |            |            |            |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.452      | 0.619      | 1.406      | 0.601      | 1.392      | 0.585      |
+   |                                                  | earliest change   | 1.444      | 0.614      | 1.386      | 0.591      | 1.516      | 0.654      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
 
 3 Clocks and resets
@@ -154,31 +154,34 @@ a lane rate r is 65536 x r / (16 bits x 135 MHz). The reset value 0xD0B2 paces 1
 the 115 MHz revisions.
 
 Each clock pin drives the block's own tree. Table 5 gives the mean clock arrival at the registers
-behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R20, run
-R30 for the grade and run R38 for the low-power revision). The chip
-must balance its tree to each clock pin against this insertion delay, because the port budgets of
-section 2.2 count from that arrival.
+behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R46, on the
+layouts with the mended RTL). The chip must balance its tree to each clock pin against this insertion
+delay, because the port budgets of section 2.2 count from that arrival. The base's ``clk_core``
+arrives about 0.20 ns later than in releases 1.0 to 1.4 (1.849 ns at the slow corner), the strip's
+and the grade's within 0.02 ns of their released figures.
 
 .. table:: Table 5. Clock insertion delay (ns)
 
-   ============  ================  ==========  ==========  ==============  ==========
-   Clock         Corner            Base        Strip       135 MHz grade   Low power
-   ============  ================  ==========  ==========  ==============  ==========
-   ``clk_core``  slow_1p08V_125C   1.849       1.948       1.758           2.027
-   ``clk_core``  typ_1p20V_25C     1.187       1.233       1.129           1.287
-   ``clk_core``  fast_1p32V_m40C   0.804       0.825       0.772           0.870
-   ``clk_ring``  slow_1p08V_125C   1.108       1.082       1.036           1.000
-   ``clk_ring``  typ_1p20V_25C     0.729       0.718       0.671           0.680
-   ``clk_ring``  fast_1p32V_m40C   0.513       0.511       0.460           0.494
-   ============  ================  ==========  ==========  ==============  ==========
+   ============  ================  ==========  ==========  ==============  ==========  ==========
+   Clock         Corner            Base        Strip       135 MHz grade   Low power   Spares
+   ============  ================  ==========  ==========  ==============  ==========  ==========
+   ``clk_core``  slow_1p08V_125C   2.053       1.936       1.777           1.931       1.991
+   ``clk_core``  typ_1p20V_25C     1.341       1.259       1.138           1.252       1.308
+   ``clk_core``  fast_1p32V_m40C   0.929       0.872       0.777           0.863       0.917
+   ``clk_ring``  slow_1p08V_125C   1.088       1.088       1.196           0.920       0.920
+   ``clk_ring``  typ_1p20V_25C     0.713       0.719       0.798           0.611       0.614
+   ``clk_ring``  fast_1p32V_m40C   0.502       0.503       0.570           0.437       0.442
+   ============  ================  ==========  ==========  ==============  ==========  ==========
 
-The low-power revision (``lp-strip``, Cassowary-AGG Specification, section 13) keeps the mean
-``clk_core`` arrival within 0.1 ns of ``strip-eco1``'s at each corner, so a chip that balanced its
-tree for ``strip-eco1`` takes it unchanged (run R38). Its ``clk_ring`` arrives 0.02 to 0.08 ns
-earlier, which the ring ports' budgets of 16 ns absorb.
+The ECO revisions keep the tree of their release, and ``strip-eco1`` arrives within 0.002 ns of the
+strip. The low-power revision (``lp-strip``, Cassowary-AGG Specification, section 13) and the
+revision with spare cells keep the mean ``clk_core`` arrival within 0.1 ns of ``strip-eco1``'s at
+each corner, so a chip that balanced its tree for ``strip-eco1`` takes them unchanged. Their
+``clk_ring`` arrives about 0.17 ns earlier, which the ring ports' budgets of 16 ns absorb.
 
-The skew among the port registers of ``clk_core`` was at most 0.075 ns in the base, 0.112 ns in
-the strip (slow corner, R20), 0.095 ns in the grade (R30), and 0.060 ns in the low-power revision (R38).
+The skew among the port registers of ``clk_core`` at the slow corner is at most 0.067 ns in the base,
+0.143 ns in the strip, 0.072 ns in the grade, 0.064 ns in the low-power revision and 0.076 ns in the
+revision with spare cells (R46).
 
 The link decoders share ``rst_core_n`` with the block. A decoder must clear its credit count on
 ``rst_core_n`` and must be out of reset within 16 ``clk_core`` cycles after the block's reset is

@@ -720,8 +720,10 @@ of each channel turn north and south at its mouth. Three rules keep those places
 * Global routing keeps 35% of Metal2 and Metal3, 5% of Metal4 and 10% of Metal5 in reserve.
 
 With these rules, and with the layout tool keeping the synthesized logic in both revisions (run R18),
-global routing ends with no overflow in the base and 2 tracks over in the strip, against 21 and 22
-before (runs R07 and R08).
+global routing ended with no overflow in the base and 2 tracks over in the strip in release 1.0,
+against 21 and 22 before (runs R07 and R08). With the mended RTL of section 4.3 and 5.2 and the
+placement keep-outs of section 13.7 in every revision, it ends 7 tracks over in the base and 2 in the
+strip (run R45), each edge with free raw tracks, and detailed routing ends with no violation.
 
 9 Timing budget
 ===============
@@ -1518,33 +1520,33 @@ that called for it.
    Setup gate before detailed routing          -0.37 ns (5% of 7.407 ns)                   the grade's period
    ==========================================  ==========================================  ==================================
 
-Table 27 gives the sign-off figures of the grade's layout (run R28, signed off in full by the
-record run R30).
+Table 27 gives the sign-off figures of the grade's layout on the mended RTL (run R46, the record run
+of the layouts of run R45).
 
 .. table:: Table 27. Sign-off figures of the grade
 
    =========================================  ==============================================
    Figure                                     135-strip
    =========================================  ==============================================
-   Setup, func, slow / typical / fast (ns)    +0.056 / +1.263 / +1.967
-   Setup, shift, slow / typical / fast (ns)   +0.680 / +3.241 / +4.736
-   Hold, both modes, slow / typical / fast    +0.265 / +0.153 / +0.087
+   Setup, func, slow / typical / fast (ns)    +0.046 / +1.295 / +1.990
+   Setup, shift, slow / typical / fast (ns)   +0.952 / +3.432 / +4.832
+   Hold, both modes, slow / typical / fast    +0.331 / +0.189 / +0.086
    (ns)
-   Slowest paths                              link inputs (+0.056 ns), bank reads (+0.081 ns)
-   SRAM clock lead over its registers         0.19 to 0.45 ns (banks), 0.44 ns (queues)
-   Starting utilization                       55.92% (820,800 um2)
-   Port skew (ns)                             0.095
+   Slowest path                               link input ``link3_valid`` to
+                                              ``u_ingress_3.link_index[11]`` (+0.046 ns)
+   Starting utilization                       55.63% (816,605 um2)
+   Port skew (ns)                             0.072
    Router and antenna violations, DRC, LVS    none, no marker of 862 rules, clean
-   Static IR drop                             4.17 mV (0.35%)
-   Power on the workload                      56.1 mW, of it the clock 12.4 mW
-   Global-route overflow                      1 track in the stage's route, 3 after the
-                                              repairs' incremental routes
+   Static IR drop                             4.81 mV (0.40%)
+   Power on the workload                      57.5 mW, of it the clock 14.0 mW
+   Global-route overflow                      1 track
    =========================================  ==============================================
 
 The global-route overflow misses the target of none. Three attempts (R29) did not remove it, and the
-miss is listed with its figure and cause. The edges lie on Metal3 at the top of the bottom band under
-descriptor queue A's inner corner, each with free raw tracks, and detailed routing ends with no
-violation.
+placement keep-outs of section 13.7 took it from 3 tracks to 1 (R45). The edge lies in the band beside
+descriptor queue B's inner corner, with free raw tracks, and detailed routing ends with no violation.
+The repairs after the tree and at global route aim 0.1 ns above zero slack, because detailed routing
+took 0.046 ns from the link input path that global route had left at zero (R45).
 
 13 Low-power revision
 =====================
@@ -1826,34 +1828,36 @@ The released revisions keep their placement.
 13.8 Results
 ------------
 
-Table 34 gives the revision's sign-off figures against ``strip-eco1`` (run R38, the record run of
-the revision's layout with the keep-outs of section 13.7, run R39 for both revisions' power in the
-traffic window, and run R33 for ``strip-eco1``'s clock arrival).
+Table 34 gives the revision's sign-off figures against ``strip-eco1`` on the mended RTL (run R46, the
+record run of the layouts of run R45).
 
 .. table:: Table 34. Sign-off figures of the low-power revision
 
    =============================================  ==========================  ==========================
    Figure                                         strip-eco1                  lp-strip
    =============================================  ==========================  ==========================
-   Power on the workload, whole run               48.88 mW                    30.03 mW
-   Power in the traffic window                    54.78 mW                    35.91 mW
-   Mean clk_core arrival, slow / typ / fast       1.951 / 1.235 / 0.826 ns    2.027 / 1.287 / 0.870 ns
-   Setup, func, slow / typical / fast (ns)        +0.695 / +2.352 / +3.121    +1.320 / +2.540 / +3.232
-   Setup, shift, slow / typical / fast (ns)       +0.695 / +3.885 / +5.635    +2.163 / +4.678 / +6.082
-   Hold, both modes, slow / typical / fast (ns)   +0.235 / +0.134 / +0.080    +0.308 / +0.181 / +0.089
-   Starting utilization                           56.23% (edit of the strip)  55.87% (820,103 um2)
-   Static IR drop                                 3.46 mV (0.29%)             3.41 mV (0.28%)
+   Power on the workload, whole run               49.27 mW                    31.25 mW
+   Power in the traffic window                    55.27 mW                    37.31 mW
+   Mean clk_core arrival, slow / typ / fast       1.938 / 1.261 / 0.873 ns    1.931 / 1.252 / 0.863 ns
+   Setup, func, slow / typical / fast (ns)        +0.451 / +2.417 / +3.155    +0.922 / +2.447 / +3.184
+   Setup, shift, slow / typical / fast (ns)       +0.451 / +3.726 / +5.561    +1.251 / +4.324 / +5.885
+   Hold, both modes, slow / typical / fast (ns)   +0.315 / +0.189 / +0.090    +0.212 / +0.097 / +0.030
+   Starting utilization                           56.22% (edit of the strip)  55.93% (820,933 um2)
+   Static IR drop                                 3.85 mV (0.32%)             3.61 mV (0.30%)
    Coverage, lines and branches                   99.6%, 99.1%                99.6%, 96.5%
    Mutants, all and control                       29 of 30, 18 of 20          29 of 30, 18 of 20
-   Global-route overflow                          2 tracks                    0
+   Global-route overflow                          5 tracks (ECO route)        3 tracks
    =============================================  ==========================  ==========================
 
-Both power limits are met with a wide margin, 39% and 34% below ``strip-eco1``, and the setup slack
-of 1.320 ns at the slow corner stays far above the floor of 0.43 ns that sizing for power would
-have kept. The mean clk_core arrival at the slow corner lies 0.021 ns inside its upper bound. The
-global route ends with no overflow. The comparison with ECO 1's RTL proves no more than section 13.6
-says. The first layout with the same netlist and tree and without the keep-outs (run R35) gave
-30.59 mW, 36.50 mW in the traffic window and 3 tracks of overflow.
+Both power limits are met with a wide margin, 37% and 32% below ``strip-eco1``, and the setup slack
+of 0.922 ns at the slow corner stays above the floor of 0.43 ns that sizing for power would have
+kept. The mean clk_core arrival at the slow corner lies 0.117 ns inside its upper bound. The tree
+takes the release's options and a ``sg13g2_buf_4`` at the clock port (run R45), in place of the
+strong root cell and ``sg13g2_buf_16`` of section 13.5, with which the mended RTL's tree came 0.2 ns
+later. The global route ends 3 tracks over its adjusted capacity, each edge with free raw tracks,
+and detailed routing ends with no violation. The comparison with ECO 1's RTL proves no more than
+section 13.6 says, and was not run again on the mended RTL. Before the mends the revision drew
+30.03 mW, 35.91 mW in the traffic window, with no overflow (run R38).
 
 14 Revision with spare cells
 ============================
@@ -2093,27 +2097,32 @@ the mean ``clk_core`` arrival came 0.2 ns late, so the cells of the tree's top f
 strongest buffer or inverter after the tree is built (``flow/post_cts_spare.tcl``), and ``lp-strip``'s
 port buffer stays.
 
-Table 39 gives the revision's sign-off figures (run R42, the record run of the layout of run R41).
+Table 39 gives the revision's sign-off figures on the mended RTL (run R46, the record run of the
+layouts of run R45).
 
 .. table:: Table 39. Sign-off figures of lp-spare
 
    =============================================  ==============================
    Figure                                         lp-spare
    =============================================  ==============================
-   Starting utilization                           55.04% (807,938 um2)
+   Starting utilization                           55.08% (808,522 um2)
    Spare cells and ties                           552 cells, 7,490 um2
-   Setup, func, slow / typical / fast (ns)        +1.161 / +2.548 / +3.255
-   Setup, shift, slow / typical / fast (ns)       +1.314 / +4.318 / +5.877
-   Hold, both modes, slow / typical / fast (ns)   +0.254 / +0.159 / +0.071
-   Mean clk_core arrival, slow / typ / fast       1.911 / 1.252 / 0.875 ns
-   Power on the workload, whole run               31.43 mW, of it 0.18 mW in the spares
-   Power in the traffic window                    37.34 mW
-   Static IR drop                                 2.84 mV (0.24%)
-   Global-route overflow                          5 tracks
+   Setup, func, slow / typical / fast (ns)        +0.828 / +2.806 / +3.391
+   Setup, shift, slow / typical / fast (ns)       +1.453 / +4.468 / +6.079
+   Hold, both modes, slow / typical / fast (ns)   +0.307 / +0.180 / +0.086
+   Mean clk_core arrival, slow / typ / fast       1.991 / 1.308 / 0.917 ns
+   Power on the workload, whole run               31.86 mW
+   Power in the traffic window                    37.95 mW
+   Static IR drop                                 3.38 mV (0.28%)
+   Global-route overflow                          3 tracks
    =============================================  ==============================
 
-The slow-corner setup slack lies 0.046 ns above the floor of section 14.4. The clock arrival lies
-within 0.05 ns of ``strip-eco1``'s at each corner, and both power limits are met, 36% and 32% below
-``strip-eco1``. The global route ends 5 tracks over its adjusted capacity, each edge within its raw
-tracks, and detailed routing ends with no violation. The target of no overflow is missed after
-eleven attempts (run R41) and stays listed.
+The slow-corner setup slack lies 0.287 ns below the floor of section 14.4, so the floor is missed:
+the worst path runs from ``u_scheduler_b.enqueue_last[0]`` through two hold delay cells and an
+``sg13g2_inv_1`` that drives 245 fF to ``u_ingress_2.desc_valid_b``, and a metal-only change on that
+path or near it has less margin than the plan gives. On the layout before the mends (run R42) the
+slack was +1.161 ns, 0.046 ns above the floor. The clock arrival lies within 0.06 ns of
+``strip-eco1``'s at each corner, and both power limits are met, 35% and 31% below ``strip-eco1``
+(49.27 and 55.27 mW in R46). The global route ends 3 tracks over its adjusted capacity, each edge
+within its raw tracks, and detailed routing ends with no violation. The target of no overflow is
+missed (runs R41 and R45) and stays listed.

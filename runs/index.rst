@@ -180,8 +180,11 @@ the DEF sums of R31 and R36.
 * ``r44_release.rst``: release 1.4, make signoff under the release bars from a clean clone, SIGNOFF
   PASS for all seven levels and own checks 35 of 35.
 
-``signoff.csv`` holds the main figures of all six levels, written by the sign-off command's
-``--record`` in R23, again in R30, which added the grade's, in R33 for the five released levels,
-which changed no figure, in R35, which added the low-power revision's, and in R38, which replaced them with those of the
-layout with the keep-outs, and in R42, which added lp-spare's. The released levels' figures equal those that R21 recorded on the release build
-of R20, and those recorded earlier from the layouts of R18, which R19 and R20 rebuilt exactly.
+* ``r45_mended_layouts.rst``: all seven revisions laid out again with the two RTL mends, and the
+  placement keep-outs and the grade's setup margin that their first layouts called for.
+* ``r46_record.rst``: the record run of all seven levels on the layouts of R45, which replaced
+  every row of ``signoff.csv``.
+
+``signoff.csv`` holds the main figures of all seven levels, written by the sign-off command's
+``--record`` in R46 on the layouts of R45. Earlier records (R21, R23, R30, R33, R35, R38 and R42) held
+the figures of the layouts before the RTL mends, and stand in the file's history.

@@ -26,14 +26,20 @@ that a later functional change can be made in the metal and via layers
 alone, with the area for them recovered from hold logic that the clock
 gates made dead. Release 1.4 adds it to the six.
 
-![Routed base (left) and strip (right) revisions](doc/images/revisions_routed.png)
+![Routed base revision, run R45](runs/images/r45_base_layout.png)
 
-The picture shows both routed revisions of release 1.0 side by side, the
-base on the left, as run R19 drew them (R20 rebuilt the same layouts byte
-for byte). It shows the bank columns at the west and east core edges with
-the bank ports in their channels, the descriptor queues under them, the
-spine between, and the bottom band facing the PHY row. The global-route
-congestion maps are
+The picture shows the routed base revision with the mended RTL, as run R45
+drew it (`make pictures`). It shows the bank columns at the west and east
+core edges with the bank ports in their channels, the descriptor queues
+under them, the spine between, and the bottom band facing the PHY row. Its
+global-route congestion map is
+[runs/images/r45_base_congestion.png](runs/images/r45_base_congestion.png),
+and the strip's is
+[runs/images/r45_strip_congestion.png](runs/images/r45_strip_congestion.png).
+The pictures of the layouts before the mends follow. Both routed revisions
+of release 1.0 are drawn side by side in
+[doc/images/revisions_routed.png](doc/images/revisions_routed.png) (run
+R19), and their global-route congestion maps are
 [doc/images/base_congestion.png](doc/images/base_congestion.png) and
 [doc/images/strip_congestion.png](doc/images/strip_congestion.png). The
 cells that ECO 1 added to the base are drawn in
@@ -57,70 +63,43 @@ and its spare islands over the placement in
 
 ## Targets and results
 
-The table gives each target against the measured figure of each revision.
-The released revisions' columns come from run R24, the release run of
-release 1.1 on commit 069b928
-([runs/r24_release.rst](runs/r24_release.rst)), where all four levels gave
-SIGNOFF PASS under the release bars. Its figures equal those that run R23
-recorded on commit d9d5af6
-([runs/r23_eco1_record.rst](runs/r23_eco1_record.rst)), which also gives the
-ECO figures before and after, and the released revisions' figures equal
-those of run R20, the release run of release 1.0
-([runs/r20_release.rst](runs/r20_release.rst)). The global-route overflow
-and the starting utilization of the ECO revisions come from the ECO
-script's log and the floorplan check, equal in R23 and R24. The speed
-grade's column comes from run R30, the record run of all five levels
-([runs/r30_grade_record.rst](runs/r30_grade_record.rst)), on the layout of
-run R28, with its overflow from R28's global route and its starting
-utilization from the floorplan check. Run R31, the release run of release
-1.2, gave SIGNOFF PASS under the release bars on all five levels with
-figures within the record's bounds. The low-power revision's column comes
-from run R38, its record run
-([runs/r38_lp_record.rst](runs/r38_lp_record.rst)), on the layout with the
-placement keep-outs of run R37, with its overflow from that layout's global
-route, its starting utilization from the floorplan check and its power in
-the traffic window from `make power-window` in run R39, which gave
-strip-eco1's as well. Strip-eco1's clock arrival is that of run R33. Run
-R39, the release run of release 1.3, gave SIGNOFF PASS under the release
-bars on all six levels with figures within the record's bounds. The column
-of the revision with spare cells comes from run R42, its record run
-([runs/r42_spare_record.rst](runs/r42_spare_record.rst)), on the layout of
-run R41 ([runs/r41_spare_layout.rst](runs/r41_spare_layout.rst)), with its
-overflow from that layout's global route and its traffic-window power from
-`make power-window` on the same layout. Run R44, the release run of release 1.4, gave
-SIGNOFF PASS under the release bars on all seven levels with figures
-within the record's bounds.
+The table gives each target against the measured figure of each revision,
+from run R46, the record run of all seven levels on the layouts of run R45
+with the mended RTL ([runs/r46_record.rst](runs/r46_record.rst)): SIGNOFF
+PASS on every level, the project's own checks in the same run, the
+global-route overflow of R45, and the traffic-window power from
+`make power-window` on the same layouts. The layouts are those of commit
+2b6b6e9. The figures of releases 1.0 to 1.4, on the RTL before the mends,
+are in their run records (R20, R24, R30, R31, R38, R39, R42 and R44).
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power | Spares |
 |---|---|---|---|---|---|---|---|---|
 | Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) | 800 | 800 |
 | Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
-| Cell count | about 31,000 (size check plans 62,000) | 38,190 logic cells, 41,132 in all | same netlist | 38,224 logic cells, 41,250 synthesized | same edit | 39,144 logic cells, 42,122 synthesized | 38,711 logic cells, 41,784 synthesized | 39,159 logic cells synthesized, and 424 spare cells with 128 ties |
-| Starting utilization | 48% base, 55% strip, grade, low power and spares | 48.25% | 55.40% | 48.97% (release's 48.25% and the ECO's cells) | 56.23% (55.40% and the ECO's cells) | 55.92% | 55.87% | 55.04% (807,938 um2, of it 7,490 um2 of spare cells, 0.51% of the free core) |
+| Cell count | about 31,000 (size check plans 62,000) | 38,129 logic cells, 41,187 synthesized | same netlist | 38,515 logic cells, 41,599 synthesized | same edit | 38,662 logic cells, 41,278 synthesized | 38,869 logic cells, 41,992 synthesized | 36,438 logic cells, 39,276 synthesized, with 424 spare cells and 128 ties |
+| Starting utilization | 48% base, 55% strip, grade, low power and spares | 48.25% | 55.39% | 48.97% (release's floorplan and the ECO's cells) | 56.22% (the strip's and the ECO's cells) | 55.63% | 55.93% | 55.08% (808,522 um2, of it 7,490 um2 of spare cells) |
 | Die area (um2) | at most 3,160,000, strip's own goal and the grade's, low power's and the spares' 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 | 2,937,956 | 2,937,956 |
-| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.968 / +2.382 / +3.130 | +0.805 / +2.354 / +3.123 | +0.917 / +2.380 / +3.129 | +0.695 / +2.352 / +3.121 | +0.056 / +1.263 / +1.967 | +1.320 / +2.540 / +3.232 | +1.161 / +2.548 / +3.255; floor for metal-only changes 1.115 ns, met |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +2.070 / +4.622 / +6.076 | +1.494 / +4.253 / +5.823 | +0.917 / +3.988 / +5.718 | +0.695 / +3.885 / +5.635 | +0.680 / +3.241 / +4.736 | +2.163 / +4.678 / +6.082 | +1.314 / +4.318 / +5.877 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.322 / +0.166 / +0.084 | +0.235 / +0.134 / +0.080 | +0.325 / +0.168 / +0.086 | +0.235 / +0.134 / +0.080 | +0.265 / +0.153 / +0.087 | +0.308 / +0.181 / +0.089 | +0.254 / +0.159 / +0.071 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.075 ns | met, skew 0.112 ns | met, skew 0.078 ns | met, skew 0.115 ns | met, skew 0.095 ns | met, skew 0.060 ns | met, skew 0.095 ns |
-| Global-route overflow before detailed routing | none | 0 | 2 tracks (missed) | 1 track in the incremental route (missed) | 2 tracks in the incremental route (missed) | 1 track, 3 after the repairs' incremental routes (missed) | 0 | 5 tracks (missed) |
+| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.868 / +2.427 / +3.163 | +0.482 / +2.418 / +3.156 | +0.645 / +2.428 / +3.162 | +0.451 / +2.417 / +3.155 | +0.046 / +1.295 / +1.990 | +0.922 / +2.447 / +3.184 | +0.828 / +2.806 / +3.391; floor for metal-only changes 1.115 ns, missed |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +1.329 / +4.388 / +6.052 | +1.823 / +4.490 / +5.987 | +0.645 / +3.832 / +5.617 | +0.451 / +3.726 / +5.561 | +0.952 / +3.432 / +4.832 | +1.251 / +4.324 / +5.885 | +1.453 / +4.468 / +6.079 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.259 / +0.138 / +0.057 | +0.314 / +0.188 / +0.089 | +0.262 / +0.140 / +0.058 | +0.315 / +0.189 / +0.090 | +0.331 / +0.189 / +0.086 | +0.212 / +0.097 / +0.030 | +0.307 / +0.180 / +0.086 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.067 ns | met, skew 0.143 ns | met, skew 0.068 ns | met, skew 0.143 ns | met, skew 0.072 ns | met, skew 0.064 ns | met, skew 0.076 ns |
+| Global-route overflow before detailed routing | none | 7 tracks (missed) | 2 tracks (missed) | 5 tracks in the incremental route (missed) | 5 tracks in the incremental route (missed) | 1 track (missed) | 3 tracks (missed) | 3 tracks (missed) |
 | Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.28% (3.31 mV) | 0.25% (3.04 mV) | 0.28% (3.31 mV) | 0.29% (3.46 mV) | 0.35% (4.17 mV) | 0.28% (3.41 mV) | 0.24% (2.84 mV) |
-| Power on the workload | reported; low power and spares at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.1 mW (clock 11.3 mW) | 48.8 mW (clock 10.8 mW) | 49.2 mW (clock 11.4 mW) | 48.9 mW (clock 10.9 mW) | 56.1 mW (clock 12.4 mW) | 30.0 mW (clock 6.1 mW); 35.9 mW in the traffic window, against 54.8 mW for strip-eco1 | 31.4 mW (clock 7.2 mW, spares 0.18 mW); 37.3 mW in the traffic window |
-| Mean clk_core arrival, func, slow / typ / fast (ns) | low power and spares within 0.10 ns of strip-eco1's 1.948 / 1.233 / 0.825 | n/a | n/a | n/a | 1.951 / 1.235 / 0.826 | n/a | 2.027 / 1.287 / 0.870 | 1.911 / 1.252 / 0.875 |
+| DRC (862 rules) and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Static IR drop | within 3% per rail | 0.37% (4.44 mV) | 0.32% (3.85 mV) | 0.37% (4.44 mV) | 0.32% (3.85 mV) | 0.40% (4.81 mV) | 0.30% (3.61 mV) | 0.28% (3.38 mV) |
+| Power on the workload | reported; low power and spares at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 48.4 mW (clock 10.8 mW) | 49.2 mW (clock 10.8 mW) | 48.5 mW (clock 10.9 mW) | 49.3 mW (clock 10.9 mW); 55.3 mW in the traffic window | 57.5 mW (clock 14.0 mW) | 31.3 mW (clock 7.1 mW); 37.3 mW in the traffic window | 31.9 mW (clock 7.4 mW); 37.9 mW in the traffic window |
+| Mean clk_core arrival, func, slow / typ / fast (ns) | low power and spares 1.848 to 2.048 / 1.133 to 1.333 / 0.725 to 0.925, within 0.10 ns of strip-eco1's release 1.4 figures | 2.053 / 1.341 / 0.929 | 1.936 / 1.259 / 0.872 | 2.057 / 1.343 / 0.931 | 1.938 / 1.261 / 0.873 | 1.777 / 1.138 / 0.777 | 1.931 / 1.252 / 0.863 | 1.991 / 1.308 / 0.917 |
 | Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL | proved against its own RTL; against ECO 1's RTL not proven | proved against its own RTL; its netlist against ECO 1's RTL proved with the held data of the power patch in the reference |
 | Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | 99.6% lines, 96.5% branches | 99.6% lines, 99.1% branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,386, 1,050, 0, 0; 3,166 | 1,386, 1,055, 0, 0; 3,162 | n/a | n/a | n/a |
-| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power and spares: as the grade | n/a | kept | kept | kept | ports, pins, pin order, outline against strip-eco1 kept | ports, pins, pin order, outline against strip-eco1 kept | as low power, kept |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,382, 1,042, 0, 0; 3,147 | 1,384, 1,042, 0, 0; 3,094 | n/a | n/a | n/a |
+| Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power and spares: as the grade | n/a | kept | kept | kept | kept | kept | kept |
 | Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's, low power's and the spares' pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) |
 | Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The DRC of a release leaves out the kit's extra rules above 10,000 cells, so
-R20 and R24 ran the kit's 590 main rules. The record runs R21 and R23 ran
-the extra rules too (862 rules in all) and found no marker on any level.
-An ECO revision keeps its released floorplan, so its starting utilization is
+A record run runs the kit's extra DRC rules (862 rules in all). An ECO
+revision keeps its released floorplan, so its starting utilization is
 reported as the released floorplan's plus the area of the cells that the
 ECO added (the floorplan check's eco stage), and is not a target of its
 own.
@@ -306,10 +285,9 @@ spare gates at the plan's largest distance, so no synthesis or repair
 setting was changed. The layout keeps `lp-strip`'s settings except three
 that run R41 called for: the queue corners' keep-outs hold 30%, and the top
 five levels of the clock tree take the strongest cells, which brought the
-mean `clk_core` arrival back to `strip-eco1`'s. Its global route ends 5
+mean `clk_core` arrival back to `strip-eco1`'s. Its global route ended 5
 tracks over the adjusted capacity, a missed target after eleven attempts.
-Run R42 signed it off (SIGNOFF PASS, 30 passed) with the figures of the
-table above.
+Run R42 signed that layout off (SIGNOFF PASS, 30 passed).
 
 The netlist is proven equal to ECO 1's RTL with the two held-data changes of
 the power patch in the reference (`make equivalence-spare-eco1`), and a
@@ -349,6 +327,36 @@ levels of release 1.3 have the SHA-256 sums of R39, and lp-spare's that of
 R42's layout (`2c02d24c...`). No level took more than 16.6 GiB without the
 extra DRC rules ([runs/r44_release.rst](runs/r44_release.rst)).
 
+## RTL mends
+
+Two faults of the release RTL are mended in every revision's sources
+(specification, sections 4.3 and 5.2; interface, section 7.3):
+
+- The bank arbiter kept a read turn for each bank, so a faster port that met
+  a slower one stayed one bank behind it and ran at the slower port's word
+  rate. It now keeps one turn for all banks, which passes to the port that
+  lost the last conflict.
+- The ring node raises its request on a ready flag sampled up to two ring
+  cycles earlier, so after a short core reset a write could take effect
+  while the node answered error = 1. The register file now refuses every
+  request that it sees in the first 15 cycles after its reset, and such a
+  request fails without effect. A request whose header is taken three ring
+  cycles after `rst_core_n` rises is still executed, at 115 and 135 MHz.
+
+The testbench shows both (`+test=port_rate`, run with `+test=conflicts`, and
+`+test=reset_write`, run with `+test=core_reset`): each fails on the sources
+before the mends and passes after them. All seven revisions were laid out
+again (run R45, [runs/r45_mended_layouts.rst](runs/r45_mended_layouts.rst)).
+The layouts take the low-power revision's placement keep-outs in every
+revision, a setup margin of 0.1 ns in the speed grade's repairs, the
+strongest cells at the top five levels of the clock tree in the base, the
+strip and their ECO revisions, and new tree settings for `lp-strip`, which
+bring the mean `clk_core` arrival of `strip-eco1` and `lp-strip` back to
+release 1.4's. ECO 1 is again an edit of the new base and strip layouts, and
+the trial metal-only change applies to the new `lp-spare` layout, so no ECO
+or metal-only script became unused. Run R46 signed off all seven levels and
+recorded their figures ([runs/r46_record.rst](runs/r46_record.rst)).
+
 ## State
 
 Closed are the specification ([doc/specification.rst](doc/specification.rst),
@@ -375,22 +383,32 @@ design and layout: its area breakdown (R40), specification (section 14,
 with review rows K1 to K5), area patch, spare islands, layout settings and
 sign-off level, its layout (R41), recorded in run R42 on commit b4c56b0,
 and the trial metal-only change (R43), and released with the other six in
-release 1.4 (run R44, commit ed737ce).
+release 1.4 (run R44, commit ed737ce). The two RTL mends are closed too:
+the sources of every revision, two testbench runs that show them, the
+layouts of all seven revisions with them (R45) and their sign-off, SIGNOFF
+PASS on every level, recorded in run R46, whose figures the table above
+gives.
 
 The following stay open or are known weaknesses:
 
-- The revision with spare cells ends its global route 5 tracks over the
-  adjusted capacity (R41), each edge within its raw tracks, and detailed
-  routing ends with no violation ([signoff/pending](signoff/pending)). Eleven
-  placement and island attempts moved the edges without removing them; the
-  best, 1 track, was kept in its settings, and the tree's later change
-  moved the placement's repairs again.
-- The slack floor of the revision with spare cells (1.115 ns) rests on a
-  detour from a flip-flop's output. From a weak AND-OR gate at the same
-  distance the detour took 1.130 ns, so a metal-only change from such a gate
-  must lead through the island's buffer. The routed slack lies 0.046 ns above
-  the floor. The read data registers at the far ends of the bank channels
-  lie up to 938 um from the mouth islands that serve them.
+- Every revision's global route ends over the adjusted capacity (R45): the
+  base 7 tracks, the strip 2, the ECO revisions 5 each, the grade 1,
+  `lp-strip` 3 and `lp-spare` 3, each edge with free raw tracks, and
+  detailed routing then ends with no violation
+  ([signoff/pending](signoff/pending)). The placement keep-outs took the
+  base and the strip from 13 tracks each to these figures; earlier attempts
+  are in runs R14 to R18, R29, R37 and R41.
+- The revision with spare cells misses its slack floor for metal-only
+  changes: its routed setup slack at the slow corner is +0.828 ns (R46)
+  against the floor of 1.115 ns (the 0.43 ns of the low-power revision and a
+  0.685 ns detour through two spare gates, R42). The worst path runs from
+  `u_scheduler_b.enqueue_last[0]` through two hold delay cells and an
+  `sg13g2_inv_1` that drives 245 fF to `u_ingress_2.desc_valid_b`; the layout
+  tool's own report read +1.26 ns. The spare islands' distances, the detour
+  and the area breakdown of specification section 14 come from runs R40 to
+  R42 on the RTL before the mends and were not run again. From a weak
+  AND-OR gate the detour took 1.130 ns, so a metal-only change from such a
+  gate must lead through the island's buffer.
 - In the revision with spare cells, 256 of the 7,818 register bits (the
   schedulers' header entries) keep the low-power revision's names, because
   an array written on four gated clocks reads as a memory in the sign-off
@@ -400,32 +418,16 @@ The following stay open or are known weaknesses:
   bound checker covers them only over the twelve testbench runs, three of
   which take no skid entry.
 - The base revision's coverage run of `test=ring` ended with a null pointer
-  dereference in the locked testbench (`tb/agg_bench_pkg.sv`, line 621, a
+  dereference in the testbench (`tb/agg_bench_pkg.sv`, line 692, a
   read of the oldest awaited ring request) when a clean clone of b4c56b0 lay
   at `/work/ci14`, twice, and passed at `/work/oldcheck` on commits f9dae9b
-  and ed737ce with the same commands. The simulator's build of the bench differs with
-  the clone's path, and the bench reads the queue's first entry in the same
-  condition that tests its size. The bench is locked for this job, so the
-  fault stays listed.
-- The revision with spare cells keeps mutant survivors 4, 90 and 108; the
-  locked bench cannot be changed for mutant 90 in this job.
-- The strip's global route ends 2 tracks over the adjusted capacity before
-  detailed routing (one horizontal edge in the band under the east queue,
-  one vertical edge beside a supply via stack), and detailed routing then
-  ends with no violation ([signoff/pending](signoff/pending)). Supply via
-  clearances, no cells above the columns, a Metal3 reserve and kept logic
-  were tried for it (R14 to R18). The ECO's incremental global route ends
-  1 (base) and 2 (strip) tracks over, every edge with free raw tracks, and
-  detailed routing again ends clean (listed in the same file).
-- The speed grade's global route ends 1 track over the adjusted capacity
-  in the stage's own route and 3 after the repairs' incremental routes, all
-  on Metal3 under descriptor queue A's inner corner, each edge with free
-  raw tracks, and detailed routing ends with no violation (listed in the
-  same file). More congestion rounds, a full route after the repairs and
-  supply vias cleared at the queue corners were tried (R29).
-  The low-power revision's placement keep-outs at the same queue corners
-  removed its overflow (R37); the released levels keep their layouts, so
-  the keep-outs were not tried on them.
+  and ed737ce with the same commands, and in the CI run of the mended
+  sources (clean clone of 2b6b6e9 at `/work/ci`). The simulator's build of
+  the bench differs with the clone's path, and the bench reads the queue's
+  first entry in the same condition that tests its size. The fault stays
+  listed.
+- The revision with spare cells keeps mutant survivors 4, 90 and 107, and
+  `lp-strip` 4, 90 and 108 (R46); mutant 90 is described below.
 - The low-power revision's equivalence with ECO 1's RTL is not proven. The
   comparison with the clock gates taken as enables ends with a proven
   difference at the descriptor queues' write address, from the queue write
@@ -443,14 +445,16 @@ The following stay open or are known weaknesses:
   draw did not pick this mutant. Its branch coverage is 96.5% (the release
   99.1%), the branches not taken being the hold branches of registers whose
   gate opens exactly on their load condition.
-- The low-power revision moves `clk_ring`'s mean arrival by -0.08, -0.04
-  and -0.02 ns at the slow, typical and fast corners against `strip-eco1`
-  (integration notes, Table 5), since its tree's root takes a strong buffer
-  for both clocks. No limit holds it, and the ring ports' budgets of 16 ns
-  leave it without effect. Its mean `clk_core` arrival at the slow corner,
-  2.027 ns, lies 0.021 ns inside the upper bound (R38): the keep-outs moved
-  it 0.058 ns later than R35's layout with the same tree, so a later change
-  of placement must read it again.
+- The low-power revision and the revision with spare cells move
+  `clk_ring`'s mean arrival by about -0.17, -0.11 and -0.06 ns at the slow,
+  typical and fast corners against `strip-eco1` (integration notes,
+  Table 5). No limit holds it, and the ring ports' budgets of 16 ns leave it
+  without effect. `lp-strip`'s mean `clk_core` arrival lies 0.117 ns inside
+  the upper bound of its goal at the slow corner (R46).
+- The base's mean `clk_core` arrival is 0.20 ns later than in releases 1.0
+  to 1.4 (integration notes, Table 5), which no tried tree setting changed
+  (R45). A chip that balanced its tree for the released base must balance
+  it again.
 - The units are placed without regions. Holding them at the foot of the
   die was tried in five runs and left (R09 to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
@@ -464,11 +468,11 @@ The following stay open or are known weaknesses:
   does not (integration notes, section 7). The models cannot carry the
   reset pins' bound, which the chip must set itself.
 - Three mutants of the sign-off draw survive on the five levels of release
-  1.2. Mutants 97 and 106 change nothing that a port can see. Mutant 4 drops
+  1.2 (R46). Mutants 97 and 105 change nothing that a port can see. Mutant 4 drops
   the discard of a read that waits for its bank past a flush, and no port
   sequence shows it: the shortest flush is 27 cycles and the longest bank
-  wait 9 (specification, section 10.4). The low-power revision's draw keeps
-  mutant 4, and 109, the change of 106, besides mutant 90 (above).
+  wait 9 (specification, section 10.4). The low-power revisions' draws keep
+  mutant 4, and 108 or 107, the change of 105, besides mutant 90 (above).
 - The saturation run takes eight of the twenty counters to 0xFFFF. The
   other twelve rest on the equivalence proofs. It bounds the value at which
   a cleared counter restarts but cannot single out the event of the
@@ -488,6 +492,17 @@ The following stay open or are known weaknesses:
 - The signed-off figures rest on the kit's SRAM timing views at three
   corners and on the nominal extraction rules, scaled by the sign-off
   command for the slow and fast corners.
+- `+test=reset_write` judges each write by its response and a read-back,
+  and cannot tell at the pins whether the core answered before a reset that
+  falls more than a core cycle after the request line rose, where it only
+  holds error = 1 to the reset value. It leaves out long core resets.
+  `+test=port_rate` runs four lanes with ready high and port B as the
+  faster port, at two pace pairs.
+- The counter update bounds at `PAGES` = 128 and 256 (260 and 410 cycles,
+  interface section 8.4) come from a count of the discard walker's turns,
+  not from a run. In a scratch copy of the bench that passed `PAGES` = 256
+  to the RTL, `+test=errors`, `credits` and `core_reset` failed their credit
+  checks, which was not followed up; the project's runs use `PAGES` = 64.
 
 ## Use
 
@@ -500,12 +515,12 @@ bench, coverage, mutants), synthesis and the flow through placement with its
 own checks and the floorplan check, the early sign-off of the placed
 constraints, and the equivalence of the placed netlist with the RTL, for the
 base revision, the low-power revision and the revision with spare cells,
-and the function checks on the speed grade's sources. It leaves out the speed grade's flow through
-placement, which release 1.2 ran in CI and which its RTL and settings have
-not changed since, the other revisions, which share the base's RTL and
-constraints or edit its layout, and everything after placement. On a clean clone of commit ed737ce with an empty home folder it passed
-its 13 checks in 16 minutes, with nothing else running on the machine (but
-see the base coverage run under State). Other targets:
+and the function checks on the speed grade's sources. It leaves out the
+speed grade's flow through placement, the other revisions, which share the
+base's RTL and constraints or edit its layout, and everything after
+placement. On a clean clone of commit 2b6b6e9 with an empty home folder it
+passed its 13 checks in about 24 minutes, beside a sign-off run of two
+levels (but see the base coverage run under State). Other targets:
 
 | Target | What it does |
 |---|---|
