@@ -438,9 +438,13 @@ by the testbench.
    |      | frozen check compares.             |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | K5   | Slack for a metal-only change.     | serious  | The floor for area recovery adds   | make spare-detour, routed    |
-   |      | Area recovery that sizes the       |          | the delay of a detour through two  | setup of lp-spare (R42)      |
+   |      | Area recovery that sizes the       |          | the delay of a detour through two  | setup of lp-spare (R42, R46) |
    |      | netlist down to the 0.43 ns floor  |          | spare gates at the plan's largest  |                              |
    |      | leaves no room for a change that   |          | island distance (0.685 ns, floor   |                              |
    |      | cannot resize or buffer and runs   |          | 1.115 ns), and only dead logic was |                              |
-   |      | out to an island and back.         |          | removed.                           |                              |
+   |      | out to an island and back.         |          | removed. The routed slack met the  |                              |
+   |      |                                    |          | floor in R42 (+1.161 ns) and       |                              |
+   |      |                                    |          | misses it on the mended RTL        |                              |
+   |      |                                    |          | (+0.828 ns, R46), which stays      |                              |
+   |      |                                    |          | listed as open.                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
