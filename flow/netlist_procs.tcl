@@ -45,6 +45,16 @@ proc launching_cell {iterm} {
     return NULL
 }
 
+# The load pin on the net of a pin's launching cell through which the pin
+# is reached: the pin itself, or the input of the first buffer before it.
+proc branch_pin {iterm} {
+    while {1} {
+        set inst [[driver_term [$iterm getNet]] getInst]
+        if {![is_buffer $inst]} { return $iterm }
+        set iterm [$inst findITerm A]
+    }
+}
+
 # The registers whose D pins a net reaches through buffers.
 proc capturing_registers {net} {
     set found {}

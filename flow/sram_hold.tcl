@@ -62,12 +62,16 @@ proc hold_cells_out_of_mouths {} {
 # goes right behind the cell that drives each input from the spine, the grant
 # register or the gate after it, ahead of any buffers that lead the net into
 # the channel. Hold repair would put its cells at the pins, in the channel and
-# its mouth. A driver's net gets delay cells until every SRAM pin it reaches
-# meets the margin with the reserve that the caller gives.
+# its mouth. The delay cells drive only the branches of the driver's net that
+# lead to the SRAM pins: the driver's other loads, which may lie on setup
+# paths, stay on the driver, and the weak delay cell drives no more than the
+# branch. A driver gets delay cells until every SRAM pin it reaches meets the
+# margin with the reserve that the caller gives.
 set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + $hold_reserve}]
 set hold_cells  0
 for {set round 0} {$round < 10} {incr round} {
-    set short {}
+    set short    {}
+    set branches {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
@@ -80,6 +84,10 @@ for {set round 0} {$round < 10} {incr round} {
             if {![dict exists $short $driver] || $slack < [dict get $short $driver]} {
                 dict set short $driver $slack
             }
+            set branch [sta_pin [branch_pin $iterm]]
+            if {![dict exists $branches $driver] || $branch ni [dict get $branches $driver]} {
+                dict lappend branches $driver $branch
+            }
         }
     }
     if {![dict size $short]} break
@@ -89,7 +97,7 @@ for {set round 0} {$round < 10} {incr round} {
         set cell [expr {$hold_target - $slack > 0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
         set name "[string map {\\ {} . _ \[ _ \] _ $ _} [[$driver getInst] getName]]_hold"
         lassign [[$driver getInst] getLocation] x y
-        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [sta_pin $driver]]] \
+        insert_buffer -buffer_cell $cell -load_pins [dict get $branches $driver] \
             -location [in_microns [out_of_mouths $x $y]] -buffer_name $name -net_name ${name}_net
         incr hold_cells
     }
