@@ -142,6 +142,18 @@ SIGNOFF_ALL = rm -f $(SIGNOFF_OUT)/*.status $(SIGNOFF_OUT)/*.memory; \
               done; \
               exit $$status
 
+# The setup slack that the sign-off command gave lp-spare against the floor
+# for metal-only changes: the reserve of the low-power revision (0.43 ns, 5%
+# of the clk_core period) and the delay of a detour through two spare gates
+# on the same layout (make spare-detour).
+SLACK_RESERVE = 0.43
+
+.PHONY: slack-floor
+slack-floor:
+	$(MAKE) --no-print-directory spare-detour REVISION=lp-spare
+	python3 scripts/slack_floor.py $(SIGNOFF_OUT)/cassowary_agg_lp-spare/report.json \
+	    build/lp-spare/reports/area/spare_detour.log $(SLACK_RESERVE)
+
 # The sign-off command alone on the levels, on layouts already built.
 signoff-levels: SHELL = /bin/bash
 signoff-levels:
@@ -180,6 +192,7 @@ signoff: layouts
 	    "scan-shift-lp-spare=$(MAKE) --no-print-directory scan-shift REVISION=lp-spare" \
 	    "floorplan-lp-spare=$(MAKE) --no-print-directory check-floorplan REVISION=lp-spare" \
 	    "spare-checks=$(MAKE) --no-print-directory bench-spare-checks equivalence-spare-eco1" \
+	    "slack-floor-spare=$(MAKE) --no-print-directory slack-floor" \
 	    "floorplan-base=$(MAKE) --no-print-directory check-floorplan REVISION=base" \
 	    "floorplan-strip=$(MAKE) --no-print-directory check-floorplan REVISION=strip" \
 	    "floorplan-base-eco1=$(MAKE) --no-print-directory check-floorplan-eco REVISION=base-eco1" \

@@ -85,11 +85,10 @@ LAYOUT_DIR      = $(BUILD_DIR)/results/ihp-sg13g2/$(DESIGN)/$(REVISION)
 LAYOUT_OBJECTS  = $(BUILD_DIR)/objects/ihp-sg13g2/$(DESIGN)/$(REVISION)
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl tracks.tcl fastroute.tcl \
                   scan_insert.tcl pins.tcl macros.tcl keepouts.tcl pdn.tcl mouth_vias.tcl write_def.tcl)
-PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.tcl legalize.tcl place_checks.tcl)
-# The low-power revision adds density limits for its global placement.
-ifneq ($(filter $(REVISION),$(LP_REVISIONS) $(SPARE_REVISIONS)),)
-PLACE_HOOKS    += $(addprefix $(FLOW_ROOT)/flow/,place_keepouts.tcl place_keepouts_end.tcl)
-endif
+# Every revision's global placement has density limits and guides of its
+# own (place_keepouts.tcl).
+PLACE_HOOKS     = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl netlist_procs.tcl legalize.tcl place_checks.tcl \
+                  place_keepouts.tcl place_keepouts_end.tcl corner_rc.tcl)
 # The spare cells are placed in the floorplan, and the top of the clock
 # tree is resized after it is built.
 ifneq ($(filter $(REVISION),$(SPARE_REVISIONS)),)
@@ -129,9 +128,9 @@ FORCE:
 # The stages run without the flow's own synthesis: the netlist and the
 # constraints are handed over as its first results. Every stage keeps its
 # database, so a run goes on from the first stage whose inputs changed.
-CTS_HOOKS    = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl reset_tree.tcl post_cts.tcl netlist_procs.tcl \
+CTS_HOOKS    = $(addprefix $(FLOW_ROOT)/flow/,cts.tcl reset_tree.tcl post_cts.tcl netlist_procs.tcl corner_rc.tcl \
                  sram_clock.tcl sram_hold.tcl)
-GRT_HOOKS    = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_layers.tcl global_route.tcl global_route_checks.tcl \
+GRT_HOOKS    = $(addprefix $(FLOW_ROOT)/flow/,fastroute.tcl route_layers.tcl global_route.tcl global_route_checks.tcl corner_rc.tcl \
                  netlist_procs.tcl sram_clock.tcl sram_hold.tcl)
 
 $(STAMP_DIR)/synth.sha: $(RTL_FILE_LIST) $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl FORCE
@@ -410,13 +409,15 @@ path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).odb $(SETTINGS)
 	grep "^class" $(AREA_DIR)/path_classes_$(PATH_STAGE).log | tee $(AREA_DIR)/path_classes_$(PATH_STAGE).txt
 
 # The delay of a detour through two spare gates of one island, built in
-# memory on the routed layout at the slow corner. The defaults take the
-# cell farthest from its nearest spare AND gate in lp-spare (spare-distance)
-# and that island's gates.
-DETOUR_LOAD ?= _37638_/B1
-DETOUR_AND  ?= spare_5_and_0
-DETOUR_OR   ?= spare_5_or_0
-DETOUR_HIGH ?= spare_5_tie_high_0_out
+# memory on the routed layout at the slow corner. Without DETOUR_LOAD (a load
+# pin) and the island's DETOUR_AND, DETOUR_OR and DETOUR_HIGH (its high tie's
+# net), the detour starts at the flip-flop-driven input of the gate
+# farthest from its nearest spare AND gate, outside the bank channels, and
+# takes that island's gates (scripts/spare_detour.tcl).
+DETOUR_LOAD ?=
+DETOUR_AND  ?=
+DETOUR_OR   ?=
+DETOUR_HIGH ?=
 
 spare-detour: $(LAYOUT_DIR)/6_final.odb $(SETTINGS)
 	mkdir -p $(AREA_DIR)

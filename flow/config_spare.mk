@@ -43,6 +43,10 @@ export SPARE_MOUTH_CLEARANCE = 40
 # (run R41, the best of eleven attempts).
 export CORNER_KEEPOUT = 40 30
 
+# The revision keeps placing the page-link table where global placement puts
+# it. With lp-strip's guide its global route ran 4 tracks over (run R47).
+export PAGE_TABLE_GUIDE =
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -55,3 +59,14 @@ export CORNER_KEEPOUT = 40 30
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts_spare.tcl
 export CLOCK_TOP_LEVELS = 5
 export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_16
+
+# ============================================================================
+# Repair
+# ============================================================================
+# A metal-only change needs the revision's setup slack floor at sign-off,
+# about 1.13 ns at the slow corner. The repairs
+# estimate the wires with the sign-off command's corner scaling
+# (corner_rc.tcl) and keep 1.2 ns of setup slack where they can, so that no
+# weak cell is left driving a long net on a path below the floor (run R47).
+export CORNER_RC_SCALE    = slow 1.12 fast 0.88
+export SETUP_SLACK_MARGIN = 1.2

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] corner_rc.tcl]
 
 # ============================================================================
 # SRAM clocks and input hold on global routes
