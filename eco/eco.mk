@@ -109,7 +109,8 @@ $(RELEASED_LAYOUT_DIR)/6_final.odb:
 	$(MAKE) --no-print-directory final REVISION=$(RELEASED_REVISION)
 
 $(STAMP_DIR)/5_2_route.sha: $(RELEASED_LAYOUT_DIR)/6_final.odb $(ECO_EDIT)/edit.txt $(LAYOUT_CONFIG) \
-                            $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/netlist_procs.tcl FORCE
+                            $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/netlist_procs.tcl \
+                            $(FLOW_ROOT)/flow/route_layers.tcl $(FLOW_ROOT)/flow/fastroute.tcl FORCE
 	$(call stamp_inputs)
 
 $(LAYOUT_DIR)/5_2_route.odb: $(STAMP_DIR)/5_2_route.sha

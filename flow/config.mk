@@ -65,9 +65,11 @@ export FLOORPLAN_MACRO_GAP       = 4.0
 export FLOORPLAN_MACRO_HALO      = 2.0
 export FLOORPLAN_CHANNEL_DENSITY = 30
 # Supply via stacks stay this far from each spine edge, and further from the
-# channel mouths (specification, section 8.6).
+# channel mouths, and out of the band's top rows under the descriptor queues
+# to this depth (specification, section 8.6).
 export SPINE_VIA_CLEARANCE       = 45
 export MOUTH_VIA_CLEARANCE       = 125
+export BAND_VIA_CLEARANCE        = 100
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
@@ -97,6 +99,13 @@ export PLACE_DENSITY         = 0.62
 # chains are stitched).
 export NOTCH_KEEPOUT         = 20 20
 export CORNER_KEEPOUT        = 40 40
+# The base's global placement put the buffer manager's page-link table in
+# the bottom band's west wing, whose wires then crossed the band to the spine
+# (run R47). A region holds it at the die's centre line for the base's global
+# placement (place_keepouts.tcl): width, and reach below and above the band's
+# top, in um.
+PAGE_TABLE_GUIDE_base        = 300 110 30
+export PAGE_TABLE_GUIDE      = $(PAGE_TABLE_GUIDE_$(FLOW_VARIANT))
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_keepouts.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_keepouts_end.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/legalize.tcl

@@ -37,3 +37,12 @@ export SRAM_CLOCK_RULE = lead
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
 export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_4
 
+
+# ============================================================================
+# Placement
+# ============================================================================
+# The global route ran one track over at the TopMetal1 strap columns in the
+# band's part of the spine, where the page-link table's wires climbed out of
+# the band (run R47). The table is held at the die's centre line during
+# global placement, as in the base.
+export PAGE_TABLE_GUIDE = $(PAGE_TABLE_GUIDE_base)

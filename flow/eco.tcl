@@ -65,7 +65,11 @@ note "released cells that drive nothing: [llength $idle_before]"
 # ============================================================================
 # Incremental routing from here
 # ============================================================================
-source $::env(FASTROUTE_TCL)
+# The edit updates routes that the global route stage made, so it routes on
+# that stage's layer capacity (route_layers.tcl), not on the larger reserve
+# that placement keeps, under which the released routes themselves stand
+# over the capacity.
+source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
 global_route -start_incremental
 

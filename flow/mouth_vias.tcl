@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # mouth_vias.tcl
-# Supply via stacks kept clear of the spine's edges
+# Supply via stacks kept clear of the spine's edges, the mouths and the band
 # ----------------------------------------------------------------------------
 
 # The rails join the TopMetal1 straps through stacks that block Metal2 to
@@ -40,6 +40,24 @@ foreach blockage [$block getBlockages] {
     lappend windows [list [expr {$x - $reach}] [expr {$x + $reach}] [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
 }
 
+# The band's wires leave it for the spine sideways, under the descriptor
+# queues, past the strap pairs there, whose stacks take about a fifth of the
+# horizontal tracks of each gcell edge that they cross; the global route ran
+# over on those columns (run R47). Stacks in the band's top
+# BAND_VIA_CLEARANCE um under each queue, from the core edge to the queue's
+# inner corner, are removed too. The band's rails there are fed by the straps
+# in the spine and by the stacks in the band's lower rows.
+set band_height [expr {int(round($::env(BAND_VIA_CLEARANCE) * $dbu))}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_queue* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+        lappend windows [list [$core xMin] [$box xMax] [expr {$band_top - $band_height}] $band_top]
+    } else {
+        lappend windows [list [$box xMin] [$core xMax] [expr {$band_top - $band_height}] $band_top]
+    }
+}
+
 set removed 0
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
@@ -59,4 +77,4 @@ foreach net {VDD VSS} {
         }
     }
 }
-utl::info FLW 948 "$removed supply via shapes removed beside the spine edges and [expr {[llength $windows] - 2}] channel mouths"
+utl::info FLW 948 "$removed supply via shapes removed beside the spine edges, the channel mouths and under the queues in the band"

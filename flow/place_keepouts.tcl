@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # place_keepouts.tcl
-# Density limits of global placement at the descriptor queues' corners
+# Density limits and guides of global placement
 # ----------------------------------------------------------------------------
 
 # Each descriptor queue is narrower than the bank column above it, so a
@@ -15,8 +15,10 @@
 # placement: place_keepouts_end.tcl removes them, so the legalizer, the
 # power grid, the channel rules and the later stages never see them.
 
-global block dbu place_keepouts
+global block dbu place_keepouts page_table_region
 
+source [file join [file dirname [info script]] netlist_procs.tcl]
+source [file join [file dirname [info script]] corner_rc.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set place_keepouts {}
@@ -95,3 +97,33 @@ foreach inst $macros {
 }
 
 utl::info FLW 943 "global placement keep-outs: [llength $place_keepouts] blockages at the queues' notches and the macros' inner corners"
+
+# ============================================================================
+# Page-link table
+# ============================================================================
+# The buffer manager's page-link table (the next_page registers) is read and
+# written by every ingress unit and both schedulers. Global placement puts it
+# in the spine at the top of the bottom band, about the die's centre line, in
+# the strip outline, but put it in the band's west wing in the base outline,
+# whose wires then crossed the band to the spine (run R47). Where
+# PAGE_TABLE_GUIDE is given (width, and reach below and above the band's top,
+# in um), a region holds the table's registers at the centre line during
+# global placement; place_keepouts_end.tcl removes it again.
+set page_table_region NULL
+if {[info exists ::env(PAGE_TABLE_GUIDE)] && [llength $::env(PAGE_TABLE_GUIDE)] == 3} {
+    lassign [lmap value $::env(PAGE_TABLE_GUIDE) { expr {int(round($value * $dbu))} }] guide_width guide_below guide_above
+    set band_top [[$block getDieArea] yMax]
+    foreach inst $macros { set band_top [expr {min($band_top, [[$inst getBBox] yMin])}] }
+    set page_table_region [odb::dbRegion_create $block page_table]
+    $page_table_region setRegionType INCLUSIVE
+    odb::dbBox_create $page_table_region [expr {$center - $guide_width / 2}] [expr {$band_top - $guide_below}] \
+        [expr {$center + $guide_width / 2}] [expr {$band_top + $guide_above}]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match u_buffer_manager.next_page* [$inst getName]] && [is_register $inst]} {
+            $page_table_region addInst $inst
+            incr members
+        }
+    }
+    utl::info FLW 945 "page-link table: $members registers held in the spine during global placement"
+}

@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # A reference names a new net or the net that a pin has before the edit, so
 # that the lines can come in any order.
-source $::env(FASTROUTE_TCL)
+# The change updates routes of the global route stage, on its layer capacity.
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
 set lines {}

@@ -55,7 +55,8 @@ $(SPARE_LAYOUT_DIR)/6_final.odb:
 	$(MAKE) --no-print-directory final REVISION=lp-spare
 
 $(STAMP_DIR)/5_2_route.sha: $(SPARE_LAYOUT_DIR)/6_final.odb $(TRIAL_EDIT) $(LAYOUT_CONFIG) \
-                            $(FLOW_ROOT)/flow/spare_eco.tcl FORCE
+                            $(FLOW_ROOT)/flow/spare_eco.tcl $(FLOW_ROOT)/flow/route_layers.tcl \
+                            $(FLOW_ROOT)/flow/fastroute.tcl FORCE
 	$(call stamp_inputs)
 
 $(LAYOUT_DIR)/5_2_route.odb: $(STAMP_DIR)/5_2_route.sha
