@@ -22,6 +22,14 @@ FLOORPLAN_CORE_HEIGHT_135-strip = $(FLOORPLAN_CORE_HEIGHT_strip)
 FLOORPLAN_UTILIZATION_135-strip = $(FLOORPLAN_UTILIZATION_strip)
 
 # ============================================================================
+# Placement
+# ============================================================================
+# The global route ran over beside descriptor queue B's inner corner, at the
+# queue's pins, and the inner corners' keep-outs hold 30% in place of 40%,
+# as in lp-spare (run R47).
+export CORNER_KEEPOUT = 40 30
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 # A bank read leaves 0.34 ns for wire, setup and skew at the slow corner, less
@@ -41,5 +49,8 @@ export ROUTE_SLACK_LIMIT = -0.37
 
 # Detailed routing took up to 0.05 ns from a link input path that global
 # route left at zero slack, so the repairs after the tree and at global route
-# aim 0.1 ns above it.
+# aim 0.1 ns above it. They estimate the wires with the sign-off command's
+# corner scaling (corner_rc.tcl), which took 0.1 ns from the grade's worst
+# path at sign-off (run R47).
 export SETUP_SLACK_MARGIN = 0.1
+export CORNER_RC_SCALE    = slow 1.12 fast 0.88
