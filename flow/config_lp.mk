@@ -30,12 +30,15 @@ FLOORPLAN_UTILIZATION_lp-strip = $(FLOORPLAN_UTILIZATION_strip)
 # clock script only reports it (specification, section 13).
 export SRAM_CLOCK_RULE = lead
 
-# With the release's tree options and no resized top levels the tree
-# reaches its registers about 0.2 ns before strip-eco1's at the slow corner,
-# and a buffer at the clock port brings it to strip-eco1's arrival (run R45;
-# sg13g2_buf_16 there left it 0.2 ns early, sg13g2_buf_2 0.03 ns late).
-export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
-export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_4
+# With the release's tree options the tree builder drove the long wires of
+# its upper levels with sg13g2_buf_8 and weaker cells, and the mean clk_core
+# arrival came up to 0.3 ns later than strip-eco1's (run R47). Every level of
+# the tree takes the strongest buffer or inverter after the tree is built,
+# and the clock port gets no buffer, which puts the arrival within 0.1 ns of
+# strip-eco1's at each corner.
+export POST_CTS_TCL     = $(FLOW_DIR)/post_cts_spare.tcl
+export CLOCK_TOP_LEVELS = 12
+export CLOCK_ROOT_DELAY =
 
 
 # ============================================================================

@@ -55,18 +55,22 @@ export PAGE_TABLE_GUIDE =
 # tree builder drove its upper levels' long wires with a sg13g2_buf_4 and
 # buffers in place of lp-strip's inverter pairs. The cells of the top five
 # levels take the strongest buffer or inverter, and the port buffer of
-# lp-strip stays (run R41).
+# lp-strip stays (run R41). With the repairs of run R47 the tree came later
+# again, and the top eight levels are resized.
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts_spare.tcl
-export CLOCK_TOP_LEVELS = 5
+export CLOCK_TOP_LEVELS = 8
 export CLOCK_ROOT_DELAY = clk_core sg13g2_buf_16
 
 # ============================================================================
 # Repair
 # ============================================================================
 # A metal-only change needs the revision's setup slack floor at sign-off,
-# about 1.13 ns at the slow corner. The repairs
-# estimate the wires with the sign-off command's corner scaling
-# (corner_rc.tcl) and keep 1.2 ns of setup slack where they can, so that no
-# weak cell is left driving a long net on a path below the floor (run R47).
+# about 1.1 ns at the slow corner. The repairs at global route estimate the
+# wires with the sign-off command's corner scaling (corner_rc.tcl) and keep
+# 1.2 ns of setup slack where they can, so that no weak cell is left driving
+# a long net on a path below the floor. Placement and the tree keep the
+# platform's values, with which the tree's arrival stays within its goals
+# (run R47).
 export CORNER_RC_SCALE    = slow 1.12 fast 0.88
+export CORNER_RC_STAGES   = grt
 export SETUP_SLACK_MARGIN = 1.2

@@ -10,8 +10,12 @@
 # and a weak cell driving a long net meets the repair's margin yet misses it
 # at sign-off. Where CORNER_RC_SCALE gives pairs of corner and factor, the
 # layer and wire values of the platform's setRC.tcl are set again for each
-# such corner with the capacitance scaled.
-if {[info exists ::env(CORNER_RC_SCALE)] && [llength $::env(CORNER_RC_SCALE)]} {
+# such corner with the capacitance scaled, in the stages that
+# CORNER_RC_STAGES names (place, cts and grt by default). The caller sets
+# corner_rc_stage.
+set corner_rc_stages [expr {[info exists ::env(CORNER_RC_STAGES)] ? $::env(CORNER_RC_STAGES) : "place cts grt"}]
+if {[info exists ::env(CORNER_RC_SCALE)] && [llength $::env(CORNER_RC_SCALE)] &&
+    $corner_rc_stage in $corner_rc_stages} {
     set ::corner_rc_calls {}
     rename set_layer_rc corner_rc_set_layer_rc
     rename set_wire_rc  corner_rc_set_wire_rc

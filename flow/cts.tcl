@@ -30,6 +30,7 @@ utl::info FLW 970 "channel regions removed, $held read-data registers fixed in p
 # ============================================================================
 source [file join [file dirname [info script]] reset_tree.tcl]
 
+set corner_rc_stage cts
 source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 repair_design -match_cell_footprint

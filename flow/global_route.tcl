@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] route_layers.tcl]
+set corner_rc_stage grt
 source [file join [file dirname [info script]] corner_rc.tcl]
 
 # ============================================================================

@@ -18,6 +18,7 @@
 global block dbu place_keepouts page_table_region
 
 source [file join [file dirname [info script]] netlist_procs.tcl]
+set corner_rc_stage place
 source [file join [file dirname [info script]] corner_rc.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
