@@ -62,11 +62,11 @@ bench-lp: $(LP_SOURCE)/design.json
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both released revisions, both ECO 1 revisions and the speed grade to GDS,
-# the sign-off command on each, and the project's own checks: three-edge pin
-# comparison, the grade's pin table against strip-eco1's, hand-off views read
-# back, scan shift, four-state reset check, floorplan with starting
-# utilization, and the ECO netlists' equivalence.
+# All seven revisions to GDS, the sign-off command on each, and the project's
+# own checks: three-edge pin comparison, the pin tables of the grade and the
+# low-power revisions against strip-eco1's, hand-off views read back, scan
+# shift, four-state reset check, floorplan with starting utilization, the ECO
+# netlists' equivalence, lp-spare's held-data checks and its slack floor.
 FEED_POINTS   = signoff/feed_points_$(REVISION).toml
 LAYOUT_DEF_OF = build/$(1)/results/ihp-sg13g2/$(DESIGN)/$(1)/6_final.def
 

@@ -426,7 +426,7 @@ by the testbench.
    |      | global route ran over before (R11, |          | island on the spine edge below     |                              |
    |      | R34), and an island in a channel   |          | each mouth serves the channel's    |                              |
    |      | adds cells and tie wires there.    |          | logic, whose far registers then    |                              |
-   |      |                                    |          | lie up to 938 um from it.          |                              |
+   |      |                                    |          | lie up to 930 um from it.          |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
    | K4   | A used spare's name. A spare flop  | moderate | The layout keeps the name. The     | the trial change's sign-off  |
    |      | that becomes a register keeps its  |          | trial change's equivalence steps   | and own equivalence (R43)    |
@@ -437,14 +437,16 @@ by the testbench.
    |      | changes the base layers that the   |          |                                    |                              |
    |      | frozen check compares.             |          |                                    |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+
-   | K5   | Slack for a metal-only change.     | serious  | The floor for area recovery adds   | make spare-detour, routed    |
-   |      | Area recovery that sizes the       |          | the delay of a detour through two  | setup of lp-spare (R42, R46) |
-   |      | netlist down to the 0.43 ns floor  |          | spare gates at the plan's largest  |                              |
-   |      | leaves no room for a change that   |          | island distance (0.685 ns, floor   |                              |
-   |      | cannot resize or buffer and runs   |          | 1.115 ns), and only dead logic was |                              |
-   |      | out to an island and back.         |          | removed. The routed slack met the  |                              |
-   |      |                                    |          | floor in R42 (+1.161 ns) and       |                              |
-   |      |                                    |          | misses it on the mended RTL        |                              |
-   |      |                                    |          | (+0.828 ns, R46), which stays      |                              |
-   |      |                                    |          | listed as open.                    |                              |
+   | K5   | Slack for a metal-only change.     | serious  | The floor adds the delay of a      | make spare-detour and make   |
+   |      | Area recovery that sizes the       |          | detour through two spare gates at  | slack-floor in make signoff  |
+   |      | netlist down to the 0.43 ns floor  |          | the plan's largest island          | (R48)                        |
+   |      | leaves no room for a change that   |          | distance, measured on the          |                              |
+   |      | cannot resize or buffer and runs   |          | delivered layout (0.660 ns, floor  |                              |
+   |      | out to an island and back.         |          | 1.090 ns), and only dead logic was |                              |
+   |      |                                    |          | removed. The repairs at global     |                              |
+   |      |                                    |          | route estimate the wires with the  |                              |
+   |      |                                    |          | sign-off corner's scaling and keep |                              |
+   |      |                                    |          | 1.2 ns of setup slack, so that no  |                              |
+   |      |                                    |          | weak cell drives a long net on a   |                              |
+   |      |                                    |          | path below the floor.              |                              |
    +------+------------------------------------+----------+------------------------------------+------------------------------+

@@ -103,7 +103,7 @@ Table 4 gives the same ports as the chip's timer sees them, counted from the clo
 clock pin with the tree's latency inside. An input must arrive no later than its latest arrival and
 must not change before its earliest change, and an output changes between its earliest and latest
 change. The figures come from the routed netlist with its SPEF at the slow and fast corners, as the
-read-back of the views measured them (run R46, on the layouts of run R45), and the timing models
+read-back of the views measured them (run R48), and the timing models
 carry them.
 
 .. table:: Table 4. Port timing at the pins in mode ``func`` (ns from the clock edge at the clock pin)
@@ -111,31 +111,31 @@ carry them.
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
    | Ports                                            | Figure            | Base slow  | Base fast  | Strip slow | Strip fast | Grade slow | Grade fast |
    +==================================================+===================+============+============+============+============+============+============+
-   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 7.004      | 7.914      | 6.865      | 7.843      | 5.744      | 6.602      |
+   | ``linkN_valid``, ``linkN_data``, ``linkN_last``  | latest arrival    | 6.635      | 7.722      | 6.791      | 7.872      | 6.425      | 6.882      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.450      | 0.663      | 1.335      | 0.594      | 1.153      | 0.535      |
+   |                                                  | earliest change   | 1.236      | 0.542      | 1.365      | 0.607      | 1.284      | 0.580      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``linkN_ready``, ``linkN_credit``                | latest change     | 4.166      | 1.602      | 4.067      | 1.545      | 3.628      | 1.369      |
+   | ``linkN_ready``, ``linkN_credit``                | latest change     | 3.820      | 1.436      | 3.735      | 1.467      | 3.504      | 1.354      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 2.360      | 0.991      | 2.447      | 0.989      | 2.178      | 0.914      |
+   |                                                  | earliest change   | 2.236      | 0.919      | 2.260      | 0.950      | 2.196      | 0.915      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``port_X_ready``                                 | latest arrival    | 7.353      | 8.083      | 7.183      | 7.980      | 6.112      | 6.787      |
+   | ``port_X_ready``                                 | latest arrival    | 7.388      | 8.101      | 7.132      | 7.968      | 6.452      | 6.939      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.423      | 0.639      | 1.296      | 0.593      | 1.149      | 0.516      |
+   |                                                  | earliest change   | 1.288      | 0.558      | 1.332      | 0.604      | 1.335      | 0.583      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``port_X`` outputs                               | latest change     | 3.143      | 1.267      | 3.410      | 1.313      | 2.765      | 1.111      |
+   | ``port_X`` outputs                               | latest change     | 2.721      | 1.090      | 3.086      | 1.220      | 3.028      | 1.249      |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 2.316      | 0.978      | 2.264      | 0.943      | 2.106      | 0.878      |
+   |                                                  | earliest change   | 2.111      | 0.866      | 2.226      | 0.927      | 2.144      | 0.897      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.793     | 39.015     | 37.461     | 38.946     | 37.529     | 38.961     |
+   | ``ring_in_valid``, ``ring_in_data``,             | latest arrival    | 37.587     | 38.965     | 37.482     | 38.954     | 37.546     | 38.951     |
    | ``ring_out_ready``                               |                   |            |            |            |            |            |            |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 0.477      | 0.261      | 0.345      | 0.214      | 0.600      | 0.320      |
+   |                                                  | earliest change   | 0.637      | 0.324      | 0.420      | 0.237      | 0.491      | 0.265      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
-   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 2.319      | 0.905      | 2.092      | 0.826      | 1.754      | 0.749      |
+   | ``ring_in_ready``, ``ring_out_valid``,           | latest change     | 1.850      | 0.782      | 1.897      | 0.772      | 2.357      | 0.918      |
    | ``ring_out_data``, ``ring_irq``                  |                   |            |            |            |            |            |            |
    |                                                  +-------------------+------------+------------+------------+------------+------------+------------+
-   |                                                  | earliest change   | 1.444      | 0.614      | 1.386      | 0.591      | 1.516      | 0.654      |
+   |                                                  | earliest change   | 1.575      | 0.674      | 1.472      | 0.620      | 1.444      | 0.615      |
    +--------------------------------------------------+-------------------+------------+------------+------------+------------+------------+------------+
 
 3 Clocks and resets
@@ -154,34 +154,34 @@ a lane rate r is 65536 x r / (16 bits x 135 MHz). The reset value 0xD0B2 paces 1
 the 115 MHz revisions.
 
 Each clock pin drives the block's own tree. Table 5 gives the mean clock arrival at the registers
-behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R46, on the
-layouts with the mended RTL). The chip must balance its tree to each clock pin against this insertion
-delay, because the port budgets of section 2.2 count from that arrival. The base's ``clk_core``
-arrives about 0.20 ns later than in releases 1.0 to 1.4 (1.849 ns at the slow corner), the strip's
-and the grade's within 0.02 ns of their released figures.
+behind the ports, from the clock pin, as measured at sign-off in mode ``func`` (run R48). The chip
+must balance its tree to each clock pin against this insertion delay, because the port budgets of
+section 2.2 count from that arrival. The base's ``clk_core`` arrives 0.06 ns earlier than in releases
+1.0 to 1.4 (1.849 ns at the slow corner), and the strip's within 0.06 ns of its released figure.
 
 .. table:: Table 5. Clock insertion delay (ns)
 
    ============  ================  ==========  ==========  ==============  ==========  ==========
    Clock         Corner            Base        Strip       135 MHz grade   Low power   Spares
    ============  ================  ==========  ==========  ==============  ==========  ==========
-   ``clk_core``  slow_1p08V_125C   2.053       1.936       1.777           1.931       1.991
-   ``clk_core``  typ_1p20V_25C     1.341       1.259       1.138           1.252       1.308
-   ``clk_core``  fast_1p32V_m40C   0.929       0.872       0.777           0.863       0.917
-   ``clk_ring``  slow_1p08V_125C   1.088       1.088       1.196           0.920       0.920
-   ``clk_ring``  typ_1p20V_25C     0.713       0.719       0.798           0.611       0.614
-   ``clk_ring``  fast_1p32V_m40C   0.502       0.503       0.570           0.437       0.442
+   ``clk_core``  slow_1p08V_125C   1.789       1.890       1.806           2.015       1.869
+   ``clk_core``  typ_1p20V_25C     1.150       1.227       1.164           1.319       1.227
+   ``clk_core``  fast_1p32V_m40C   0.787       0.849       0.798           0.919       0.858
+   ``clk_ring``  slow_1p08V_125C   1.232       1.058       1.084           1.133       1.189
+   ``clk_ring``  typ_1p20V_25C     0.808       0.688       0.708           0.758       0.783
+   ``clk_ring``  fast_1p32V_m40C   0.569       0.482       0.497           0.544       0.554
    ============  ================  ==========  ==========  ==============  ==========  ==========
 
-The ECO revisions keep the tree of their release, and ``strip-eco1`` arrives within 0.002 ns of the
+The ECO revisions keep the tree of their release, and ``strip-eco1`` arrives within 0.003 ns of the
 strip. The low-power revision (``lp-strip``, Cassowary-AGG Specification, section 13) and the
 revision with spare cells keep the mean ``clk_core`` arrival within 0.1 ns of ``strip-eco1``'s at
 each corner, so a chip that balanced its tree for ``strip-eco1`` takes them unchanged. Their
-``clk_ring`` arrives about 0.17 ns earlier, which the ring ports' budgets of 16 ns absorb.
+``clk_ring`` arrives 0.07 and 0.13 ns later at the slow corner, which the ring ports' budgets of
+16 ns absorb.
 
-The skew among the port registers of ``clk_core`` at the slow corner is at most 0.067 ns in the base,
-0.143 ns in the strip, 0.072 ns in the grade, 0.064 ns in the low-power revision and 0.076 ns in the
-revision with spare cells (R46).
+The skew among the port registers of ``clk_core`` at the slow corner is at most 0.073 ns in the base,
+0.097 ns in the strip, 0.068 ns in the grade, 0.178 ns in the low-power revision and 0.168 ns in the
+revision with spare cells (R48).
 
 The link decoders share ``rst_core_n`` with the block. A decoder must clear its credit count on
 ``rst_core_n`` and must be out of reset within 16 ``clk_core`` cycles after the block's reset is

@@ -490,8 +490,9 @@ The grid uses Metal1 rails along the standard-cell rows, Metal5 horizontal strap
 vertical straps. The TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the chip,
 whose TopMetal2 straps feed the block where they cross it. The TopMetal1 straps are 4 um wide, in
 VDD and VSS pairs at a pitch of one eighth of the spine's width (about 80 um), placed so that each
-channel mouth falls midway between two pairs. They feed the Metal1 rails through via stacks. Over the
-standard cells, 2 um Metal5 straps lie on the rails every ten rail pitches and skip the rows of the
+channel mouth falls midway between two pairs. They feed the Metal1 rails through via stacks, except
+in the bottom band's top 100 um under each descriptor queue (section 8.6), whose rails are fed from
+the straps of the spine. Over the standard cells, 2 um Metal5 straps lie on the rails every ten rail pitches and skip the rows of the
 channels, whose wires leave through the mouths on Metal3 and Metal5. Over each SRAM macro, 2 um Metal5
 straps at a 20 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``,
 with ``VDDARRAY!`` tied to VDD) and connect up to the TopMetal1 straps.
@@ -525,9 +526,13 @@ run's activity replaces the power estimate at sign-off.
    | TopMetal1 strap (4 um, 0.021 ohm/sq, 80 um of core)  | 0.3 mV                                                 |
    | between chip straps 700 um apart                     |                                                        |
    +------------------------------------------------------+--------------------------------------------------------+
+   | Metal1 rail in the band's top 100 um under a queue,  | 6.8 mV at the far end                                  |
+   | fed from one end 730 um away (section 8.6)           |                                                        |
+   +------------------------------------------------------+--------------------------------------------------------+
    | Via stacks, Metal5 straps and macro pins             | under 1 mV (estimate)                                  |
    +------------------------------------------------------+--------------------------------------------------------+
-   | Total                                                | under 2 mV, under 6% of the limit                      |
+   | Total                                                | under 8 mV in the band under the queues, under 2 mV    |
+   |                                                      | elsewhere; 10 to 23 mV measured at sign-off (R48)      |
    +------------------------------------------------------+--------------------------------------------------------+
 
 IR drop therefore does not set the grid. The strap pitches are set so that all SRAM supply pins are
@@ -715,15 +720,27 @@ of each channel turn north and south at its mouth. Three rules keep those places
   125 um of a channel mouth in the channel's rows and 125 um above and below. A stack blocks Metal2
   to Metal5 at each crossing of a rail with a TopMetal1 strap and took two thirds of a gcell's
   vertical tracks there. The rails in those rows are fed by the straps further inside the spine.
+* No supply via stack stands in the bottom band's top 100 um under a descriptor queue, from the core
+  edge to the queue's inner corner. The band's wires leave it there sideways for the spine, past the
+  strap pairs, whose stacks took about a fifth of the horizontal tracks of each gcell edge that they
+  cross. A rail there is fed from the spine's straps, up to 730 um away, and drops at most
+  J x b x rho x L^2 / (2 x w) = 6.8 mV at its far end with the figures of Table 10. The sign-off
+  command's IR drop check measured 10.0 to 23.2 mV (0.84 to 1.93%) on the revisions' workloads,
+  within the limit of 3% (run R48).
 * No cell is placed above the columns in the base's north reserve, because such cells reach the
   spine only through the die margins.
+* In the base and ``lp-strip``, a region holds the buffer manager's page-link table (the 384
+  ``next_page`` registers) at the die's centre line, 300 um wide, from 110 um below to 30 um above
+  the band's top, during global placement, and is removed after it. Left alone, the base's placement
+  put the table in the band's west wing, and its wires to every ingress unit and both schedulers
+  crossed the band.
 * Global routing keeps 35% of Metal2 and Metal3, 5% of Metal4 and 10% of Metal5 in reserve.
 
-With these rules, and with the layout tool keeping the synthesized logic in both revisions (run R18),
-global routing ended with no overflow in the base and 2 tracks over in the strip in release 1.0,
-against 21 and 22 before (runs R07 and R08). With the mended RTL of section 4.3 and 5.2 and the
-placement keep-outs of section 13.7 in every revision, it ends 7 tracks over in the base and 2 in the
-strip (run R45), each edge with free raw tracks, and detailed routing ends with no violation.
+With these rules, global routing ends with no overflow in the base, the speed grade and
+``lp-strip``. The strip ends 2 tracks over beside descriptor queue B's inner corner, at the queue's
+pins, and ``lp-spare`` 2 tracks over in the bottom band, each edge with free raw tracks. The ECO
+revisions' incremental routes end with none in ``base-eco1`` and 2 tracks over, on the strip's
+edges, in ``strip-eco1``. Detailed routing ends with no violation in every revision (run R48).
 
 9 Timing budget
 ===============
@@ -758,12 +775,13 @@ extracted parasitics and 5% OCV. Table 15 gives the budgets.
    | Grant register to SRAM pins          | one cycle      | address, enables and write data cross the spine and the    |
    |                                      |                | channel, up to about 1.5 mm                                |
    +--------------------------------------+----------------+------------------------------------------------------------+
-   | Hold at SRAM inputs                  | 0.85 to 1.2 ns | address to data at the slow corner, met by delay at the    |
-   |                                      |                | grant register outputs in the spine, never in the channel  |
-   |                                      |                | mouths. The released revisions keep each SRAM clock 0.05   |
-   |                                      |                | to 0.08 ns behind its registers, which adds that much to   |
-   |                                      |                | the hold and costs delay cells. An early SRAM clock would  |
-   |                                      |                | reduce the hold by its lead (section 12.4).                |
+   | Hold at SRAM inputs                  | 0.85 to 1.2 ns | address to data at the slow corner, met by delay cells     |
+   |                                      |                | behind the grant register outputs in the spine, on the     |
+   |                                      |                | branches that lead to the SRAM pins alone and never in the |
+   |                                      |                | channel mouths. The released revisions keep each SRAM      |
+   |                                      |                | clock 0.05 to 0.08 ns behind its registers, which adds     |
+   |                                      |                | that much to the hold and costs delay cells. An early SRAM |
+   |                                      |                | clock would reduce the hold by its lead (section 12.4).    |
    +--------------------------------------+----------------+------------------------------------------------------------+
    | Placed slack before routing          | 0.43 ns        | within 5% of the period at the slow corner, with scan,     |
    |                                      |                | clock gates, OCV and uncertainty                           |
@@ -1048,7 +1066,8 @@ patch, so it is derived in three steps (``eco/eco.mk``).
    cells start at the mean place of the released cells on their nets and are legalized into free sites
    with every released cell locked. Timing repair may then resize and buffer the new cells and nets
    only, with every released cell and untouched net held. The touched nets lose their wires and are
-   routed by the global router in incremental mode and the detailed router. Antenna repair, filler
+   routed by the global router in incremental mode, on the layer reserve with which the global route
+   stage made the released routes (section 8.6), and by the detailed router. Antenna repair, filler
    cells, extraction and GDS follow as in the release.
 
 The edit is proven before it reaches a layout: the released synthesized netlist with the edit is
@@ -1518,35 +1537,36 @@ that called for it.
    SRAM clock rule                             each SRAM clock keeps its lead, reported    R26: the trail buffers took about
                                                only                                        0.2 ns from the bank reads
    Setup gate before detailed routing          -0.37 ns (5% of 7.407 ns)                   the grade's period
+   Setup margin of the repairs                 0.1 ns                                      R45: detailed routing took 0.046 ns
+                                                                                           from a path left at zero
+   Wire estimates of the repairs               the sign-off command's corner scaling       R47: the scaling took 0.1 ns from
+                                               (capacitance x 1.12 slow, x 0.88 fast)      the worst path at sign-off
+   Inner corner keep-outs of placement         30% in place of 40%                         R47: the route ran over at queue
+                                                                                           B's inner corner, at its pins
    ==========================================  ==========================================  ==================================
 
-Table 27 gives the sign-off figures of the grade's layout on the mended RTL (run R46, the record run
-of the layouts of run R45).
+Table 27 gives the sign-off figures of the grade's layout (run R48).
 
 .. table:: Table 27. Sign-off figures of the grade
 
    =========================================  ==============================================
    Figure                                     135-strip
    =========================================  ==============================================
-   Setup, func, slow / typical / fast (ns)    +0.046 / +1.295 / +1.990
-   Setup, shift, slow / typical / fast (ns)   +0.952 / +3.432 / +4.832
-   Hold, both modes, slow / typical / fast    +0.331 / +0.189 / +0.086
+   Setup, func, slow / typical / fast (ns)    +0.136 / +1.689 / +2.230
+   Setup, shift, slow / typical / fast (ns)   +1.678 / +3.880 / +5.125
+   Hold, both modes, slow / typical / fast    +0.286 / +0.143 / +0.054
    (ns)
-   Slowest path                               link input ``link3_valid`` to
-                                              ``u_ingress_3.link_index[11]`` (+0.046 ns)
    Starting utilization                       55.63% (816,605 um2)
-   Port skew (ns)                             0.072
+   Port skew (ns)                             0.068
    Router and antenna violations, DRC, LVS    none, no marker of 862 rules, clean
-   Static IR drop                             4.81 mV (0.40%)
-   Power on the workload                      57.5 mW, of it the clock 14.0 mW
-   Global-route overflow                      1 track
+   Static IR drop                             23.17 mV (1.93%)
+   Power on the workload                      57.9 mW, of it the clock 13.9 mW
+   Global-route overflow                      none
    =========================================  ==============================================
 
-The global-route overflow misses the target of none. Three attempts (R29) did not remove it, and the
-placement keep-outs of section 13.7 took it from 3 tracks to 1 (R45). The edge lies in the band beside
-descriptor queue B's inner corner, with free raw tracks, and detailed routing ends with no violation.
 The repairs after the tree and at global route aim 0.1 ns above zero slack, because detailed routing
-took 0.046 ns from the link input path that global route had left at zero (R45).
+took up to 0.05 ns from paths that global route had left at zero, and they estimate the wires with
+the sign-off command's corner scaling (Table 26).
 
 13 Low-power revision
 =====================
@@ -1782,15 +1802,13 @@ entering placement (55.87%), 1,915 um2 below the bar. No change adds flip-flops.
 13.5 Clock tree
 ---------------
 
-With the release's tree options the gates put a cell and about two levels of buffers into the
-clock path of 7,000 of the 7,696 ``clk_core`` registers, and the mean arrival at global route came
-0.31 ns later than the strip's (2.299 against 1.991 ns at the slow corner, run R34). The tree's root
-then takes one ``sg13g2_buf_16`` in place of the ramp of weaker buffers from the port, which left it
-about 0.1 ns earlier than ``strip-eco1``'s, and a ``sg13g2_buf_16`` at the clock port ahead of the
-tree (``CLOCK_ROOT_DELAY`` in ``flow/config_lp.mk``) delays every ``clk_core`` register alike by
-0.09 ns at the slow corner and 0.04 ns at the fast one. Five other settings of the tree's slew aim
-and cells moved the mean arrival by -0.12 to +0.40 ns with no order in the slew aim, and were left
-(run R34).
+The gates put a cell and about two levels of buffers into the clock path of 7,000 of the 7,696
+``clk_core`` registers, so the tree is deeper than the strip's. The tree keeps the release's
+options, and after it is built every level takes the strongest buffer or inverter
+(``flow/post_cts_spare.tcl`` with ``CLOCK_TOP_LEVELS`` covering all levels). The clock port has no
+buffer of its own. With these settings the mean ``clk_core`` arrival lies within 0.1 ns of
+``strip-eco1``'s at each corner, the revision's goal, where the builder's own cells left it up to
+0.3 ns later (run R47).
 
 The SRAM clock rule is that of the speed grade (``SRAM_CLOCK_RULE = lead``): the tree's own SRAM
 clock arrival stands, and the SRAM clock script reports it and adds no buffer. The release's rule
@@ -1818,46 +1836,42 @@ the bank column above it, and the notch of logic between the queue's inner edge 
 82 by 137 um, was placed to 73%; its wires and the queue's pin wires leave through the band's top
 row under the notch's mouth and beside the queue's edge. During global placement, partial
 blockages hold the lowest 20 um of each notch to 20% and the 40 um around each macro's inner corner
-on its pin side to 40% (``NOTCH_KEEPOUT`` and ``CORNER_KEEPOUT`` in ``flow/config_lp.mk``). They are
-made in the hook before global placement and removed in the hook after it, so that the power grid,
-the channel rules, the legalizer and the SRAM hold step, which read every partial blockage of the
-floorplan as a bank channel, stay as released. With them every global route of the stage ends with
-no overflow, and setup at global route rose from +1.243 to +1.347 ns (run R37, seven attempts).
-The released revisions keep their placement.
+on its pin side to 40% (``NOTCH_KEEPOUT`` and ``CORNER_KEEPOUT`` in ``flow/config.mk``, for every
+revision). They are made in the hook before global placement and removed in the hook after it, so
+that the power grid, the channel rules, the legalizer and the SRAM hold step, which read every
+partial blockage of the floorplan as a bank channel, see none of them. ``lp-strip`` also holds the
+buffer manager's page-link table at the die's centre line during global placement, as the base
+does (section 8.6), because its last overflowing edge lay on a strap column that the table's wires
+climbed (run R47).
 
 13.8 Results
 ------------
 
-Table 34 gives the revision's sign-off figures against ``strip-eco1`` on the mended RTL (run R46, the
-record run of the layouts of run R45).
+Table 34 gives the revision's sign-off figures against ``strip-eco1`` (run R48, with the
+traffic-window power of ``make power-window`` on the same layouts).
 
 .. table:: Table 34. Sign-off figures of the low-power revision
 
    =============================================  ==========================  ==========================
    Figure                                         strip-eco1                  lp-strip
    =============================================  ==========================  ==========================
-   Power on the workload, whole run               49.27 mW                    31.25 mW
-   Power in the traffic window                    55.27 mW                    37.31 mW
-   Mean clk_core arrival, slow / typ / fast       1.938 / 1.261 / 0.873 ns    1.931 / 1.252 / 0.863 ns
-   Setup, func, slow / typical / fast (ns)        +0.451 / +2.417 / +3.155    +0.922 / +2.447 / +3.184
-   Setup, shift, slow / typical / fast (ns)       +0.451 / +3.726 / +5.561    +1.251 / +4.324 / +5.885
-   Hold, both modes, slow / typical / fast (ns)   +0.315 / +0.189 / +0.090    +0.212 / +0.097 / +0.030
-   Starting utilization                           56.22% (edit of the strip)  55.93% (820,933 um2)
-   Static IR drop                                 3.85 mV (0.32%)             3.61 mV (0.30%)
+   Power on the workload, whole run               49.46 mW                    33.44 mW
+   Power in the traffic window                    55.48 mW                    39.49 mW
+   Mean clk_core arrival, slow / typ / fast       1.893 / 1.229 / 0.851 ns    2.015 / 1.319 / 0.919 ns
+   Setup, func, slow / typical / fast (ns)        +0.585 / +2.474 / +3.185    +1.175 / +2.420 / +3.155
+   Setup, shift, slow / typical / fast (ns)       +0.921 / +4.009 / +5.725    +1.482 / +4.435 / +6.057
+   Hold, both modes, slow / typical / fast (ns)   +0.328 / +0.145 / +0.056    +0.296 / +0.154 / +0.068
+   Starting utilization                           56.25% (edit of the strip)  55.93% (820,933 um2)
+   Static IR drop                                 21.58 mV (1.80%)            14.80 mV (1.23%)
    Coverage, lines and branches                   99.6%, 99.1%                99.6%, 96.5%
    Mutants, all and control                       29 of 30, 18 of 20          29 of 30, 18 of 20
-   Global-route overflow                          5 tracks (ECO route)        3 tracks
+   Global-route overflow                          2 tracks (ECO route)        none
    =============================================  ==========================  ==========================
 
-Both power limits are met with a wide margin, 37% and 32% below ``strip-eco1``, and the setup slack
-of 0.922 ns at the slow corner stays above the floor of 0.43 ns that sizing for power would have
-kept. The mean clk_core arrival at the slow corner lies 0.117 ns inside its upper bound. The tree
-takes the release's options and a ``sg13g2_buf_4`` at the clock port (run R45), in place of the
-strong root cell and ``sg13g2_buf_16`` of section 13.5, with which the mended RTL's tree came 0.2 ns
-later. The global route ends 3 tracks over its adjusted capacity, each edge with free raw tracks,
-and detailed routing ends with no violation. The comparison with ECO 1's RTL proves no more than
-section 13.6 says, and was not run again on the mended RTL. Before the mends the revision drew
-30.03 mW, 35.91 mW in the traffic window, with no overflow (run R38).
+Both power limits are met, 32% and 29% below ``strip-eco1``, and the setup slack of 1.175 ns at the
+slow corner stays above the floor of 0.43 ns that sizing for power would have kept. The mean
+clk_core arrival lies within its goals at each corner, 0.006 ns inside the upper bound at the fast
+corner. The comparison with ECO 1's RTL proves no more than section 13.6 says.
 
 14 Revision with spare cells
 ============================
@@ -1884,34 +1898,34 @@ the revision's RTL and netlists unchanged.
 ---------------------
 
 The strip outline holds 792,660 to 822,018 um2 of cells entering placement (Table 25), and
-``lp-strip`` enters with 820,103 um2 (55.87%), 1,915 um2 below the upper bar. Run R40 broke that
-area down by unit and cell class before any change. Table 35 gives the classes.
+``lp-strip`` enters with 820,931 um2, 1,087 um2 below the upper bar. ``make area-breakdown`` breaks
+that area down by unit and cell class. Table 35 gives the classes of both low-power revisions as
+delivered.
 
-.. table:: Table 35. Area entering placement by cell class (runs R40 and R42)
+.. table:: Table 35. Area entering placement by cell class (make area-breakdown, run R48)
 
    ============================  ================  ================  ==============
    Class                         lp-strip (um2)    lp-spare (um2)    Change (um2)
    ============================  ================  ================  ==============
-   Flip-flops                    496,494           496,474           -20
+   Flip-flops                    496,171           496,157           -14
    Clock gates                   2,498             2,498             0
-   Enable and hold logic         105,881           91,776            -14,105
-   Adders and counters           39,104            36,671            -2,433
-   Crossbar and multiplexers     57,681            58,661            +980
-   Header ECC                    7,112             6,996             -116
-   Other logic                   67,601            63,495            -4,106
-   Tie cells                     43,729            43,875            +146
+   Enable and hold logic         106,906           91,241            -15,665
+   Adders and counters           39,759            37,424            -2,335
+   Crossbar and multiplexers     57,413            58,763            +1,350
+   Header ECC                    7,165             6,953             -212
+   Other logic                   67,296            64,129            -3,167
+   Tie cells                     43,722            43,867            +145
    Spare cells with their ties   0                 7,490             +7,490
-   Total                         820,102           807,938           -12,164
+   Total                         820,931           808,521           -12,410
    ============================  ================  ================  ==============
 
-The classes come from the netlist's structure (run R40 gives the rules). Of the hold logic,
-95,428 um2 belonged to registers behind one of the 64 gates of section 13.3. A gate is inserted
+The classes come from the netlist's structure (run R40 gives the rules). Of the hold logic of
+``lp-strip``, 96,415 um2 belongs to registers behind one of the 64 gates of section 13.3. A gate is inserted
 ahead of every flip-flop's clock in the group, so where a register's own load condition equals its
 gate's enable, its hold multiplexer never selects the held value. The tie cells are one per tied
 pin as the floorplan makes them (most of them the reset pins of registers without a reset), and
 placement removes about half of them again, so they are an artefact of where the count is taken
-and were left. Synthesis at a longer period (9.5 ns) gave 1,407 um2 more, not less, so no area is
-spent for speed that a longer period would return.
+and were left.
 
 14.3 Area recovery
 ------------------
@@ -1951,9 +1965,9 @@ has in ECO 1's RTL again, 7,562 of the 7,818 flip-flops, where the power patch h
 the generate blocks of their gates. The schedulers' header entries (256 bits) keep ``lp-strip``'s
 registers inside the gate loop, because an array written on four gated clocks reads as a memory
 that the sign-off command's RTL check cannot map. No flip-flop is added or removed, and the
-register map, reset values and ``ID`` are ECO 1's. Synthesis gives 667,786 um2 without macros,
-22,679 um2 below ``lp-strip``, and the revision enters placement with 800,448 um2 of logic and
-7,490 um2 of spare cells, 807,938 um2 in all (55.04%). The branch coverage of the testbench rises
+register map, reset values and ``ID`` are ECO 1's. Synthesis gives 668,936 um2 without macros,
+22,660 um2 below ``lp-strip``, and the revision enters placement with 801,031 um2 of logic and
+7,490 um2 of spare cells, 808,521 um2 in all. The branch coverage of the testbench rises
 from 96.5% to 99.1%, since the dead hold branches are gone.
 
 14.4 Slack floor
@@ -1961,16 +1975,25 @@ from 96.5% to 99.1%, since the dead hold branches are gone.
 
 A metal-only change cannot resize a cell or add a buffer, and a change that puts spare gates into
 a path sends the signal out to an island and back. Section 13.4 keeps a setup floor of 0.43 ns (5%
-of the period) for later changes, and the floor for area recovery adds the delay of a detour
+of the period) for later changes, and the floor for metal-only changes adds the delay of a detour
 through two spare gates at the largest island distance of the spare plan. ``make spare-detour``
-builds that detour in memory on the routed layout: the load of the cell farthest from its nearest
-spare AND gate (a flip-flop output in the spine at 218.6 um Manhattan distance) is moved behind that
-island's AND gate and OR gate, whose other inputs are tied so that both pass the signal, and the
-arrival at the load is compared at the slow corner on placement parasitics. The detour takes
-0.685 ns, so the floor is 0.43 + 0.685 = 1.115 ns. A weak driver takes longer: from an
-``a221oi_1`` at 221 um in the first layout the same detour took 1.130 ns, so a change from such a
-gate leads through the island's buffer. Since the floor lies close to the revision's slack, no
-synthesis or repair setting was changed for area, and only dead logic was removed.
+builds that detour in memory on the routed layout. It takes the gate outside the channels that
+lies farthest from its nearest spare AND gate among those with an input driven straight by a
+flip-flop, moves that input behind the island's AND gate and OR gate, whose other inputs are tied
+so that both pass the signal, and compares the arrival at the load at the slow corner on placement
+parasitics. On the delivered layout the gate lies 217.0 um (Manhattan) from its island and the
+detour takes 0.660 ns, so the floor is 0.43 + 0.660 = 1.090 ns. A weak driver takes longer: the
+farthest gate of all, an ``sg13g2_a22oi_1`` at 220.7 um, is driven by an ``sg13g2_nor2_1`` of
+fanout 7, and the same detour from there takes 0.989 ns, so a change from such a gate leads
+through the island's buffer.
+
+The floor is a sign-off target of the revision. Its repairs estimate the wires with the sign-off
+command's corner scaling (1.12 times the capacitance at the slow corner, 0.88 at the fast one) and
+keep 1.2 ns of setup slack where they can, so that no weak cell is left driving a long net on a
+path below the floor. The scaling applies to the repairs at global route alone, so that placement
+and the clock tree, whose arrival has goals of its own, see the platform's values. ``make slack-floor`` compares the setup slack of the sign-off report with the
+floor of ``make spare-detour`` on the same layout, and ``make signoff`` runs it with the project's
+own checks.
 
 14.5 Spare cells
 ----------------
@@ -2021,26 +2044,26 @@ stack. One mouth island stands on the spine edge 42 um below each of the four ch
 serves the channel's logic. The plan aims at no logic cell outside the channels lying more than
 about 220 um (Manhattan) from an unused spare of each type, half the grid's diagonal, which keeps
 the detour of section 14.4 within the floor. The registers at the far ends of the channels lie
-up to 938 um from the mouth islands, which the plan accepts to keep the channels free. Table 38
-gives the largest distances (``make spare-distance``, run R42).
+up to 930 um from the mouth islands, which the plan accepts to keep the channels free. Table 38
+gives the largest distances on the delivered layout (``make spare-distance``, run R48).
 
 .. table:: Table 38. Largest distance to the nearest spare of each type (um, Manhattan)
 
    =================  ==================  ===================
    Type               Outside channels    Channels included
    =================  ==================  ===================
-   Register           220.7               909.8
-   NAND2              217.4               938.1
-   NOR2               220.7               929.8
-   AND2               218.6               927.7
-   OR2                218.1               925.3
-   XOR2               220.3               922.1
-   XNOR2              220.3               918.3
-   Inverter           221.5               915.7
-   Multiplexer        221.0               915.1
-   AOI21              219.1               923.5
-   OAI21              221.5               925.9
-   Buffer             218.8               929.0
+   Register           220.0               907.4
+   NAND2              218.6               927.5
+   NOR2               219.5               930.1
+   AND2               220.7               927.9
+   OR2                220.5               925.5
+   XOR2               220.0               922.4
+   XNOR2              220.5               918.5
+   Inverter           220.3               915.9
+   Multiplexer        220.0               908.0
+   AOI21              219.8               913.0
+   OAI21              219.8               915.4
+   Buffer             221.0               918.5
    =================  ==================  ===================
 
 The spare flip-flops are wired as the functional ones, so that a change can use one without a new
@@ -2090,15 +2113,17 @@ The workload, ring and saturation runs take no skid entry.
 14.8 Layout and results
 -----------------------
 
-The layout keeps ``lp-strip``'s settings with three changes, all from figures of run R41. The queue
-corners' placement keep-outs hold 30% in place of 40%, the best of eleven attempts at the global
-route's overflow. The tree builder drove the long wires of its upper levels with weak buffers and
-the mean ``clk_core`` arrival came 0.2 ns late, so the cells of the tree's top five levels take the
-strongest buffer or inverter after the tree is built (``flow/post_cts_spare.tcl``), and ``lp-strip``'s
-port buffer stays.
+The layout keeps ``lp-strip``'s settings with four changes. The queue corners' placement keep-outs
+hold 30% in place of 40% (run R41). The page-link table is left where global placement puts it,
+with which the global route ends 2 tracks over, against 4 with ``lp-strip``'s guide. The tree keeps
+a strong root buffer and an ``sg13g2_buf_16`` at the clock port, and the cells of its top eight
+levels take the strongest buffer or inverter after it is built (``flow/post_cts_spare.tcl``), which
+puts the mean ``clk_core`` arrival within its goals. The repairs at global route estimate the wires
+with the sign-off command's corner scaling and keep 1.2 ns of setup slack (section 14.4, run
+R47).
 
-Table 39 gives the revision's sign-off figures on the mended RTL (run R46, the record run of the
-layouts of run R45).
+Table 39 gives the revision's sign-off figures (run R48, with the traffic-window power of
+``make power-window`` on the same layout).
 
 .. table:: Table 39. Sign-off figures of lp-spare
 
@@ -2107,22 +2132,18 @@ layouts of run R45).
    =============================================  ==============================
    Starting utilization                           55.08% (808,522 um2)
    Spare cells and ties                           552 cells, 7,490 um2
-   Setup, func, slow / typical / fast (ns)        +0.828 / +2.806 / +3.391
-   Setup, shift, slow / typical / fast (ns)       +1.453 / +4.468 / +6.079
-   Hold, both modes, slow / typical / fast (ns)   +0.307 / +0.180 / +0.086
-   Mean clk_core arrival, slow / typ / fast       1.991 / 1.308 / 0.917 ns
-   Power on the workload, whole run               31.86 mW
-   Power in the traffic window                    37.95 mW
-   Static IR drop                                 3.38 mV (0.28%)
-   Global-route overflow                          3 tracks
+   Setup, func, slow / typical / fast (ns)        +1.162 / +2.877 / +3.464
+   Setup, shift, slow / typical / fast (ns)       +2.258 / +4.963 / +6.253
+   Hold, both modes, slow / typical / fast (ns)   +0.310 / +0.165 / +0.074
+   Mean clk_core arrival, slow / typ / fast       1.869 / 1.227 / 0.858 ns
+   Power on the workload, whole run               30.93 mW
+   Power in the traffic window                    36.89 mW
+   Static IR drop                                 10.04 mV (0.84%)
+   Global-route overflow                          2 tracks
    =============================================  ==============================
 
-The slow-corner setup slack lies 0.287 ns below the floor of section 14.4, so the floor is missed:
-the worst path runs from ``u_scheduler_b.enqueue_last[0]`` through two hold delay cells and an
-``sg13g2_inv_1`` that drives 245 fF to ``u_ingress_2.desc_valid_b``, and a metal-only change on that
-path or near it has less margin than the plan gives. On the layout before the mends (run R42) the
-slack was +1.161 ns, 0.046 ns above the floor. The clock arrival lies within 0.06 ns of
-``strip-eco1``'s at each corner, and both power limits are met, 35% and 31% below ``strip-eco1``
-(49.27 and 55.27 mW in R46). The global route ends 3 tracks over its adjusted capacity, each edge
-within its raw tracks, and detailed routing ends with no violation. The target of no overflow is
-missed (runs R41 and R45) and stays listed.
+The slow-corner setup slack lies 0.072 ns above the floor of section 14.4 (1.090 ns on this
+layout), which ``make slack-floor`` checks in ``make signoff``. Both power limits are met, 37% and
+34% below ``strip-eco1``. The global route ends 2 tracks over its adjusted capacity in the bottom
+band, each edge with free raw tracks, and detailed routing ends with no violation. The target of no
+overflow is missed (runs R41, R45 and R47) and stays listed.

@@ -107,6 +107,14 @@ Table 1 lists the runs in order.
    R42  b4c56b0     record       64, spare   +1.161  0.00    +0.071    5       0          as R41; 31.43 mW
    R44  ed737ce     release      64, all     as      0.00    as        as      0          as R39 and R42
                                  seven       R42                R42       R41
+   R45  2b6b6e9     GDS          64, all     +0.03   0.00    n/a       1 to 7  0          mended RTL; see record
+                                 seven
+   R46  2b6b6e9     record       64, all     +0.046  0.00    +0.030    as      0          as R45; see record
+                                 seven                                  R45
+   R47  5d81205     GDS trials   64, all     see     see     see       0 to    0          see record
+                                 seven       record  record  record    18
+   R48  d5e2dff     record       64, all     +0.136  0.00    +0.046    0 to 2  0          see record
+                                 seven
    ===  ==========  ===========  ==========  ======  ======  ========  ======  =========  ====================================
 
 Runs marked 09764fa+ ran that commit's flow with the changes that their
@@ -184,7 +192,12 @@ the DEF sums of R31 and R36.
   placement keep-outs and the grade's setup margin that their first layouts called for.
 * ``r46_record.rst``: the record run of all seven levels on the layouts of R45, which replaced
   every row of ``signoff.csv``.
+* ``r47_layout_repair.rst``: trial layouts for lp-spare's slack floor and the global-route overflow
+  of the layouts of R45, their causes and the kept settings.
+* ``r48_signoff.rst``: make signoff from a clean checkout on the layouts of R47's settings, SIGNOFF
+  PASS for all seven levels and the project's own checks, which replaced every row of
+  ``signoff.csv``.
 
 ``signoff.csv`` holds the main figures of all seven levels, written by the sign-off command's
-``--record`` in R46 on the layouts of R45. Earlier records (R21, R23, R30, R33, R35, R38 and R42) held
-the figures of the layouts before the RTL mends, and stand in the file's history.
+``--record`` in R48. Earlier records (R21, R23, R30, R33, R35, R38, R42 and R46) stand in the file's
+history.

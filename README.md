@@ -26,73 +26,50 @@ that a later functional change can be made in the metal and via layers
 alone, with the area for them recovered from hold logic that the clock
 gates made dead. Release 1.4 adds it to the six.
 
-![Routed base revision, run R45](runs/images/r45_base_layout.png)
+![Routed base revision, run R48](runs/images/r48_base_layout.png)
 
-The picture shows the routed base revision with the mended RTL, as run R45
-drew it (`make pictures`). It shows the bank columns at the west and east
-core edges with the bank ports in their channels, the descriptor queues
-under them, the spine between, and the bottom band facing the PHY row. Its
-global-route congestion map is
-[runs/images/r45_base_congestion.png](runs/images/r45_base_congestion.png),
-and the strip's is
-[runs/images/r45_strip_congestion.png](runs/images/r45_strip_congestion.png).
-The pictures of the layouts before the mends follow. Both routed revisions
-of release 1.0 are drawn side by side in
-[doc/images/revisions_routed.png](doc/images/revisions_routed.png) (run
-R19), and their global-route congestion maps are
-[doc/images/base_congestion.png](doc/images/base_congestion.png) and
-[doc/images/strip_congestion.png](doc/images/strip_congestion.png). The
-cells that ECO 1 added to the base are drawn in
-[runs/images/r23_base_eco1_region.png](runs/images/r23_base_eco1_region.png).
-The routed speed grade is drawn in
-[doc/images/grade_135_routed.png](doc/images/grade_135_routed.png), with its
-congestion map in
-[doc/images/grade_135_congestion.png](doc/images/grade_135_congestion.png)
-(run R28). The routed low-power revision is drawn in
-[doc/images/lp_strip_routed.png](doc/images/lp_strip_routed.png), with its
-congestion map in
-[doc/images/lp_strip_congestion.png](doc/images/lp_strip_congestion.png)
-(run R38, drawn by `make pictures REVISION=lp-strip`). The routed revision
-with spare cells is drawn in
-[runs/images/r41_spare_layout.png](runs/images/r41_spare_layout.png), with
-its congestion map in
-[runs/images/r41_spare_congestion.png](runs/images/r41_spare_congestion.png)
-and its spare islands over the placement in
-[runs/images/r41_spare_islands.png](runs/images/r41_spare_islands.png)
-(run R41, `make pictures spare-picture REVISION=lp-spare`).
+The picture shows the routed base revision as run R48 drew it
+(`make pictures`): the bank columns at the west and east core edges with
+the bank ports in their channels, the descriptor queues under them, the
+spine between, and the bottom band facing the PHY row. The global-route
+congestion maps of the base, the strip and `lp-spare` are
+[runs/images/r48_base_congestion.png](runs/images/r48_base_congestion.png),
+[runs/images/r48_strip_congestion.png](runs/images/r48_strip_congestion.png)
+and
+[runs/images/r48_spare_congestion.png](runs/images/r48_spare_congestion.png).
+Pictures of earlier layouts stand with their run records in `runs/`.
 
 ## Targets and results
 
 The table gives each target against the measured figure of each revision,
-from run R46, the record run of all seven levels on the layouts of run R45
-with the mended RTL ([runs/r46_record.rst](runs/r46_record.rst)): SIGNOFF
-PASS on every level, the project's own checks in the same run, the
-global-route overflow of R45, and the traffic-window power from
-`make power-window` on the same layouts. The layouts are those of commit
-2b6b6e9. The figures of releases 1.0 to 1.4, on the RTL before the mends,
-are in their run records (R20, R24, R30, R31, R38, R39, R42 and R44).
+from run R48 ([runs/r48_signoff.rst](runs/r48_signoff.rst)): one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+d5e2dff, which laid out all seven revisions and gave SIGNOFF PASS on every
+level with the project's own checks passing, the global-route overflow of
+its layouts, and the traffic-window power from `make power-window` on the
+same layouts. The figures of earlier layouts are in their run records.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power | Spares |
 |---|---|---|---|---|---|---|---|---|
 | Link throughput | 800 words per 1000 cycles | 800 | 800 | 800 | 800 | 800 (lanes paced at 1.76 Gb/s) | 800 | 800 |
 | Port A and port B throughput | 800 words per 1000 cycles each | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 | 800 and 800 |
 | Cell count | about 31,000 (size check plans 62,000) | 38,129 logic cells, 41,187 synthesized | same netlist | 38,515 logic cells, 41,599 synthesized | same edit | 38,662 logic cells, 41,278 synthesized | 38,869 logic cells, 41,992 synthesized | 36,438 logic cells, 39,276 synthesized, with 424 spare cells and 128 ties |
-| Starting utilization | 48% base, 55% strip, grade, low power and spares | 48.25% | 55.39% | 48.97% (release's floorplan and the ECO's cells) | 56.22% (the strip's and the ECO's cells) | 55.63% | 55.93% | 55.08% (808,522 um2, of it 7,490 um2 of spare cells) |
+| Starting utilization | 48% base, 55% strip, grade, low power and spares | 48.25% | 55.39% | 48.97% (release's floorplan and the ECO's cells) | 56.25% (the strip's and the ECO's cells) | 55.63% | 55.93% | 55.08% (808,522 um2, of it 7,490 um2 of spare cells) |
 | Die area (um2) | at most 3,160,000, strip's own goal and the grade's, low power's and the spares' 2,938,000 | 3,157,459 | 2,937,956 | 3,157,459 | 2,937,956 | 2,937,956 | 2,937,956 | 2,937,956 |
-| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.868 / +2.427 / +3.163 | +0.482 / +2.418 / +3.156 | +0.645 / +2.428 / +3.162 | +0.451 / +2.417 / +3.155 | +0.046 / +1.295 / +1.990 | +0.922 / +2.447 / +3.184 | +0.828 / +2.806 / +3.391; floor for metal-only changes 1.115 ns, missed |
-| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +1.329 / +4.388 / +6.052 | +1.823 / +4.490 / +5.987 | +0.645 / +3.832 / +5.617 | +0.451 / +3.726 / +5.561 | +0.952 / +3.432 / +4.832 | +1.251 / +4.324 / +5.885 | +1.453 / +4.468 / +6.079 |
-| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.259 / +0.138 / +0.057 | +0.314 / +0.188 / +0.089 | +0.262 / +0.140 / +0.058 | +0.315 / +0.189 / +0.090 | +0.331 / +0.189 / +0.086 | +0.212 / +0.097 / +0.030 | +0.307 / +0.180 / +0.086 |
-| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.067 ns | met, skew 0.143 ns | met, skew 0.068 ns | met, skew 0.143 ns | met, skew 0.072 ns | met, skew 0.064 ns | met, skew 0.076 ns |
-| Global-route overflow before detailed routing | none | 7 tracks (missed) | 2 tracks (missed) | 5 tracks in the incremental route (missed) | 5 tracks in the incremental route (missed) | 1 track (missed) | 3 tracks (missed) | 3 tracks (missed) |
+| Setup, func, slow / typ / fast (ns) | slack >= 0 at 115 MHz, the grade at 135 MHz | +0.617 / +2.332 / +3.092 | +0.585 / +2.476 / +3.186 | +0.640 / +2.331 / +3.092 | +0.585 / +2.474 / +3.185 | +0.136 / +1.689 / +2.230 | +1.175 / +2.420 / +3.155 | +1.162 / +2.877 / +3.464; floor for metal-only changes 1.090 ns, met |
+| Setup, shift at 25 MHz, slow / typ / fast (ns) | slack >= 0 | +1.017 / +4.197 / +5.938 | +1.874 / +4.528 / +6.014 | +0.774 / +3.950 / +5.673 | +0.921 / +4.009 / +5.725 | +1.678 / +3.880 / +5.125 | +1.482 / +4.435 / +6.057 | +2.258 / +4.963 / +6.253 |
+| Hold, func and shift, slow / typ / fast (ns) | slack >= 0 | +0.319 / +0.141 / +0.046 | +0.332 / +0.148 / +0.057 | +0.321 / +0.141 / +0.046 | +0.328 / +0.145 / +0.056 | +0.286 / +0.143 / +0.054 | +0.296 / +0.154 / +0.068 | +0.310 / +0.165 / +0.074 |
+| Port budgets, skew at port registers | as specified, skew at most 0.5 ns | met, skew 0.073 ns | met, skew 0.097 ns | met, skew 0.070 ns | met, skew 0.101 ns | met, skew 0.068 ns | met, skew 0.178 ns | met, skew 0.168 ns |
+| Global-route overflow before detailed routing | none | none | 2 tracks (missed) | none in the incremental route | 2 tracks in the incremental route (missed) | none | none | 2 tracks (missed) |
 | Router violations, antenna violations | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 | DRC (862 rules) and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Static IR drop | within 3% per rail | 0.37% (4.44 mV) | 0.32% (3.85 mV) | 0.37% (4.44 mV) | 0.32% (3.85 mV) | 0.40% (4.81 mV) | 0.30% (3.61 mV) | 0.28% (3.38 mV) |
-| Power on the workload | reported; low power and spares at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 48.4 mW (clock 10.8 mW) | 49.2 mW (clock 10.8 mW) | 48.5 mW (clock 10.9 mW) | 49.3 mW (clock 10.9 mW); 55.3 mW in the traffic window | 57.5 mW (clock 14.0 mW) | 31.3 mW (clock 7.1 mW); 37.3 mW in the traffic window | 31.9 mW (clock 7.4 mW); 37.9 mW in the traffic window |
-| Mean clk_core arrival, func, slow / typ / fast (ns) | low power and spares 1.848 to 2.048 / 1.133 to 1.333 / 0.725 to 0.925, within 0.10 ns of strip-eco1's release 1.4 figures | 2.053 / 1.341 / 0.929 | 1.936 / 1.259 / 0.872 | 2.057 / 1.343 / 0.931 | 1.938 / 1.261 / 0.873 | 1.777 / 1.138 / 0.777 | 1.931 / 1.252 / 0.863 | 1.991 / 1.308 / 0.917 |
+| Static IR drop | within 3% per rail | 1.51% (18.16 mV) | 1.80% (21.58 mV) | 1.51% (18.16 mV) | 1.80% (21.58 mV) | 1.93% (23.17 mV) | 1.23% (14.80 mV) | 0.84% (10.04 mV) |
+| Power on the workload | reported; low power and spares at most 44.0 mW, and 10% below strip-eco1 in the traffic window | 49.2 mW (clock 11.5 mW) | 49.4 mW (clock 11.0 mW) | 49.3 mW (clock 11.5 mW) | 49.5 mW (clock 11.0 mW); 55.5 mW in the traffic window | 57.9 mW (clock 13.9 mW) | 33.4 mW (clock 9.3 mW); 39.5 mW in the traffic window | 30.9 mW (clock 6.4 mW); 36.9 mW in the traffic window |
+| Mean clk_core arrival, func, slow / typ / fast (ns) | low power and spares 1.848 to 2.048 / 1.133 to 1.333 / 0.725 to 0.925, within 0.10 ns of strip-eco1's release 1.4 figures | 1.789 / 1.150 / 0.787 | 1.890 / 1.227 / 0.849 | 1.792 / 1.151 / 0.788 | 1.893 / 1.229 / 0.851 | 1.806 / 1.164 / 0.798 | 2.015 / 1.319 / 0.919 | 1.869 / 1.227 / 0.858 |
 | Equivalence, netlist against RTL | proved | proved | proved | proved against the patched RTL | proved against the patched RTL | proved against the grade's RTL | proved against its own RTL; against ECO 1's RTL not proven | proved against its own RTL; its netlist against ECO 1's RTL proved with the held data of the power patch in the reference |
 | Coverage | 90% lines and branches | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | same bench | 99.6% lines, 99.1% branches | 99.6% lines, 96.5% branches | 99.6% lines, 99.1% branches |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | same bench | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,382, 1,042, 0, 0; 3,147 | 1,384, 1,042, 0, 0; 3,094 | n/a | n/a | n/a |
+| ECO size: cells added, removed, resized, moved; nets rerouted | at most 1,560, 1,160, 0, 0; 6,000 (ECO's own goals) | n/a | n/a | 1,377, 1,042, 0, 0; 3,104 | 1,381, 1,042, 0, 0; 3,103 | n/a | n/a | n/a |
 | Frozen against its start | strip: ports, logic, pin order against the base; ECO: ports, pins, pin order, outline, clock tree against its release; grade: ports, pins, pin order, outline against strip-eco1; low power and spares: as the grade | n/a | kept | kept | kept | kept | kept | kept |
 | Three-edge pin comparison | south, west and east pins equal, north order kept; the grade's, low power's and the spares' pins equal strip-eco1's | n/a | 355 pins, 0 differences | n/a | 0 differences against base ECO 1 | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) | pin table equal to strip-eco1's (411 pin shapes) |
 | Hand-off views read back | every item | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items | 91 of 91 items |
@@ -173,7 +150,7 @@ revisions keep their SRAM clocks behind their registers. The bench's
 800 words per 1,000 cycles on every link and port stand for lanes paced at
 1.76 Gb/s at 135 MHz, since the bench keeps the reset pacing increment;
 1.5 Gb/s lanes take the increment 0xB1C7 and then carry the release's data
-rate. The grade's global-route overflow misses its target (below).
+rate.
 
 ## Release 1.2
 
@@ -194,8 +171,7 @@ lie within the record check's bounds of `runs/signoff.csv` (19 of 19 each).
 The routed DEFs of the four released levels have the SHA-256 sums of R24,
 and the grade's that of R30's build (`2ae17f28...`). Run R30 wrote the
 record of all five levels ([runs/r30_grade_record.rst](runs/r30_grade_record.rst)),
-and the release is in [runs/r31_release.rst](runs/r31_release.rst). The
-grade's global-route overflow stays listed as missed (below).
+and the release is in [runs/r31_release.rst](runs/r31_release.rst).
 
 ## Low-power revision
 
@@ -217,16 +193,14 @@ each gate enabled by its group's load condition and, for a group with a
 reset, by its domain's reset, and it keeps each register's own load
 condition. Two groups, the schedulers' queue write registers and the lane
 distributors' skid registers, now load only when they carry data; no port
-sees the difference. The tree's root is one strong buffer, a buffer at the
-clock port keeps the mean `clk_core` arrival at `strip-eco1`'s, and the
-SRAM clocks keep the tree's own lead, as in the speed grade. Global
-placement holds the lowest rows of the notch beside each descriptor queue
-and the macros' inner corners to a low density, which took the global
-route from 3 tracks over to none (run R37, specification section 13.7).
-Run R38 gave 30.0 mW over the whole run, and run R39 35.9 mW over the
-workload's traffic window, against 48.88 and 54.78 mW for `strip-eco1`
-(-39% and -34%). Sizing for power after routing was not needed and not
-applied.
+sees the difference. The tree takes the release's options with a
+`sg13g2_buf_4` at the clock port, which keeps the mean `clk_core` arrival
+at `strip-eco1`'s, and the SRAM clocks keep the tree's own lead, as in the
+speed grade. Global placement holds the lowest rows of the notch beside
+each descriptor queue and the macros' inner corners to a low density, as in
+every revision, and the page-link table at the die's centre line, as in the
+base (specification, sections 8.6 and 13.7). The power figures are in the
+table above. Sizing for power after routing was not needed and not applied.
 
 ## Release 1.3
 
@@ -272,22 +246,21 @@ queue notches, none in a bank channel or within 40 um of a mouth, and no
 logic cell outside the channels lies more than 222 um from an unused spare
 of each type.
 
-Run R40 broke `lp-strip`'s 820,102 um2 entering placement down by unit and
-cell class ([runs/r40_lp_area_breakdown.rst](runs/r40_lp_area_breakdown.rst)):
-95,428 um2 was hold logic of registers behind the power gates. The area
-patch removes it where the gate opens exactly on the register's load (about
-1,250 bits), keeps it where the gate is wider or the register has no reset,
-and gives 7,562 of the 7,818 registers ECO 1's names again. Synthesis comes
-22,679 um2 smaller, and the revision enters placement with 807,938 um2
-(55.04%), 7,490 um2 of it spares. The slack floor for area recovery is
-1.115 ns, the 0.43 ns of section 13.4 and a 0.685 ns detour through two
-spare gates at the plan's largest distance, so no synthesis or repair
-setting was changed. The layout keeps `lp-strip`'s settings except three
-that run R41 called for: the queue corners' keep-outs hold 30%, and the top
-five levels of the clock tree take the strongest cells, which brought the
-mean `clk_core` arrival back to `strip-eco1`'s. Its global route ended 5
-tracks over the adjusted capacity, a missed target after eleven attempts.
-Run R42 signed that layout off (SIGNOFF PASS, 30 passed).
+The area for the spares comes from hold logic that the power gates made
+dead: the area patch removes it where a register's gate opens exactly on
+its load, keeps it where the gate is wider or the register has no reset,
+and gives 7,562 of the 7,818 registers ECO 1's names again (specification,
+sections 14.2 and 14.3, with `make area-breakdown`). A metal-only change
+needs a setup slack floor of 0.43 ns plus the delay of a detour through two
+spare gates at the plan's largest island distance, which
+`make spare-detour` measures on the routed layout; the revision's repairs
+estimate the wires with the sign-off command's corner scaling and keep
+1.2 ns of setup slack, and `make slack-floor` checks the signed-off slack
+against the floor (specification, section 14.4). The layout keeps
+`lp-strip`'s settings except the inner corners' keep-outs at 30%, the top
+five levels of the clock tree at the strongest cells, those repair
+settings, and the page-link table left where placement puts it
+(specification, section 14.8).
 
 The netlist is proven equal to ECO 1's RTL with the two held-data changes of
 the power patch in the reference (`make equivalence-spare-eco1`), and a
@@ -327,35 +300,19 @@ levels of release 1.3 have the SHA-256 sums of R39, and lp-spare's that of
 R42's layout (`2c02d24c...`). No level took more than 16.6 GiB without the
 extra DRC rules ([runs/r44_release.rst](runs/r44_release.rst)).
 
-## RTL mends
+## Bank turns and register-file settling
 
-Two faults of the release RTL are mended in every revision's sources
-(specification, sections 4.3 and 5.2; interface, section 7.3):
-
-- The bank arbiter kept a read turn for each bank, so a faster port that met
-  a slower one stayed one bank behind it and ran at the slower port's word
-  rate. It now keeps one turn for all banks, which passes to the port that
-  lost the last conflict.
-- The ring node raises its request on a ready flag sampled up to two ring
-  cycles earlier, so after a short core reset a write could take effect
-  while the node answered error = 1. The register file now refuses every
-  request that it sees in the first 15 cycles after its reset, and such a
-  request fails without effect. A request whose header is taken three ring
-  cycles after `rst_core_n` rises is still executed, at 115 and 135 MHz.
-
-The testbench shows both (`+test=port_rate`, run with `+test=conflicts`, and
-`+test=reset_write`, run with `+test=core_reset`): each fails on the sources
-before the mends and passes after them. All seven revisions were laid out
-again (run R45, [runs/r45_mended_layouts.rst](runs/r45_mended_layouts.rst)).
-The layouts take the low-power revision's placement keep-outs in every
-revision, a setup margin of 0.1 ns in the speed grade's repairs, the
-strongest cells at the top five levels of the clock tree in the base, the
-strip and their ECO revisions, and new tree settings for `lp-strip`, which
-bring the mean `clk_core` arrival of `strip-eco1` and `lp-strip` back to
-release 1.4's. ECO 1 is again an edit of the new base and strip layouts, and
-the trial metal-only change applies to the new `lp-spare` layout, so no ECO
-or metal-only script became unused. Run R46 signed off all seven levels and
-recorded their figures ([runs/r46_record.rst](runs/r46_record.rst)).
+The bank arbiter keeps one read turn for all banks, which passes to the
+port that lost the last read conflict, so a faster port is never held to a
+slower one's word rate (specification, section 4.3). The register file
+refuses every request that it sees in the first 15 cycles after its reset,
+and such a request fails without effect. A request whose header is taken
+three ring cycles after `rst_core_n` rises is executed, at 115 and 135 MHz
+(specification, section 5.2, and interface, section 7.3). The testbench runs
+`+test=port_rate` (with `+test=conflicts`) and `+test=reset_write` (with
+`+test=core_reset`) check both on every revision's sources. The faults that
+these rules mended, and the runs before and after the mends, are in the
+commit history and in the run records R45 and R46.
 
 ## State
 
@@ -383,32 +340,29 @@ design and layout: its area breakdown (R40), specification (section 14,
 with review rows K1 to K5), area patch, spare islands, layout settings and
 sign-off level, its layout (R41), recorded in run R42 on commit b4c56b0,
 and the trial metal-only change (R43), and released with the other six in
-release 1.4 (run R44, commit ed737ce). The two RTL mends are closed too:
-the sources of every revision, two testbench runs that show them, the
-layouts of all seven revisions with them (R45) and their sign-off, SIGNOFF
-PASS on every level, recorded in run R46, whose figures the table above
-gives.
+release 1.4 (run R44, commit ed737ce). The mended arbiter turn and
+register-file settling are closed in the sources of every revision with
+their two testbench runs. All seven revisions were laid out again with the
+settings of run R47 and signed off by run R48, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit d5e2dff with the
+make target's defaults: SIGNOFF PASS on all seven levels, and
+the project's own checks 36 passed and 0 failed, among them `lp-spare`'s
+setup slack against its floor for metal-only changes (+1.162 ns against
+1.090 ns). ECO 1 is again an edit of the new base and strip layouts and the
+trial metal-only change applies to the new `lp-spare` layout, so no ECO or
+metal-only script became unused.
 
 The following stay open or are known weaknesses:
 
-- Every revision's global route ends over the adjusted capacity (R45): the
-  base 7 tracks, the strip 2, the ECO revisions 5 each, the grade 1,
-  `lp-strip` 3 and `lp-spare` 3, each edge with free raw tracks, and
-  detailed routing then ends with no violation
-  ([signoff/pending](signoff/pending)). The placement keep-outs took the
-  base and the strip from 13 tracks each to these figures; earlier attempts
-  are in runs R14 to R18, R29, R37 and R41.
-- The revision with spare cells misses its slack floor for metal-only
-  changes: its routed setup slack at the slow corner is +0.828 ns (R46)
-  against the floor of 1.115 ns (the 0.43 ns of the low-power revision and a
-  0.685 ns detour through two spare gates, R42). The worst path runs from
-  `u_scheduler_b.enqueue_last[0]` through two hold delay cells and an
-  `sg13g2_inv_1` that drives 245 fF to `u_ingress_2.desc_valid_b`; the layout
-  tool's own report read +1.26 ns. The spare islands' distances, the detour
-  and the area breakdown of specification section 14 come from runs R40 to
-  R42 on the RTL before the mends and were not run again. From a weak
-  AND-OR gate the detour took 1.130 ns, so a metal-only change from such a
-  gate must lead through the island's buffer.
+- The strip and `lp-spare` end their global route 2 tracks over the
+  adjusted capacity, and `strip-eco1`'s incremental route 2 tracks over on
+  the strip's edges (R48), each edge with free raw tracks, and detailed
+  routing then ends with no violation ([signoff/pending](signoff/pending)).
+  None is above its released figure, and the attempts are in runs R14 to
+  R18, R41 and R47. The ECO revisions' incremental routes now run on the global
+  route stage's layer capacity. On the placement's larger reserve, on which
+  the released ECO figures (1 and 2 tracks) were measured, the same edits
+  of the delivered base and strip end 5 and 7 tracks over (R47).
 - In the revision with spare cells, 256 of the 7,818 register bits (the
   schedulers' header entries) keep the low-power revision's names, because
   an array written on four gated clocks reads as a memory in the sign-off
@@ -427,7 +381,7 @@ The following stay open or are known weaknesses:
   first entry in the same condition that tests its size. The fault stays
   listed.
 - The revision with spare cells keeps mutant survivors 4, 90 and 107, and
-  `lp-strip` 4, 90 and 108 (R46); mutant 90 is described below.
+  `lp-strip` 4, 90 and 108 (R48); mutant 90 is described below.
 - The low-power revision's equivalence with ECO 1's RTL is not proven. The
   comparison with the clock gates taken as enables ends with a proven
   difference at the descriptor queues' write address, from the queue write
@@ -446,17 +400,17 @@ The following stay open or are known weaknesses:
   99.1%), the branches not taken being the hold branches of registers whose
   gate opens exactly on their load condition.
 - The low-power revision and the revision with spare cells move
-  `clk_ring`'s mean arrival by about -0.17, -0.11 and -0.06 ns at the slow,
-  typical and fast corners against `strip-eco1` (integration notes,
-  Table 5). No limit holds it, and the ring ports' budgets of 16 ns leave it
-  without effect. `lp-strip`'s mean `clk_core` arrival lies 0.117 ns inside
-  the upper bound of its goal at the slow corner (R46).
-- The base's mean `clk_core` arrival is 0.20 ns later than in releases 1.0
-  to 1.4 (integration notes, Table 5), which no tried tree setting changed
-  (R45). A chip that balanced its tree for the released base must balance
-  it again.
-- The units are placed without regions. Holding them at the foot of the
-  die was tried in five runs and left (R09 to R13), so the input stages of
+  `clk_ring`'s mean arrival by about +0.07 and +0.13 ns at the slow corner
+  against `strip-eco1` (integration notes, Table 5). No limit holds it, and
+  the ring ports' budgets of 16 ns leave it without effect. `lp-strip`'s
+  mean `clk_core` arrival lies 0.006 ns inside the upper bound of its goal
+  at the fast corner, and `lp-spare`'s 0.021 ns inside the lower bound at
+  the slow corner (R48).
+- Apart from the page-link table, which a region holds at the die's centre
+  line during the global placement of the base and `lp-strip`
+  (specification, section 8.6), the units are placed without regions.
+  Holding them at the foot of the die was tried in five runs and left (R09
+  to R13), so the input stages of
   ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
   floorplan check's notes in R20), and at 361 and 439 um in the speed grade,
   whose link input paths are its slowest (+0.056 ns at the slow corner,
@@ -468,7 +422,7 @@ The following stay open or are known weaknesses:
   does not (integration notes, section 7). The models cannot carry the
   reset pins' bound, which the chip must set itself.
 - Three mutants of the sign-off draw survive on the five levels of release
-  1.2 (R46). Mutants 97 and 105 change nothing that a port can see. Mutant 4 drops
+  1.2 (R48). Mutants 97 and 105 change nothing that a port can see. Mutant 4 drops
   the discard of a read that waits for its bank past a flush, and no port
   sequence shows it: the shortest flush is 27 cycles and the longest bank
   wait 9 (specification, section 10.4). The low-power revisions' draws keep
@@ -518,15 +472,15 @@ base revision, the low-power revision and the revision with spare cells,
 and the function checks on the speed grade's sources. It leaves out the
 speed grade's flow through placement, the other revisions, which share the
 base's RTL and constraints or edit its layout, and everything after
-placement. On a clean clone of commit 2b6b6e9 with an empty home folder it
-passed its 13 checks in about 24 minutes, beside a sign-off run of two
-levels (but see the base coverage run under State). Other targets:
+placement. On a clean clone of commit d5e2dff with an empty home folder it
+passed its 13 checks in about 19 minutes, beside the sign-off run R48 (but
+see the base coverage run under State). Other targets:
 
 | Target | What it does |
 |---|---|
 | `make` | all seven revisions laid out where needed and their hand-off views in `build/REVISION/views/`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, SDC of each mode, pin table |
 | `make check-views` | the views read back against the routed layout and netlist (`REVISION=strip`, `base-eco1`, `strip-eco1`, `135-strip`, `lp-strip` or `lp-spare` for the others) |
-| `make signoff` | all seven revisions to GDS, the sign-off command on each (two levels at a time on seven cores, each level's peak memory beside its log), the three-edge pin comparisons, the grade's and the low-power revision's pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the four RTL versions and the ECO netlists' equivalence |
+| `make signoff` | all seven revisions to GDS, the sign-off command on each (two levels at a time on seven cores, each level's peak memory beside its log), the three-edge pin comparisons, the grade's and the low-power revisions' pin tables against strip-eco1's, the views read back, the scan shift simulation and floorplan check of each, the four-state check of the RTL versions, the ECO netlists' equivalence, lp-spare's held-data checks and its slack floor |
 | `make signoff SIGNOFF_FLAGS=--release` | the same under the sign-off command's release bars (`GRADE_FLAGS` and `LP_FLAGS` give the grade and the low-power revision other flags) |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, with each level's figures written to `runs/signoff.csv` |
 | `make layouts` | all seven revisions to GDS with pictures, and the released ones' feed points |
@@ -536,6 +490,7 @@ levels (but see the base coverage run under State). Other targets:
 | `make spare-source`, `make function-spare`, `make bench-spare` | the revision with spare cells' patched copy of the sources, and the sign-off command's function checks or testbench runs on it |
 | `make equivalence-spare-eco1`, `make bench-spare-checks` | its synthesized netlist against ECO 1's RTL with the held data of the power patch in the reference, and the testbench's twelve runs with the held-data checker bound in |
 | `make area-breakdown`, `make path-classes`, `make spare-distance`, `make spare-detour`, `make spare-picture` | the area entering placement by unit and cell class, the worst setup path of each class (`PATH_STAGE`), the largest distance to a spare of each type, the delay of a two-gate detour through spares, and the islands over the placement (`REVISION=lp-spare`) |
+| `make slack-floor` | lp-spare's signed-off setup slack against its floor for metal-only changes, 0.43 ns and the detour of `make spare-detour` on the same layout |
 | `make gds REVISION=lp-spare-trial`, `make equivalence-trial` | the trial metal-only change on lp-spare's routed layout, and its netlist against the trial RTL |
 | `make equivalence-lp-eco1` | the low-power revision's placed netlist against ECO 1's RTL, with the clock gates taken as enables |
 | `make power-window REVISION=strip-eco1` | the sign-off command's power check over the workload's sustained-traffic window (`lp-strip` for the low-power revision) |
