@@ -154,6 +154,21 @@ slack-floor:
 	python3 scripts/slack_floor.py $(SIGNOFF_OUT)/cassowary_agg_lp-spare/report.json \
 	    build/lp-spare/reports/area/spare_detour.log $(SLACK_RESERVE)
 
+# Current density in the band's top rows under each descriptor queue, whose
+# rails the spine's straps feed (specification, section 8.6), from the
+# sign-off command's instance power of a level already signed off in
+# SIGNOFF_OUT. The depth is the layout's band via clearance, and the supply
+# that of the typical corner, at which the sign-off command takes power.
+BAND_DEPTH = 100
+BAND_VOLTS = 1.20
+BAND_LEVEL = $(if $(filter 135-% lp-%,$(REVISION)),cassowary_agg_$(REVISION),cassowary_agg-$(REVISION))
+
+.PHONY: band-current
+band-current:
+	python3 scripts/band_current.py $(SIGNOFF_OUT)/$(BAND_LEVEL)/power/instances.tsv \
+	    $(LAYOUT_DIR)/6_final.def $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    $(BAND_DEPTH) $(BAND_VOLTS)
+
 # The sign-off command alone on the levels, on layouts already built.
 signoff-levels: SHELL = /bin/bash
 signoff-levels:

@@ -69,6 +69,27 @@ layout, and ``make equivalence-trial`` proved its netlist equal to the trial RTL
 CI (``.ci/run``) on a clean clone of d5e2dff with an empty home folder passed its 13 checks in
 1,127 s beside the run.
 
+Later, on the same layouts and sign-off folders, ``make band-current`` (``scripts/band_current.py``,
+added after the run) summed the sign-off command's instance power of the cells in the bottom band's
+top 100 um under each descriptor queue (specification, Table 10):
+
+   ==========  ===============================  ===============================  ========================
+   Level       Under queue A (mW, mA/mm2)       Under queue B (mW, mA/mm2)       Worst IR drop (mV)
+   ==========  ===============================  ===============================  ========================
+   base        2.86, 34.0                       2.31, 27.4                       18.16 (VDD, east end)
+   strip       3.00, 35.6                       2.81, 33.3                       21.58 (VDD, west end)
+   base-eco1   2.86, 34.0                       2.31, 27.4                       18.16
+   strip-eco1  3.00, 35.6                       2.81, 33.3                       21.58
+   135-strip   3.47, 41.1                       3.06, 36.3                       23.17 (VDD, east end)
+   lp-strip    2.15, 25.5                       2.17, 25.7                       14.80 (VSS, west end)
+   lp-spare    1.38, 16.3                       0.97, 11.5                       10.04 (VSS, east end)
+   ==========  ===============================  ===============================  ========================
+
+The worst drop's place was read from the sign-off command's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the base, the strip, the grade and the two low-power levels: each lies
+within 40 um of the core's west or east edge, in the band's top 100 um. The ECO levels' places were
+not read.
+
 3 Not run
 =========
 
