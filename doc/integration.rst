@@ -13,11 +13,13 @@ revisions of one netlist: the base outline and the strip revision, which is shor
 strip at its north edge. South, west and east pins keep their coordinates between the revisions,
 and north pins keep their order. The 135 MHz speed grade (``135-strip``) is a layout of its own in
 the strip outline, with the pins, pin order and outline of ``strip-eco1``, so it replaces that
-revision without a change to the chip's floorplan or routing. So does the low-power revision
-(``lp-strip``), whose pin tables equal ``strip-eco1``'s (runs R35 and R39).
+revision without a change to the chip's floorplan or routing. So do the low-power revision
+(``lp-strip``) and the revision with spare cells (``lp-spare``), whose pin tables equal
+``strip-eco1``'s (run R48).
 
-Table 1 gives the outline and the figures measured at sign-off of each revision (run R20 for the base
-and the strip, run R30 for the grade).
+Table 1 gives the outline and clock of each revision. The figures measured at sign-off (setup and
+hold slack, static IR drop and power of every revision) stand in the table of targets and results of
+the project's README, from run R48, and are not repeated here.
 
 .. table:: Table 1. Revisions
 
@@ -28,14 +30,12 @@ and the strip, run R30 for the grade).
    Die area (um2)                  3,157,459                  2,937,956                  2,937,956
    Core (um)                       2,213.28 x 1,391.04        2,213.28 x 1,292.76        2,213.28 x 1,292.76
    ``clk_core``                    115 MHz                    115 MHz                    135 MHz
-   Setup slack, func slow (ns)     +0.968                     +0.805                     +0.056
-   Hold slack, func fast (ns)      +0.084                     +0.080                     +0.087
-   Static IR drop                  3.31 mV (0.28%)            3.04 mV (0.25%)            4.17 mV (0.35%)
-   Power on the workload           49.1 mW                    48.8 mW                    56.1 mW
    ==============================  =========================  =========================  =========================
 
-The die's south-west corner is at the origin in both revisions, and the core sits 10.08 um in from
-the west and east edges and 11.34 um from the south and north edges.
+The ECO 1 revisions have the outline of the base or the strip, and the low-power revision and the
+revision with spare cells that of the strip, all at 115 MHz. The die's south-west corner is at the
+origin in every revision, and the core sits 10.08 um in from the west and east edges and 11.34 um
+from the south and north edges.
 
 2 Pins and ports
 ================
@@ -172,12 +172,16 @@ section 2.2 count from that arrival. The base's ``clk_core`` arrives 0.06 ns ear
    ``clk_ring``  fast_1p32V_m40C   0.569       0.482       0.497           0.544       0.554
    ============  ================  ==========  ==========  ==============  ==========  ==========
 
-The ECO revisions keep the tree of their release, and ``strip-eco1`` arrives within 0.003 ns of the
-strip. The low-power revision (``lp-strip``, Cassowary-AGG Specification, section 13) and the
-revision with spare cells keep the mean ``clk_core`` arrival within 0.1 ns of ``strip-eco1``'s at
-each corner, so a chip that balanced its tree for ``strip-eco1`` takes them unchanged. Their
-``clk_ring`` arrives 0.07 and 0.13 ns later at the slow corner, which the ring ports' budgets of
-16 ns absorb.
+The ECO revisions keep the tree of the layout that they edit, and ``strip-eco1`` arrives within
+0.003 ns of the strip. The low-power revision (``lp-strip``, Cassowary-AGG Specification, section 13)
+and the revision with spare cells keep the mean ``clk_core`` arrival within 0.1 ns of release 1.4's
+``strip-eco1`` figures at each corner (1.948, 1.233 and 0.825 ns), so a chip that balanced its tree
+for release 1.4's ``strip-eco1`` takes them unchanged. Against the delivered ``strip-eco1`` (Table 5's
+strip column, within 0.003 ns), ``lp-strip``'s ``clk_core`` arrives 0.122 ns later at the slow corner,
+0.090 ns at the typical and 0.068 ns at the fast corner, and ``lp-spare``'s within 0.024 ns at each
+corner: a chip balanced for the delivered ``strip-eco1`` that takes ``lp-strip`` must allow for
+0.122 ns more insertion delay at the slow corner. Their ``clk_ring`` arrives 0.074 and 0.130 ns later
+than ``strip-eco1``'s at the slow corner, which the ring ports' budgets of 16 ns absorb.
 
 The skew among the port registers of ``clk_core`` at the slow corner is at most 0.073 ns in the base,
 0.097 ns in the strip, 0.068 ns in the grade, 0.178 ns in the low-power revision and 0.168 ns in the
@@ -204,19 +208,20 @@ above the die's south edge and VSS straps 20 um above each, in both revisions.
 The chip's IR-drop limit is shared between the levels, because the drop of the chip's grid down to
 the crossings and the block's own drop from them add. The block takes 3% of the supply on each rail
 as its share, measured from the crossings, and the chip must keep the drop of its own grid down to
-the crossings within the rest of its limit. Table 6 gives the block's drop and power on the
-testbench's workload, at the typical corner (1.2 V).
+the crossings within the rest of its limit. The block's static IR drop on the worst rail, its power
+and its clock tree's power on the testbench's workload, at the typical corner (1.2 V), stand for every
+revision in the README's table of targets and results (run R48). The block's drop is largest at the
+west and east ends of the bottom band's top 100 um, under the descriptor queues, whose rails are fed
+from the spine (Cassowary-AGG Specification, section 8.6). Table 6 gives the part of the power that
+the ten SRAM macros draw.
 
-.. table:: Table 6. Power and static IR drop on the workload (run R20, and run R38 for the low-power revision)
+.. table:: Table 6. SRAM macro power on the workload at the typical corner (run R48)
 
-   ============================  ================  ================  ================
-   Figure                        Base              Strip             Low power
-   ============================  ================  ================  ================
-   Power                         49.1 mW           48.8 mW           30.0 mW
-   Clock tree power              11.3 mW           10.8 mW           6.1 mW
-   SRAM macro power              4.8 mW            4.8 mW            4.8 mW
-   Static IR drop, worst rail    3.31 mV (0.28%)   3.04 mV (0.25%)   3.41 mV (0.28%)
-   ============================  ================  ================  ================
+   ============  ============  ============  ==============  ============  ============
+   Figure        Base          Strip         135 MHz grade   Low power     Spares
+   ============  ============  ============  ==============  ============  ============
+   SRAM macros   4.8 mW        4.8 mW        5.5 mW          4.8 mW        4.8 mW
+   ============  ============  ============  ==============  ============  ============
 
 The block uses Metal1 to Metal5 for signals and for its grid, and TopMetal1 for its supply straps.
 TopMetal2 belongs to the chip, which may route over the whole block on it. The abstract obstructs
@@ -252,21 +257,16 @@ and the block holds ``ring_out_valid`` and its data while ``ring_out_ready`` is 
 ================
 
 Each revision is handed off as the views of Table 7, made from its routed and filled layout by
-``make views REVISION=base`` or ``REVISION=strip`` in ``build/REVISION/views/``. The views of release
-1.0 were built by run R20 from commit aeee5ac. The ECO 1 revisions give the same files with
-``REVISION=base-eco1`` and ``REVISION=strip-eco1``, with the same pins, outline and port budgets as
-their released revisions. Release 1.1 holds the views of all four revisions, built by run R24 from
-commit 069b928 and read back there with 91 of 91 items on each; the ECO revisions' views were first
-built and read back in run R23 from commit d9d5af6. A chip that takes the ECO 1 stepping uses the
-views of ``base-eco1`` or ``strip-eco1`` in place of its released revision's: the pins, outline, port
-budgets and scan chains are unchanged, and the timing moves by the figures of Table 1 of the R23
-record (port skew 0.078 against 0.075 ns in the base, 0.115 against 0.112 ns in the strip).
-The 135 MHz grade gives the same files with ``REVISION=135-strip``. Its LEF abstract and pin file
-equal those of ``strip-eco1``, which ``make check-pin-table`` compares, but its timing models,
-SPEF, netlists and constraints are its own, at 7.407 ns, and its scan chains were stitched anew, so
-a chip that takes the grade uses all of its views and its own test patterns. Release 1.2 holds the
-views of all five revisions, built by run R31 from commit 67e4a67 and read back there with 91 of 91
-items on each.
+``make views REVISION=...`` (``base``, ``strip``, ``base-eco1``, ``strip-eco1``, ``135-strip``,
+``lp-strip`` or ``lp-spare``) in ``build/REVISION/views/``. The README's release sections name the
+revisions that each release holds. A chip that takes the ECO 1 stepping uses the views of
+``base-eco1`` or ``strip-eco1`` in place of those of the base or the strip: the pins, outline, port
+budgets and scan chains are unchanged, and the skew among the port registers moves from 0.073 to
+0.070 ns in the base and from 0.097 to 0.101 ns in the strip (run R48). The 135 MHz grade, the low-power revision and the
+revision with spare cells have the LEF abstract and pin file of ``strip-eco1``, which
+``make check-pin-table`` compares, but their timing models, SPEF, netlists and constraints are their
+own (the grade's at 7.407 ns), and their scan chains were stitched anew, so a chip that takes one of
+them uses all of its views and its own test patterns.
 
 .. table:: Table 7. Hand-off views
 
@@ -300,19 +300,18 @@ count from the clock pin instead, so the chip must bound both reset paths in its
 ``make check-views REVISION=...`` reads the views back. The layout tool and KLayout compare the
 LEF and GDS with the routed database, and the timer compares each model's port timing with the
 routed netlist on the same corner's SPEF, within 15 ps where the model is optimistic and 50 ps where
-it is pessimistic. In run R20 it passed 91 of 91 items of the base views and
-91 of 91 of the strip views. The models ask up to 17.5 ps more hold at ``link2_valid`` than
-the routed netlist does, which is pessimistic for the chip and inside the tolerance.
+it is pessimistic. In run R48 it passed 91 of 91 items on each of the seven revisions. The largest
+difference is at ``link1_valid`` in the strip and ``strip-eco1``, where the models ask 36.4, 23.6 and
+16.0 ps more hold than the routed netlist at the slow, typical and fast corners, which is pessimistic
+for the chip and inside the tolerance. In the other five revisions the models ask at most 8.0 ps more
+hold at a link input, and every other item of every revision agrees within 8.1 ps (the models'
+extra hold at ``ring_in_data[11]`` at the slow corner).
 
-The extra hold comes from the layout tool's timer, which writes the models. By default it takes two
-inputs of one gate that carry the same signal as switching together, and shortens that gate's early
-delay. ``link2_valid`` reaches gate ``_66768_`` (an AOI221) on two pins, directly and through an
-inverter. The shortened early delay there moves the port's hold figure from ``u_ingress_2.credit[0]``
-to ``u_ingress_2.in_ready``. The sign-off timer, which also times the netlist in the read-back, makes
-no such reduction. On the base views of run R22 the models ask 16.4, 14.3 and 17.0 ps more hold at the
-slow, typical and fast corners. The layout tool's timer with the reduction turned off agrees with the
-netlist within 0.4 ps. Input slew (0 on both sides), clock arrival (within 0.3 ps at the capturing
-register), the libraries, derates and RC scale, and the tables' lookup were compared and differ by
-nothing. The same reduction gives 7.8 ps more hold at ``ring_in_data[6]`` at the slow corner. The
-models are left as the layout tool writes them, because the reduction only adds hold margin at the
-chip.
+The layout tool's timer, which writes the models, by default takes two inputs of one gate that carry
+the same signal as switching together, and shortens that gate's early delay. The sign-off timer, which
+also times the netlist in the read-back, makes no such reduction, so a model asks more hold than the
+netlist where a port reaches one gate on two pins. On an earlier layout (run R22) the models' extra
+hold at ``link2_valid`` came from such a gate, and the layout tool's timer with the reduction turned
+off agreed with the netlist within 0.4 ps. The extra hold at ``link1_valid`` of the delivered strip was
+not traced to its gate. The models are left as the layout tool writes them, because the difference
+only adds hold margin at the chip.

@@ -56,8 +56,10 @@ the documents.
 The ports, the protocols, the register map, and the outcome of each reset and of requests that meet
 are specified in the Cassowary-AGG Interface Specification, which this document does not repeat.
 
-The RTL is frozen at commit bcc6267, after the first full layout and sign-off runs of the base
-revision. From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL of release 1.0 is commit bcc6267, fixed after the first full layout and sign-off runs of the
+base revision. From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL in ``rtl/`` is release 1.0's with two such changes, the bank arbiter's read turn (section 4.3)
+and the register file's settling count (section 5.2), and every revision is laid out from it.
 
 2 Units
 =======
@@ -168,7 +170,7 @@ the descriptor format are the same at every value, and the rules of this documen
 
 The size check of the sign-off limits plans 62,000 cells and accepts a synthesized netlist of up to
 1.5 times that, 93,000 logic cells. The plan is twice the estimate of about 31,000, because synthesis
-settings alone move the count by half. The frozen RTL at ``PAGES`` = 64 synthesizes to 37,999 logic
+settings alone move the count by half. Release 1.0's RTL at ``PAGES`` = 64 synthesizes to 37,999 logic
 cells (run R04), after the bank read-data registers lost their reset.
 
 3.2 Page ownership
@@ -499,12 +501,13 @@ with ``VDDARRAY!`` tied to VDD) and connect up to the TopMetal1 straps.
 
 Static IR drop must stay within 3% per rail, 32 mV at 1.08 V, measured from the points where the chip's
 TopMetal2 straps cross the block. The chip's grid above those points adds its own drop, and the block
-keeps well inside its limit to leave room for it. Table 10 gives the estimate. A rail or strap of
-width w, fed at both ends a span L apart and collecting current density J from a band b wide, drops
-at most J x b x rho x L^2 / (8 x w) at its middle, where rho is the sheet resistance. The workload
-run's activity replaces the power estimate at sign-off.
+keeps well inside its limit to leave room for it. Table 10 gives the plan's estimate and the drop
+that the sign-off command measured on the delivered layouts, which is the figure that holds. A rail
+or strap of width w, fed at both ends a span L apart and collecting current density J from a band b
+wide, drops at most J x b x rho x L^2 / (8 x w) at its middle, where rho is the sheet resistance. The
+workload run's activity replaces the power estimate at sign-off.
 
-.. table:: Table 10. Static IR drop estimate (each rail)
+.. table:: Table 10. Static IR drop, estimate and measurement (each rail)
 
    +------------------------------------------------------+--------------------------------------------------------+
    | Figure                                               | Value                                                  |
@@ -526,14 +529,31 @@ run's activity replaces the power estimate at sign-off.
    | TopMetal1 strap (4 um, 0.021 ohm/sq, 80 um of core)  | 0.3 mV                                                 |
    | between chip straps 700 um apart                     |                                                        |
    +------------------------------------------------------+--------------------------------------------------------+
-   | Metal1 rail in the band's top 100 um under a queue,  | 6.8 mV at the far end                                  |
-   | fed from one end 730 um away (section 8.6)           |                                                        |
+   | Metal1 rail in the band's top 100 um under a queue,  | 6.8 mV at the far end at 11 mA/mm2, 0.62 mV for each   |
+   | fed from one end 730 um away (section 8.6)           | mA/mm2                                                 |
    +------------------------------------------------------+--------------------------------------------------------+
    | Via stacks, Metal5 straps and macro pins             | under 1 mV (estimate)                                  |
    +------------------------------------------------------+--------------------------------------------------------+
-   | Total                                                | under 8 mV in the band under the queues, under 2 mV    |
-   |                                                      | elsewhere; 10 to 23 mV measured at sign-off (R48)      |
+   | Total, estimate                                      | under 8 mV in the band under the queues, under 2 mV    |
+   |                                                      | elsewhere                                              |
    +------------------------------------------------------+--------------------------------------------------------+
+   | Measured on the workload at the typical corner       | power 30.9 to 57.9 mW, 4.8 to 5.5 mW of it in the      |
+   | (run R48)                                            | SRAM macros; cells in the band's top 100 um under a    |
+   |                                                      | queue 11.5 to 41.1 mA/mm2 (``make band-current``)      |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Rail in the band under a queue at the measured       | 7 to 25 mV at the far end                              |
+   | densities                                            |                                                        |
+   +------------------------------------------------------+--------------------------------------------------------+
+   | Measured drop, worst rail (run R48)                  | 10.0 to 23.2 mV (0.84 to 1.93%), each revision's worst |
+   |                                                      | at the core-edge end of the band's top rows under a    |
+   |                                                      | queue                                                  |
+   +------------------------------------------------------+--------------------------------------------------------+
+
+The measured drop exceeds the plan's estimate. The plan took 20 mW for the logic, where the
+revisions' logic draws 26 to 52 mW, and spread it evenly over the core, while the band's top rows
+under the queues draw up to nearly four times the plan's density. With the denser queue's measured
+density, the rail's estimate lies 0.1 to 2.9 mV above each revision's measured drop. The measured
+drop is within the limit on every revision.
 
 IR drop therefore does not set the grid. The strap pitches are set so that all SRAM supply pins are
 reached, the channel mouths stay clear, and enough Metal5 tracks stay free for the crossbars. The
@@ -582,7 +602,7 @@ global placement at ``PAGES`` = 64. The strip revision places the same netlist.
 The strip is 1,391.04 - 1,292.76 = 98.28 um deep, which is 26 rows. The die adds a margin of 10.08 um
 on the west and east and 11.34 um on the south and north in both revisions, and its south-west corner
 stays at the origin, so the south, west and east edges keep their coordinates. The die areas are
-3.157 mm2 for the base and 2.938 mm2 for the strip. The frozen RTL (section 1) measured 812,806 um2 of
+3.157 mm2 for the base and 2.938 mm2 for the strip. Release 1.0's RTL (section 1) measured 812,806 um2 of
 cells entering global placement, 48.2% of the base core and 55.4% of the strip's, within a point of
 both goals, so the outlines stand.
 
@@ -723,10 +743,11 @@ of each channel turn north and south at its mouth. Three rules keep those places
 * No supply via stack stands in the bottom band's top 100 um under a descriptor queue, from the core
   edge to the queue's inner corner. The band's wires leave it there sideways for the spine, past the
   strap pairs, whose stacks took about a fifth of the horizontal tracks of each gcell edge that they
-  cross. A rail there is fed from the spine's straps, up to 730 um away, and drops at most
-  J x b x rho x L^2 / (2 x w) = 6.8 mV at its far end with the figures of Table 10. The sign-off
-  command's IR drop check measured 10.0 to 23.2 mV (0.84 to 1.93%) on the revisions' workloads,
-  within the limit of 3% (run R48).
+  cross. A rail there is fed from the spine's straps, up to 730 um away, and drops about
+  J x b x rho x L^2 / (2 x w) at its far end, 0.62 mV for each mA/mm2 of the rows' current density
+  (Table 10). The cells in those rows draw 11.5 to 41.1 mA/mm2 on the revisions' workloads, and the
+  sign-off command's IR drop check measured 10.0 to 23.2 mV (0.84 to 1.93%) there, within the limit
+  of 3% (run R48).
 * No cell is placed above the columns in the base's north reserve, because such cells reach the
   spine only through the die margins.
 * In the base and ``lp-strip``, a region holds the buffer manager's page-link table (the 384
@@ -1036,9 +1057,9 @@ ECO 1 makes every event counter of the interface specification (section 8.4) sat
 instead of wrapping, and sets ``ID`` to 0xCA5B. The chip's software reads the counters as
 statistics, and a counter that wraps hides an error flood behind a small value. No port, register
 address, reset value other than ``ID``, or timing budget changes, no register is added, and the scan
-chains keep their order. The change is made on the routed databases of release 1.0 (commit aeee5ac,
-run R20), whose RTL (commit bcc6267) and scripts stay as they are, so that ``make`` still rebuilds the
-released revisions.
+chains keep their order. The change is an edit of the routed databases of the base and the strip,
+which ``make`` lays out from the RTL in ``rtl/`` (section 1); the edit's scripts take those databases
+as they are.
 
 The RTL change is ``eco/eco1_counters.patch``. Each counter adds its events to its value, or to 0 in
 a cycle with a clearing write, in 17 bits, and takes 0xFFFF where the sum passes it. The testbench
@@ -1088,8 +1109,9 @@ difference.
 11.3 Cells and nets touched
 ---------------------------
 
-Table 17 gives the size of the edit, from the netlist edit (``build/eco1/edit/summary.txt``), the
-layout edit's report (``eco.rpt`` of each ECO revision) and the frozen check of run R23.
+Table 17 gives the size of the edit of the delivered layouts, from the netlist edit
+(``build/eco1/edit/summary.txt``), the layout edit's report (``eco.rpt`` of each ECO revision) and the
+frozen check, all of run R48.
 
 .. table:: Table 17. Size of the edit
 
@@ -1097,26 +1119,28 @@ layout edit's report (``eco.rpt`` of each ECO revision) and the frozen check of 
    Item                                                    Base        Strip
    ======================================================  ==========  ==========
    Register inputs reconnected                             321         321
-   New cells of the netlist edit                           1,335       1,335
-   Released gates that the netlist edit no longer needs    1,052       1,052
-   Released cells removed from the layout                  1,050       1,055
-   New cells removed again by timing repair                18          16
-   Cells added by timing repair                            69          67
-   Nets rerouted by the edit (ECO script)                  1,846       1,846
-   Cells added (frozen check)                              1,386       1,386
-   Cells removed (frozen check)                            1,050       1,055
-   Nets rerouted (frozen check, with the router's)         3,166       3,162
+   New cells of the netlist edit                           1,366       1,366
+   Synthesized gates that the edit no longer needs         1,045       1,045
+   Cells removed from the layout                           1,042       1,042
+   New cells removed again by timing repair                14          15
+   Cells added by timing repair                            25          30
+   Nets rerouted by the edit (ECO script)                  1,857       1,861
+   Cells added (frozen check)                              1,377       1,381
+   Cells removed (frozen check)                            1,042       1,042
+   Nets rerouted (frozen check, with the router's)         3,104       3,103
    ======================================================  ==========  ==========
 
-The new cells are 402 two-input NAND gates, 175 OAI21, 111 NOR2, 110 NAND2B, 106 AOI21 and 431 other
-gates and buffers. Most stand in the north of the spine beside the register file, and the rest near
-the event registers of the ingress units and schedulers that feed the counters.
+The new cells are 415 two-input NAND gates, 200 NAND2B, 127 OAI21, 119 NOR2, 100 AOI21 and 405 other
+gates and buffers. In ``base-eco1`` 1,202 of the 1,352 that stay after timing repair stand in the
+north of the spine (x 800 to 1,200 um, y above 1,200 um) beside the register file, and the rest near
+the event registers of the ingress units and schedulers that feed the counters (run R48).
 
 11.4 Targets of the ECO
 -----------------------
 
 The ECO's own targets are goals of its sign-off levels on the figures of the frozen check. They were
-derived from the netlist edit before the first sign-off run of an ECO level.
+derived from the first netlist edit, that of release 1.0's layouts, before the first sign-off run of
+an ECO level, and the figures below are that edit's; Table 17 gives the delivered edit's.
 
 * Cells added, at most 1,560: the 1,335 new cells of the edit, an allowance of 15 % of them (200) for
   timing repair of the new logic, and 25 for antenna diodes.
@@ -1154,8 +1178,8 @@ against the events counted from the write's ring access on. From the pins this b
 value (it read 226 against at least 178) but cannot single out the event of the write's own cycle.
 The run takes 334,635 cycles and 4.1 s on the RTL, and its watchdog allows 368,000 cycles from its
 start, 10 % more. The twelve runs of the ECO bench take about 10.6 s on the RTL together, and the
-saturation run took 46 s at gate level on the ECO's synthesized netlist. Against the released RTL the
-run fails, because the counters wrap and ``ID`` reads 0xCA5A.
+saturation run took 46 s at gate level on the ECO's synthesized netlist. Against the RTL without the
+ECO 1 patch the run fails, because the counters wrap and ``ID`` reads 0xCA5A.
 
 The other twelve counters (``LINK_1_PACKETS``, ``LINK_1_CORRECTED``, the counters of links 2 and 3,
 and port B's two) use the same saturating adder on other events and are not run to 0xFFFF. Their
@@ -1165,29 +1189,31 @@ and their counting on the released runs, which the ECO bench keeps.
 11.6 Timing before and after
 ----------------------------
 
-Table 18 gives the worst slack of each mode and corner of the released revisions and of their ECO
-revisions, all from the sign-off command in run R23.
+Table 18 gives the worst slack of each mode and corner of the base and the strip and of their ECO
+revisions, all from the sign-off command in run R48.
 
 .. table:: Table 18. Slack before and after ECO 1 (ns)
 
    ======================  ===============  ===============  ===============  ===============
    Check                   Base             Base ECO 1       Strip            Strip ECO 1
    ======================  ===============  ===============  ===============  ===============
-   Setup func slow         +0.968           +0.917           +0.805           +0.695
-   Setup func typ          +2.382           +2.380           +2.354           +2.352
-   Setup func fast         +3.130           +3.129           +3.123           +3.121
-   Setup shift slow        +2.070           +0.917           +1.494           +0.695
-   Setup shift typ         +4.622           +3.988           +4.253           +3.885
-   Setup shift fast        +6.076           +5.718           +5.823           +5.635
-   Hold slow               +0.322           +0.325           +0.235           +0.235
-   Hold typ                +0.166           +0.168           +0.134           +0.134
-   Hold fast               +0.084           +0.086           +0.080           +0.080
+   Setup func slow         +0.617           +0.640           +0.585           +0.585
+   Setup func typ          +2.332           +2.331           +2.476           +2.474
+   Setup func fast         +3.092           +3.092           +3.186           +3.185
+   Setup shift slow        +1.017           +0.774           +1.874           +0.921
+   Setup shift typ         +4.197           +3.950           +4.528           +4.009
+   Setup shift fast        +5.938           +5.673           +6.014           +5.725
+   Hold slow               +0.319           +0.321           +0.332           +0.328
+   Hold typ                +0.141           +0.141           +0.148           +0.145
+   Hold fast               +0.046           +0.046           +0.057           +0.056
    ======================  ===============  ===============  ===============  ===============
 
-Hold is the same in both modes. The ECO's slowest paths are the ring crossings from
-``u_ring_node.addr`` through the clear decode into the saturating adders. The crossing's bound of one
-core period holds them in shift mode too, where the release's worst path was a scan path of the
-40 ns period, so shift setup at the slow corner falls to the functional figure.
+Hold is the same in both modes, within 1 ps. The worst functional path of all four starts at the core
+reset synchronizer's second stage (``u_core_reset.second_stage``), which the ECO does not touch. In
+mode ``shift`` the worst paths are ring crossings from ``u_ring_node.addr``, which the crossing's
+bound of one core period holds there too: into the read data register in the base and into the
+counters in the strip, and into the saturating adders of ``PORT_A_PACKETS`` in both ECO revisions,
+so the ECO takes shift setup at the slow corner to within 0.13 and 0.34 ns of the functional figure.
 
 12 135 MHz speed grade
 ======================
@@ -1201,7 +1227,8 @@ and takes the place of release 1.1's ``strip-eco1`` pin for pin. Its ports, pins
 outline are frozen against the routed layout of ``strip-eco1``. Placement, clock tree and routing are
 made for the grade.
 
-The sources are a copy of the release's RTL, testbench and reference model in ``build/135/source``.
+The sources are a copy of the RTL in ``rtl/``, the testbench and the reference model in
+``build/135/source``.
 The build applies the ECO 1 patches to the copy and then the timing patches of the grade from
 ``grade/``, whose make include is ``grade/grade.mk``. The constraints are the files of modes
 ``func`` and ``shift`` of the release, read after ``constraints/cassowary_agg_135.sdc``, which sets
@@ -1518,7 +1545,7 @@ and 161 um from the middle of their pins, and the link input paths met the budge
 
 No path report of the grade called for an RTL change. Synthesized as a whole at 7.407 ns, every class
 of Table 24 but the SRAM reads met its budget at the first placement (R26), and the SRAM reads close
-by the clock lead of section 12.4. The grade's RTL is therefore the release's RTL with the ECO 1
+by the clock lead of section 12.4. The grade's RTL is therefore the RTL in ``rtl/`` with the ECO 1
 patches alone, and ``grade/`` holds no timing patch. A patch there (``grade135_*.patch``) would be
 applied after ECO 1's to the copy in ``build/135/source``.
 
@@ -1579,7 +1606,8 @@ The low-power revision is ``lp-strip``. It implements the function of ECO 1 (sat
 workload, and takes the place of release 1.1's ``strip-eco1`` pin for pin. Its ports, pins, pin
 order and outline are frozen against the routed layout of ``strip-eco1``.
 
-The sources are a copy of the release's RTL, testbench and reference model in ``build/lp/source``.
+The sources are a copy of the RTL in ``rtl/``, the testbench and the reference model in
+``build/lp/source``.
 The build applies the ECO 1 patches to the copy and then the revision's power patch from ``lp/``,
 whose make include is ``lp/lp.mk``. The RTL changes are power changes only (section 13.3). The
 constraints are the release's files of modes ``func`` and ``shift``, unchanged. The revision runs
@@ -1594,22 +1622,24 @@ differ from the release's.
    ==================================================  ==================================================
    Limit                                               Value
    ==================================================  ==================================================
-   Power on the workload                               at most 44.0 mW, 10% below strip-eco1's 48.88 mW
-   Mean ``clk_core`` arrival in mode ``func``, slow    1.848 to 2.048 ns (strip-eco1: 1.948 ns)
-   Mean ``clk_core`` arrival, typical                  1.133 to 1.333 ns (strip-eco1: 1.233 ns)
-   Mean ``clk_core`` arrival, fast                     0.725 to 0.925 ns (strip-eco1: 0.825 ns)
+   Power on the workload                               at most 44.0 mW, 10% below release 1.4's
+                                                       strip-eco1 (48.88 mW)
+   Mean ``clk_core`` arrival in mode ``func``, slow    1.848 to 2.048 ns (release 1.4's strip-eco1:
+                                                       1.948 ns)
+   Mean ``clk_core`` arrival, typical                  1.133 to 1.333 ns (release 1.4's: 1.233 ns)
+   Mean ``clk_core`` arrival, fast                     0.725 to 0.925 ns (release 1.4's: 0.825 ns)
    Die area                                            at most 2,938,000 um2
    ==================================================  ==================================================
 
 The chip balances its clock tree against the block's ``clk_core`` insertion, so a drop-in keeps the
-mean arrival at its registers within 0.1 ns of ``strip-eco1``'s at each corner (integration notes,
-Table 5). Power is measured as for the released levels, on the same workload run with the sign-off
+mean arrival at its registers within 0.1 ns of release 1.4's ``strip-eco1`` figures at each corner,
+those for which a chip's tree was balanced (integration notes, section 3 and Table 5). Power is measured as for the released levels, on the same workload run with the sign-off
 command's settings of mode, corner, window and macro power left as they are. That figure averages
 the whole run, of which about 18% is reset, drain and slow ring reads. The power over the
 sustained-traffic window, the eight line periods in which the workload measures throughput (42,580
 to 209,891 ns), is reported as well for both revisions from one analysis configuration
-(``signoff/power_window.toml``), and the revision must be at least 10% below ``strip-eco1`` there
-too, at most 49.30 mW.
+(``signoff/power_window.toml``), and the revision must be at least 10% below release 1.4's
+``strip-eco1`` there too (54.78 mW), at most 49.30 mW.
 
 13.2 Power of strip-eco1
 ------------------------
@@ -1806,14 +1836,14 @@ The gates put a cell and about two levels of buffers into the clock path of 7,00
 ``clk_core`` registers, so the tree is deeper than the strip's. The tree keeps the release's
 options, and after it is built every level takes the strongest buffer or inverter
 (``flow/post_cts_spare.tcl`` with ``CLOCK_TOP_LEVELS`` covering all levels). The clock port has no
-buffer of its own. With these settings the mean ``clk_core`` arrival lies within 0.1 ns of
-``strip-eco1``'s at each corner, the revision's goal, where the builder's own cells left it up to
-0.3 ns later (run R47).
+buffer of its own. With these settings the mean ``clk_core`` arrival lies within 0.1 ns of release
+1.4's ``strip-eco1`` figures at each corner (Table 28), the revision's goal. It lies 0.122, 0.090 and
+0.068 ns after the delivered ``strip-eco1``'s at the slow, typical and fast corners (Table 34).
 
 The SRAM clock rule is that of the speed grade (``SRAM_CLOCK_RULE = lead``): the tree's own SRAM
 clock arrival stands, and the SRAM clock script reports it and adds no buffer. The release's rule
 made each SRAM clock trail its registers, which hold repair paid for with delay cells on the SRAM
-inputs (1,110 in ``strip-eco1``).
+inputs (1,110 in release 1.4's ``strip-eco1``, section 13.2).
 
 13.6 Equivalence
 ----------------

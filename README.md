@@ -12,8 +12,8 @@ port settings and counters. The block is implemented flat in IHP SG13G2 at
 the base outline and the strip revision, 98.28 um shorter at the north edge
 for the block above it. Release 1.0 holds both. ECO 1 makes the event
 counters saturate and sets the stepping identifier to 0xCA5B, as an edit of
-each released routed layout, which gives the revisions `base-eco1` and
-`strip-eco1`. Release 1.1 holds all four revisions. The 135 MHz speed grade,
+the routed layouts of the base and the strip, which gives the revisions
+`base-eco1` and `strip-eco1`. Release 1.1 holds all four revisions. The 135 MHz speed grade,
 revision `135-strip`, is laid out anew from RTL with ECO 1's function in the
 strip outline and takes the place of `strip-eco1` pin for pin, for the
 chip's faster link PHY. Release 1.2 adds it to the four. The low-power
@@ -92,19 +92,20 @@ gave, under its release bars:
 The project's own checks in the same run (pin comparison, views read back,
 scan shift, four-state reset check and floorplan check) gave 9 passed and
 0 failed. Its figures are in [runs/r20_release.rst](runs/r20_release.rst).
-The RTL of release 1.0 is frozen at commit bcc6267, and `make` still
-rebuilds both released revisions with the routed DEFs of R20 (R24 below).
+The RTL of release 1.0 is commit bcc6267. The RTL in `rtl/` is release
+1.0's with the two mends of section "Bank turns and register-file
+settling", and `make` lays out every revision from it.
 
 ## ECO 1
 
 ECO 1 makes all twenty event counters saturate at 0xFFFF and sets `ID` to
-0xCA5B, as an edit of each released routed database (specification,
-section 11). Its RTL and bench changes are the patches in `eco/`, applied to
-a copy of the sources in the build folder, and `make` rebuilds the released
-revisions unchanged. The netlist edit adds 1,335 synthesized cells, and the
-layout edit removes 1,050 (base) and 1,055 (strip) released cells, moves
-none, and reroutes about 3,160 nets. Run R23 wrote the record of all four
-levels, and run R24 released them (below).
+0xCA5B, as an edit of the routed databases of the base and the strip that
+`make` lays out (specification, section 11). Its RTL and bench changes are
+the patches in `eco/`, applied to a copy of the sources in the build folder.
+The edit's size (cells added, removed, resized and moved, and nets
+rerouted) is in the table above and, in detail, in the specification's
+Table 17. Run R23 wrote the first record of all four levels, and run R24
+released them (below).
 
 ## Release 1.1
 
@@ -135,7 +136,7 @@ chip's faster link PHY, with the ring clock and scan shift as before
 (specification, section 12). It is a full layout from RTL in the strip
 outline, with ECO 1's function and register map, and its ports, pins, pin
 order and outline equal those of `strip-eco1`, which it replaces. Its
-sources are the release's RTL with the ECO 1 patches, copied to the build
+sources are the RTL in `rtl/` with the ECO 1 patches, copied to the build
 folder by `grade/grade.mk`. No path report called for an RTL change, so the
 grade has no timing patch, and the read pipeline keeps its six edges. Its
 constraints are the release's, read after `constraints/cassowary_agg_135.sdc`,
@@ -180,7 +181,7 @@ at most 44.0 mW on the workload, 10% below `strip-eco1`, for the chip's
 power budget of the next stepping (specification, section 13). It is a full
 layout from RTL in the strip outline, with ECO 1's function, register map,
 reset values and `ID`, and its ports, pins, pin order and outline equal
-those of `strip-eco1`, which it replaces. Its sources are the release's RTL
+those of `strip-eco1`, which it replaces. Its sources are the RTL in `rtl/`
 with the ECO 1 patches and the power patch `lp/lp_power.patch`, copied to
 the build folder by `lp/lp.mk`, and its constraints are the release's.
 
@@ -193,10 +194,12 @@ each gate enabled by its group's load condition and, for a group with a
 reset, by its domain's reset, and it keeps each register's own load
 condition. Two groups, the schedulers' queue write registers and the lane
 distributors' skid registers, now load only when they carry data; no port
-sees the difference. The tree takes the release's options with a
-`sg13g2_buf_4` at the clock port, which keeps the mean `clk_core` arrival
-at `strip-eco1`'s, and the SRAM clocks keep the tree's own lead, as in the
-speed grade. Global placement holds the lowest rows of the notch beside
+sees the difference. The tree takes the release's options, with no buffer
+of its own at the clock port, and every level of it takes the strongest
+buffer or inverter after it is built, which keeps the mean `clk_core`
+arrival within 0.1 ns of release 1.4's `strip-eco1` (specification,
+section 13.5); the SRAM clocks keep the tree's own lead, as in the speed
+grade. Global placement holds the lowest rows of the notch beside
 each descriptor queue and the macros' inner corners to a low density, as in
 every revision, and the page-link table at the die's centre line, as in the
 base (specification, sections 8.6 and 13.7). The power figures are in the
@@ -257,10 +260,10 @@ spare gates at the plan's largest island distance, which
 estimate the wires with the sign-off command's corner scaling and keep
 1.2 ns of setup slack, and `make slack-floor` checks the signed-off slack
 against the floor (specification, section 14.4). The layout keeps
-`lp-strip`'s settings except the inner corners' keep-outs at 30%, the top
-five levels of the clock tree at the strongest cells, those repair
-settings, and the page-link table left where placement puts it
-(specification, section 14.8).
+`lp-strip`'s settings except the inner corners' keep-outs at 30%, a strong
+root buffer and port buffer with the top eight levels of the clock tree at
+the strongest cells, those repair settings, and the page-link table left
+where placement puts it (specification, section 14.8).
 
 The netlist is proven equal to ECO 1's RTL with the two held-data changes of
 the power patch in the reference (`make equivalence-spare-eco1`), and a
@@ -405,22 +408,25 @@ The following stay open or are known weaknesses:
   the ring ports' budgets of 16 ns leave it without effect. `lp-strip`'s
   mean `clk_core` arrival lies 0.006 ns inside the upper bound of its goal
   at the fast corner, and `lp-spare`'s 0.021 ns inside the lower bound at
-  the slow corner (R48).
+  the slow corner (R48). The goal holds the arrival against release 1.4's
+  `strip-eco1`; against the delivered `strip-eco1`, `lp-strip`'s arrives
+  0.122 ns later at the slow corner (integration notes, section 3).
 - Apart from the page-link table, which a region holds at the die's centre
   line during the global placement of the base and `lp-strip`
   (specification, section 8.6), the units are placed without regions.
   Holding them at the foot of the die was tried in five runs and left (R09
   to R13), so the input stages of
-  ingress 1 and 2 stand at a median of 593 to 733 um from their pins (the
-  floorplan check's notes in R20), and at 361 and 439 um in the speed grade,
-  whose link input paths are its slowest (+0.056 ns at the slow corner,
-  R28).
-- The timing models ask up to 17.5 ps more hold at `link2_valid` than the
-  routed netlist does, within the read-back's 50 ps tolerance for
-  pessimism. The layout tool's timer, which writes them, shortens the early
-  delay of a gate whose two inputs carry one signal, and the sign-off timer
-  does not (integration notes, section 7). The models cannot carry the
-  reset pins' bound, which the chip must set itself.
+  ingress 1 and 2 stand at a median of 535 and 188 um from their pins in
+  the base, 630 and 607 um in the strip and 648 and 640 um in the speed
+  grade (the floorplan check's notes in R48). The link inputs meet their
+  budgets in every revision.
+- The timing models of the strip and `strip-eco1` ask up to 36.4 ps more
+  hold at `link1_valid` than the routed netlist does (R48), within the
+  read-back's 50 ps tolerance for pessimism. The layout tool's timer, which
+  writes them, shortens the early delay of a gate whose two inputs carry
+  one signal, and the sign-off timer does not (integration notes,
+  section 7); this difference was not traced to its gate. The models
+  cannot carry the reset pins' bound, which the chip must set itself.
 - Three mutants of the sign-off draw survive on the five levels of release
   1.2 (R48). Mutants 97 and 105 change nothing that a port can see. Mutant 4 drops
   the discard of a read that waits for its bank past a flush, and no port
@@ -491,6 +497,7 @@ see the base coverage run under State). Other targets:
 | `make equivalence-spare-eco1`, `make bench-spare-checks` | its synthesized netlist against ECO 1's RTL with the held data of the power patch in the reference, and the testbench's twelve runs with the held-data checker bound in |
 | `make area-breakdown`, `make path-classes`, `make spare-distance`, `make spare-detour`, `make spare-picture` | the area entering placement by unit and cell class, the worst setup path of each class (`PATH_STAGE`), the largest distance to a spare of each type, the delay of a two-gate detour through spares, and the islands over the placement (`REVISION=lp-spare`) |
 | `make slack-floor` | lp-spare's signed-off setup slack against its floor for metal-only changes, 0.43 ns and the detour of `make spare-detour` on the same layout |
+| `make band-current REVISION=...` | the power and current density of the cells in the bottom band's top 100 um under each descriptor queue, from the sign-off command's instance power of a signed-off level (specification, Table 10) |
 | `make gds REVISION=lp-spare-trial`, `make equivalence-trial` | the trial metal-only change on lp-spare's routed layout, and its netlist against the trial RTL |
 | `make equivalence-lp-eco1` | the low-power revision's placed netlist against ECO 1's RTL, with the clock gates taken as enables |
 | `make power-window REVISION=strip-eco1` | the sign-off command's power check over the workload's sustained-traffic window (`lp-strip` for the low-power revision) |
@@ -525,7 +532,7 @@ The folders hold the following.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.0, one module per file, listed in `rtl/files.f` |
+| `rtl/` | the RTL of every revision: release 1.0's with the bank arbiter's and the register file's mends, one module per file, listed in `rtl/files.f` |
 | `eco/` | the ECO's RTL and bench patches and its make include |
 | `grade/` | the speed grade's make include, which builds its patched copy of the sources and its constraints |
 | `lp/` | the low-power revision's power patch and its make include, which builds its patched copy of the sources; the revision with spare cells' area patch, held-data checker, reference patch and make include; the trial change's RTL patch, edit and make include |
@@ -534,7 +541,7 @@ The folders hold the following.
 | `constraints/` | the constraints of modes `func` and `shift`, and the speed grade's period |
 | `flow/` | the layout flow's settings and hooks, the ECO's layout script and settings, the speed grade's, the low-power revision's and the spare revision's settings, the spare islands, the metal-only change script, and the power and clock arrival reports |
 | `tools/` | the tool layer: synthesis script, make include, layout tool settings, ECO equivalence rounds, tool notes |
-| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit, the peak memory sampler, the power analysis, the area breakdown and path classes, and the spare distance and detour measurements |
+| `scripts/` | the floorplan check, the pin comparison, the check runner, the scan and four-state checks, the feed points, the ECO netlist edit, the peak memory sampler, the power analysis, the area breakdown and path classes, the spare distance and detour measurements, and the band's current density |
 | `signoff/` | the sign-off configuration of all seven levels and the trial change, their modes, the locked limits, the traffic-window power configuration and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the run table and records |
