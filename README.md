@@ -47,7 +47,9 @@ from run R48 ([runs/r48_signoff.rst](runs/r48_signoff.rst)): one
 d5e2dff, which laid out all seven revisions and gave SIGNOFF PASS on every
 level with the project's own checks passing, the global-route overflow of
 its layouts, and the traffic-window power from `make power-window` on the
-same layouts. The figures of earlier layouts are in their run records.
+same layouts. Later commits change documents and add `make band-current`,
+which reads those layouts and sign-off folders and changes no layout. The
+figures of earlier layouts are in their run records.
 
 | Target | Required | Base | Strip | Base ECO 1 | Strip ECO 1 | 135 MHz grade | Low power | Spares |
 |---|---|---|---|---|---|---|---|---|
